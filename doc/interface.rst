@@ -1,0 +1,214 @@
+Focsani-SDC interface
+=====================
+
+This document gives every port and register of ``focsani`` and what you see
+at them.
+The function behind them is in the specification (doc/specification.rst).
+
+Ports
+-----
+
+=====================  =====  ======  ============================================
+Port                   Dir    Width   Use
+=====================  =====  ======  ============================================
+``clk``                in     1       Core clock, 904 ps
+``rst_n``              in     1       Core reset, active low
+``aclk``               in     1       AXI4-Lite clock, 1,808 ps, aligned to ``clk``
+``aresetn``            in     1       AXI4-Lite reset, active low
+``tone_valid``         in     1       Tone offered
+``tone_ready``         out    1       Tone taken at a rising ``clk`` edge with
+                                      ``tone_valid``
+``tone_i``             in     16      In-phase part, Q1.15
+``tone_q``             in     16      Quadrature part, Q1.15
+``tone_symbol``        in     3       Comb symbol s, 0 to K-1
+``tone_index``         in     12      Position m in the symbol, 0 to M-1
+``tone_last``          in     1       Last tone of the antenna
+``grid_valid``         out    1       Beat offered
+``grid_ready``         in     1       Beat taken at a rising ``clk`` edge with
+                                      ``grid_valid``
+``grid_data``          out    64      ``{q1, i1, q0, i0}``: tone 2b in the low half
+``grid_first``         out    1       First beat of an antenna
+``grid_last``          out    1       Last beat of an antenna
+``grid_error``         out    1       The antenna's input was broken
+``grid_cfo``           out    16      The antenna's frequency offset
+``s_axi_awvalid``      in     1       Write address valid
+``s_axi_awready``      out    1       Write address ready
+``s_axi_awaddr``       in     12      Byte address
+``s_axi_wvalid``       in     1       Write data valid
+``s_axi_wready``       out    1       Write data ready
+``s_axi_wdata``        in     32      Write data
+``s_axi_wstrb``        in     4       Byte strobes
+``s_axi_bvalid``       out    1       Write response valid
+``s_axi_bready``       in     1       Write response ready
+``s_axi_bresp``        out    2       OKAY (0) or SLVERR (2)
+``s_axi_arvalid``      in     1       Read address valid
+``s_axi_arready``      out    1       Read address ready
+``s_axi_araddr``       in     12      Byte address
+``s_axi_rvalid``       out    1       Read data valid
+``s_axi_rready``       in     1       Read data ready
+``s_axi_rdata``        out    32      Read data
+``s_axi_rresp``        out    2       OKAY (0) or SLVERR (2)
+``scan_en``            in     1       Scan shift enable
+``scan_mode``          in     1       Test mode
+``scan_in``            in     16      Scan chain inputs
+``scan_out``           out    16      Scan chain outputs, 0 unless ``scan_mode``
+=====================  =====  ======  ============================================
+
+Every output is driven from a register, and every input goes to registers
+without logic that depends on an output, so no path runs from an input to an
+output inside a cycle.
+
+Tone input
+~~~~~~~~~~
+
+The tone port is a valid and ready stream.
+``tone_valid`` must stay high, with stable data, until the tone is taken.
+``tone_ready`` can be high before ``tone_valid``.
+``tone_ready`` is low while the core is in reset, while ``CONTROL.ENABLE``
+is 0, before any set is committed, while no bank is free for a new antenna,
+and, for an antenna's last tone by the configured count, while the last-tone
+rule of the specification holds it back.
+While the block waits for the start of an antenna (symbol 0, index 0), it
+takes and discards every other tone and sets ``EVENTS.DISCARD``.
+
+Grid output
+~~~~~~~~~~~
+
+``grid_valid`` stays high with stable data until the beat is taken.
+Antennas leave in the order in which their first tones were taken.
+``grid_first``, ``grid_last``, ``grid_error`` and ``grid_cfo`` are valid
+with ``grid_valid``.
+A beat is never withdrawn, except by ``rst_n``.
+
+AXI4-Lite
+~~~~~~~~~
+
+The port has no ``PROT`` signals and answers OKAY or SLVERR.
+Each of the AW, W and AR channels has a one-entry holding register, and its
+ready is high while that register is empty and the port is open.
+The port is closed while ``aresetn`` is active and while ``rst_n`` is
+active, as the specification's reset section gives.
+
+A write is performed once both its address and data are held, and a read
+once its address is held and no write address or data is held.
+So when a read and a write are accepted in the same cycle, or a read arrives
+while a write is partly accepted, the write takes effect first.
+One access is performed at a time, and responses come in the order performed.
+``bvalid`` and ``rvalid`` stay high until taken.
+An access takes effect in the register file one ``aclk`` cycle after it is
+performed, and its response is offered one ``aclk`` cycle later.
+
+An access answers SLVERR, with no effect and read data 0, when:
+
+* the address is not 4-byte aligned or not in the register map,
+* a write has ``s_axi_wstrb`` other than ``4'hF``,
+* a write to a configuration set is made while that set is in use
+  (``EVENTS.REJECTED`` is set too),
+* a write holds a reserved field value (``COMB`` of 3, a ``BANDWIDTH`` that is
+  not a multiple of 4 from 4 to 272),
+* the core was in reset at any time between the access being accepted and
+  its response.
+
+Register map
+------------
+
+Addresses are byte offsets.
+Unnamed bits read 0 and are ignored on write.
+
+==========  =================  ======  ===========  ================================
+Offset      Register           Access  Reset        Use
+==========  =================  ======  ===========  ================================
+0x000       ``ID``             RO      0x53444331   Block identifier
+0x004       ``CONTROL``        RW      0x00000000   Bit 0 ``ENABLE``
+0x008       ``COMMIT``         WO      0            Write 1 to bit 0 to commit
+0x00C       ``SET_STATUS``     RO      0x00000000   Committed set and sets in use
+0x010       ``EVENTS``         W1C     0x00000000   Sticky events
+0x014       ``ANTENNA_COUNT``  RO      0x00000000   Antennas sent
+0x018       ``LAST_CFO``       RO      0x00000000   Offset of the last antenna sent
+0x400       Set 0              RW                   Configuration set 0
+0x800       Set 1              RW                   Configuration set 1
+==========  =================  ======  ===========  ================================
+
+``CONTROL``
+  Bit 0 ``ENABLE``: when 0 no new antenna starts and ``tone_ready`` is low.
+  An antenna that has started is finished.
+
+``COMMIT``
+  Writing 1 to bit 0 makes the other set the committed one
+  (``SET_STATUS.COMMITTED`` flips, and ``SET_STATUS.VALID`` is set).
+  Writing 0 does nothing.
+  Reads give 0.
+
+``SET_STATUS``
+  Bit 0 ``COMMITTED``: the committed set.
+  Bit 1 ``VALID``: a set has been committed since reset.
+  Bits 2 and 3 ``IN_USE``: set 0 and set 1 are in use.
+  A set is in use while it is committed (``VALID`` set) or while an antenna
+  that took it has not sent its last beat.
+
+``EVENTS``
+  Each bit is set by its event and cleared by writing 1 to it.
+  An event in the same cycle as the clearing write leaves the bit set.
+  Bit 0 ``DONE``: an antenna's last beat was sent.
+  Bit 1 ``ERROR``: a broken antenna's last beat was sent.
+  Bit 2 ``DISCARD``: a tone was discarded while waiting for an antenna start.
+  Bit 3 ``REJECTED``: a write to a set in use was refused.
+
+``ANTENNA_COUNT``
+  Counts last beats sent, modulo 2^32.
+
+``LAST_CFO``
+  Bits 15 to 0: ``grid_cfo`` of the last antenna sent, sign-extended to
+  32 bits.
+
+Configuration set
+~~~~~~~~~~~~~~~~~
+
+Set n starts at ``0x400 (n + 1)``.
+The same offsets apply to both sets.
+
+==========  ==================  ===========  ============================================
+Offset      Register            Reset        Use
+==========  ==================  ===========  ============================================
+0x000       ``COMB``            0x00000002   Bits 1 to 0: 0 comb 2, 1 comb 4, 2 comb 8
+0x004       ``BANDWIDTH``       0x00000110   Bits 8 to 0: resource blocks (272)
+0x008       ``OFFSETS``         0x00FAC688   Bits 3s+2 to 3s: comb offset of symbol s
+0x010       ``ZC_PHASE_LO``     0            Start phase, bits 31 to 0
+0x014       ``ZC_PHASE_HI``     0            Start phase, bits 39 to 32 (in bits 7 to 0)
+0x018       ``ZC_STEP_LO``      0            Start step, bits 31 to 0
+0x01C       ``ZC_STEP_HI``      0            Start step, bits 39 to 32
+0x020       ``ZC_DELTA_LO``     0            Step increment, bits 31 to 0
+0x024       ``ZC_DELTA_HI``     0            Step increment, bits 39 to 32
+0x100+4i    ``WEIGHT[i]``       0            i = 0 to 62: bits 15 to 0, Q3.12;
+                                             reads give the value sign-extended
+0x1FC       (reserved)          0            Reads 0, writes ignored with OKAY
+==========  ==================  ===========  ============================================
+
+``WEIGHT[7 s + j - 1]`` is the weight W(s, j) of angle j in phase(s), and
+``WEIGHT[56 + j - 1]`` the weight V(j) of angle j in the frequency offset,
+for j = 1 to 7.
+Weights that a comb smaller than 8 does not use are ignored.
+The reset value of ``OFFSETS`` gives symbol s the offset s.
+
+Firmware fills the set that is not committed and writes ``COMMIT``.
+The next antenna to start takes the committed set.
+A write to a set that is in use is refused with SLVERR, so a set never
+changes under an antenna.
+
+Requests that meet
+------------------
+
+===========================================  ========================================
+Case                                         Outcome
+===========================================  ========================================
+Read and write accepted in one cycle         The write takes effect first
+Read of a register while its value changes   The value at the cycle the read takes
+                                             effect
+Event and clearing write in one cycle        The bit stays set
+``COMMIT`` and an antenna start in one       The antenna takes the set that was
+cycle                                        committed before the write
+Write to a set as it becomes free            Refused if the set is in use in the
+                                             cycle the write takes effect
+Tone start while both banks are busy         ``tone_ready`` stays low
+Beat and ``rst_n``                           The beat is withdrawn with ``grid_valid``
+===========================================  ========================================

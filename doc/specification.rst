@@ -1,0 +1,413 @@
+Focsani-SDC specification
+=========================
+
+Focsani-SDC is the SRS destaggering combiner of the positioning receiver.
+It takes one receive antenna's frequency-domain SRS tones from the FFT,
+removes the Zadoff-Chu reference, estimates each symbol's common phase and
+the frequency offset from symbol-to-symbol correlation, corrects every tone,
+and sends the full-band grid to the delay transform in tone order.
+The block is one flat ASAP7 macro named ``focsani``, clocked at 1.10592 GHz.
+
+This document is the plan of the block: its function, arithmetic, storage,
+clocking, resets, floorplan and the budgets derived from them.
+What is seen at the ports and registers is specified in the interface
+document (doc/interface.rst), and the internal units in the
+microarchitecture document (doc/microarchitecture.rst).
+The reference model in model/ implements this document bit for bit.
+
+Operation
+---------
+
+An antenna is a sequence of comb symbols.
+With comb K (2, 4 or 8) and a bandwidth of N resource blocks
+(a multiple of 4, from 4 to 272), each symbol carries
+``M = 12 N / K`` tones, and the antenna ``T = 12 N`` tones.
+At full band (272 resource blocks) T is 3,264.
+Symbol s occupies the full-band tones ``k = K m + offset(s)``,
+where m is the tone's position in the symbol (0 to M-1) and
+``offset(s)`` is the symbol's comb offset from the configuration.
+
+The FFT sends the symbols in order 0 to K-1, and each symbol's tones in
+position order, one tone per cycle at most.
+``tone_symbol`` and ``tone_index`` carry s and m, and ``tone_last``
+marks the antenna's last tone.
+
+For every antenna the block does the following:
+
+#. Multiplies each tone by the conjugate of the reference (descrambling).
+#. Stores the descrambled symbols in one bank of the tone buffer.
+#. For each pair of symbols (s-1, s), s = 1 to K-1, sums the products of
+   symbol s and the conjugate of symbol s-1 over all positions m.
+#. Takes the angle of each pair's sum with a CORDIC.
+#. Forms K common phases and the frequency offset as weighted sums of
+   the K-1 angles, with weights that firmware loads.
+#. Multiplies every tone of symbol s by the conjugate of the unit vector at
+   phase(s) (derotation).
+#. Sends the T tones in full-band order k = 0 to T-1, two tones a beat,
+   with the frequency offset on every beat.
+
+Two banks let one antenna be received while the previous one is processed.
+An antenna takes the configuration set that is committed when its first tone
+is accepted, and keeps it to its last beat.
+
+Number formats
+--------------
+
+========================  =====================================================
+Quantity                  Format
+========================  =====================================================
+Tone I and Q              16-bit two's complement, Q1.15
+Reference and table       12-bit two's complement, Q1.11 (2047 stands for 1.0)
+Correlator accumulators   40-bit two's complement integers
+Phase and angle           16 bits of a full turn (65,536 steps a turn)
+Reference phase           40 bits of a full turn
+Fit weights               16-bit two's complement, Q3.12
+Frequency offset          16-bit two's complement, 1/65,536 turn a symbol
+========================  =====================================================
+
+Two narrowing rules are used.
+*Round* divides by a power of two and rounds to the nearest integer,
+ties away from zero.
+*Saturate* then clamps to the target width's range.
+*Wrap* keeps the low bits of a result (modulo the target width's range),
+and is used only for phases, where it changes no angle.
+Amplitudes, products, accumulators and the frequency offset saturate.
+Phases and angles wrap.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+The table has 1,024 steps a turn.
+For step ``p`` (0 to 1,023) it gives
+``cos(p) = min(2047, round(2048 cos(2 pi p / 1024)))`` and
+``sin(p) = min(2047, round(2048 sin(2 pi p / 1024)))``, with ties away from
+zero, so 1.0 is held as 2047 and -1.0 as -2048.
+A 16-bit phase ``a`` addresses step ``((a + 32) >> 6) mod 1024``.
+A 40-bit reference phase ``r`` addresses step
+``((r + 2^29) >> 30) mod 1024``.
+Both treat the phase as an unsigned fraction of a turn.
+
+Conjugate product
+~~~~~~~~~~~~~~~~~
+
+The descrambler and the derotator both compute ``y = x conj(c + j s)``
+for a tone ``x = a + j b`` and a table entry (c, s):
+
+* ``re = a c + b s`` and ``im = b c - a s``, exact (29 bits).
+* Each part is rounded by 11 bits and saturated to 16 bits.
+
+Reference generator
+-------------------
+
+Each configuration set holds three 40-bit fractions of a turn:
+``ZC_PHASE`` (start phase), ``ZC_STEP`` (start step) and ``ZC_DELTA``
+(step increment).
+For position m of every symbol the reference phase is
+
+.. code-block:: text
+
+   r(0) = ZC_PHASE                   d(0) = ZC_STEP
+   r(m+1) = r(m) + d(m)  mod 2^40     d(m+1) = d(m) + ZC_DELTA  mod 2^40
+
+so the generator restarts at the first tone of each symbol.
+The reference tone is the table entry at r(m), and the descrambled tone is
+the conjugate product of the received tone and that entry.
+A Zadoff-Chu root q of length L with cyclic shift alpha is loaded as
+``ZC_DELTA = -q / L``, ``ZC_STEP = -q / (2 L) + alpha / (2 pi)`` and
+``ZC_PHASE = 0``, each times 2^40 and taken modulo 2^40.
+
+Tone buffer and storage map
+---------------------------
+
+The tone buffer has two banks, each of four ``fakeram_256x128`` SRAMs
+(256 words of 128 bits).
+A bank holds one antenna, 4,096 tones, of which at most 3,264 are used.
+Tones are packed four to a word in position order: position m of symbol s
+goes to word ``w = m div 4`` of that symbol, at bits
+``[32 (m mod 4) + 31 : 32 (m mod 4)]``, with Q in the upper and I in the
+lower half.
+A symbol whose M is not a multiple of 4 has its last word padded with zeros.
+The word count of a symbol is ``W = ceil(M / 4)``.
+
+========  ===================================  ===================
+Comb      SRAM of word w of symbol s           Address
+========  ===================================  ===================
+8         ``s mod 4``                          ``128 (s div 4) + w``
+4         ``s``                                ``w``
+2         ``2 s + (w mod 2)``                  ``w div 2``
+========  ===================================  ===================
+
+In every comb, word w of symbol s and word w of symbol s-1 lie in different
+SRAMs, so the correlator reads both in one cycle.
+Each SRAM's ``ce_in`` is high only for an access.
+The SRAM model leaves read data unknown after a cycle without ``ce_in``, so
+read data is used only in the cycle after a read.
+
+Correlation
+-----------
+
+For pair s (symbols s-1 and s, s = 1 to K-1) the correlator forms, for each
+position m including the padding of the last word,
+
+.. code-block:: text
+
+   p(m) = x(s, m) conj(x(s-1, m))
+   P_re(m) = round(Re p(m) / 8)      P_im(m) = round(Im p(m) / 8)
+   A = saturate40( sum over m of P(m) )
+
+Each part of p(m) needs 33 bits, and is narrowed by 3 bits before it is
+accumulated, so the largest sum (comb 2, full band) is
+1,632 x 2^28 = 2^38.7, inside the accumulator's 2^39.
+The accumulators saturate as a backstop that a legal input never reaches.
+The order of summation does not change the result, so the number of tone
+lanes (``LANES``) changes only the time a pass takes.
+
+A pair's sums stay in the correlator's output register until the CORDIC has
+taken them, and the correlator waits while that register is full, so short
+symbols never overwrite sums that the CORDIC has not read.
+
+CORDIC
+------
+
+The angle of each pair's sums is found by 18 vectoring iterations on 42-bit
+values (two guard bits over the accumulators) and a 24-bit angle register.
+The angle register counts 2^24 steps a turn and wraps.
+
+.. code-block:: text
+
+   x = A_re, y = A_im, z = 0                   (42-bit, sign-extended)
+   if x < 0:  x = -x, y = -y, z = 2^23         (half a turn)
+   for i = 0 to 17:
+     if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + T(i)
+     else:       x, y, z = x - (y >>> i), y + (x >>> i), z - T(i)
+   angle = wrap16(round(z_signed / 256))
+
+``>>>`` is an arithmetic shift, ``T(i) = round(2^24 atan(2^-i) / (2 pi))``,
+and ``z_signed`` is z read as a 24-bit two's complement number.
+The magnitude grows by at most 1.647 x 1.414 = 2.33, which the two guard bits
+hold.
+The angle of pair s is the phase advance from symbol s-1 to symbol s.
+
+Fit
+---
+
+With angles a(1) to a(K-1), as signed 16-bit numbers, the fitter computes
+
+.. code-block:: text
+
+   phase(s) = wrap16( round( sum over j of W(s, j) a(j) / 4096 ) )    s = 0 to K-1
+   cfo      = saturate16( round( sum over j of V(j) a(j) / 4096 ) )
+
+with j from 1 to K-1, one multiply-accumulate a cycle into a 40-bit
+accumulator.
+``W(s, j)`` is weight number ``7 s + (j - 1)`` and ``V(j)`` weight number
+``56 + (j - 1)`` of the antenna's set, so comb 8 takes 63 multiply-accumulates.
+Phases wrap because a sum of several angles can pass half a turn while the
+angle it stands for is small.
+The frequency offset saturates.
+
+Derotation and output
+---------------------
+
+Every tone of symbol s is replaced by its conjugate product with the table
+entry at phase(s).
+The output sends full-band tones k = 0 to T-1, where tone k comes from
+symbol ``S(k mod K)`` at position ``k div K``, and ``S(r)`` is the
+lowest-numbered symbol s < K whose offset is r.
+Where no symbol has offset r, the tones of that residue are sent as zero.
+Beat b carries tones 2b and 2b+1 as ``{q1, i1, q0, i0}``, so an antenna is
+``T / 2`` beats, from 24 (4 resource blocks) to 1,632 (full band).
+``grid_first`` marks beat 0, ``grid_last`` beat T/2 - 1, and ``grid_cfo``
+holds the antenna's frequency offset on every beat.
+
+Antenna sequence and errors
+---------------------------
+
+An antenna starts only on a tone with symbol 0 and index 0, when the block is
+enabled, a set is committed and a bank is free.
+While the block waits for such a tone, every other tone is accepted and
+discarded.
+The expected sequence is symbol 0 to K-1, each with index 0 to M-1, and
+``tone_last`` on the T-th tone alone.
+The antenna ends on whichever comes first: ``tone_last`` or the T-th tone.
+The antenna is broken when a tone's symbol or index differs from the expected
+one, when ``tone_last`` comes before the T-th tone, or when the T-th tone
+lacks ``tone_last``.
+Tones are stored by their place in the sequence, whatever their fields say.
+
+A broken antenna is still sent as a full grid of T/2 beats, with
+``grid_error`` set on every beat, ``grid_data`` zero and ``grid_cfo`` zero.
+The next antenna starts at the next tone with symbol 0 and index 0, so the
+block realigns to the FFT after a dropped tone or a reset in mid-antenna.
+
+Throughput and latency
+----------------------
+
+Receiving an antenna takes T cycles at one tone a cycle.
+Processing it takes the correlation pass, the last CORDIC, the fit and the
+output pass:
+
+=================================  ===========================================
+Step                               Cycles at comb 8, full band, ``LANES`` = 2
+=================================  ===========================================
+Correlation, 7 pairs of 102 words  7 x 408 / 2 = 1,428
+Last CORDIC                        20
+Fit, 63 multiply-accumulates       63 plus pipeline
+Output pass                        1,632 beats
+=================================  ===========================================
+
+Processing, about 3,170 cycles, is shorter than receiving (3,264), so at two
+lanes the block takes one antenna every T cycles, within the 3,400-cycle
+limit.
+The first output beat leaves about 1,540 cycles after the last input tone,
+against the limit of 1,950.
+With one lane the correlation pass doubles, processing exceeds T and the
+input stalls.
+
+The output is one stream in antenna order, so a narrow antenna that follows a
+full-band one waits for that antenna's output pass.
+To keep every antenna within 1,950 cycles, the block withholds
+``tone_ready`` for an antenna's last tone (by the configured count) until the
+other bank is free, or is in its output pass with at most 1,800 beats still
+to send.
+With equal full-band antennas this never stalls.
+The latency limit holds while ``grid_ready`` stays high.
+
+Clocks
+------
+
+========  ========  ===============================  =======================
+Clock     Port      Period                           Domain
+========  ========  ===============================  =======================
+``clk``   ``clk``   904 ps (1.10592 GHz)             Everything but AXI
+``aclk``  ``aclk``  1,808 ps (552.96 MHz)            AXI4-Lite front end
+========  ========  ===============================  =======================
+
+The two clocks come from one root, and every rising edge of ``aclk`` coincides
+with a rising edge of ``clk`` at the ports.
+Paths between them are timed as single-cycle paths and need no synchronizer.
+The clock trees of the two are balanced against each other.
+
+Because ``clk`` sees every ``aclk`` signal for two of its cycles, the
+register file acts on a request only in the ``clk`` cycle that ends on an
+``aclk`` edge (the phase cycle).
+A register toggled by every ``aclk`` edge and sampled by ``clk`` marks it:
+the phase cycle is the one in which the toggle equals its ``clk`` sample.
+A response from the register file changes only at the end of a phase cycle,
+so it is stable for a whole ``aclk`` cycle before the front end takes it.
+
+Resets
+------
+
+=============  ========  ========================================================
+Reset          Domain    Behaviour
+=============  ========  ========================================================
+``rst_n``      ``clk``   Datapath, banks and register file. Synchronized into
+                         ``aclk`` (two stages), which closes the AXI front end,
+                         then applied to the core from a ``clk`` register
+``aresetn``    ``aclk``  AXI front end only. Asserted asynchronously, released
+                         through a two-stage reset synchronizer
+=============  ========  ========================================================
+
+Both resets are active low and need both clocks running.
+``rst_n`` must stay low for at least 8 ``aclk`` cycles (16 ``clk`` cycles) and
+``aresetn`` for at least 4 ``aclk`` cycles.
+At power-up both are asserted.
+
+``rst_n`` is taken into the ``aclk`` domain first, so that the AXI front end
+closes its ready outputs before the register file is cleared.
+The core reset is asserted from a ``clk`` register one cycle after the
+front end closes, at most 3 ``aclk`` cycles after ``rst_n`` falls, and
+released the same way once ``rst_n`` has been high for 2 ``aclk`` cycles.
+The front end opens again one ``aclk`` cycle after the core reset releases.
+An access that the front end has accepted but not answered when it closes is
+answered with SLVERR and has no effect.
+This keeps every flip-flop that the live ``aclk`` domain samples free of an
+asynchronous edge.
+
+``rst_n`` alone clears the datapath, both banks, every antenna in flight and
+the register file, configuration included.
+No tone is accepted and no beat is sent while it is active, and
+``grid_valid`` falls with it.
+The AXI front end keeps its state and answers every access with SLVERR until
+the core is out of reset.
+
+``aresetn`` alone clears the AXI protocol state.
+Requests that the front end passes to the register file are cleared
+synchronously on ``aclk``, so an ``aresetn`` edge can never half-write a
+register.
+An access caught by ``aresetn`` gets no response, and its effect is lost or
+complete.
+Configuration and traffic are not touched.
+
+In ``scan_mode`` both resets are held inactive inside the block, so that scan
+shift is not disturbed.
+
+Modes
+-----
+
+=========  ====================  ==============================================
+Mode       Constraints           Use
+=========  ====================  ==============================================
+``func``   constraints/func.sdc  Mission mode, ``scan_mode`` and ``scan_en`` at 0
+``shift``  constraints/shift.sdc Scan shift at 200 MHz on 16 chains,
+                                 ``scan_mode`` and ``scan_en`` at 1
+=========  ====================  ==============================================
+
+In ``shift`` both clock ports are driven by one 200 MHz waveform.
+``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
+
+Power
+-----
+
+There is one supply, VDD and VSS.
+Every power target is judged at SS, 0.63 V, 100 C, where leakage is about
+12 times that at TT, so SLVT is used only where a path needs it.
+Clock gating is in two levels: a gate at each unit's clock root that closes
+whenever the unit has no work, and gates that synthesis infers from register
+enables.
+Only the sequencer's state, the reset synchronizers and the phase flag run
+ungated.
+Each multiplier's input registers hold their value while the lane is idle, so
+no gate sits in the path from an SRAM to a multiplier.
+Each SRAM's ``ce_in`` is high only for an access.
+
+The testbench defines three workloads for standard-cell power (total less
+the SRAMs' 3 mW each):
+
+=============  =============================================  ===============
+Workload       Traffic                                        Limit
+=============  =============================================  ===============
+Full load      Six antennas, 272 RB, comb 8, ``grid_ready``   Reference
+               high (run ``test=workload``)
+Quarter load   68 RB, comb 4, one antenna every 3,400 cycles  40% of full
+Idle           Clocks running after configuration, no tones   15% of full
+=============  =============================================  ===============
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, sized so that standard
+cells (with scan) and SRAMs fill 53% of the core after placement.
+The eight SRAMs (16.72 x 84 um, pins on one long edge) stand in one row
+against the north edge of the core, in four facing pairs.
+Pair i holds SRAM i of bank 0, mirrored, and SRAM i of bank 1, with a
+channel of about 14 um between their pin edges for the pair's address,
+write data and read capture registers and the bank read mux.
+
+Data flows west to east beneath the row: ingress, reference generator,
+descrambler and bank writer in the west, the correlator, CORDIC, fitter and
+register file in the centre near the AXI pins, and the derotator,
+interleaver and output registers in the east.
+Tone input pins are on the west edge, grid output pins on the east edge, and
+AXI4-Lite, scan, clocks and resets on the south edge, clocks and resets near
+its centre.
+
+Signals route on M1 to M7.
+Power uses M1 rails, M8 and M9 straps (denser over the SRAM row), and a macro
+grid that joins the SRAMs' M4 supply pins.
+Static IR drop stays within 3% on each rail, counting 3 mW for each SRAM,
+with each rail fed only at the M9 points under its bumps (16 um pads, 50 um
+pitch a rail, staggered).
+The SRAM clock pins are tapped earlier than their channel registers by about
+50 ps, the SRAMs' input hold time, so that hold needs few buffers.
