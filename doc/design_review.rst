@@ -1,0 +1,128 @@
+Plan review
+===========
+
+The plan was reviewed against the requirements before design work began,
+by readers who had no part in it.
+Each fault below was shown with a worked case, the plan was corrected, and
+the last column names the test or run that covers the fix.
+Rows R11 to R13 come from a second reading of the plan and the requirements.
+Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Comb 2 at full band sums 1,632 products of up to 2^31 each, 2^41.7
+       against a 40-bit accumulator. Tones of I = Q = 16384 with equal
+       symbols wrap the real sum negative, and the angle reads half a turn.
+     - high
+     - Each lane's product is rounded by 3 bits before it is accumulated,
+       the accumulators saturate, and the CORDIC has two guard bits.
+     - Run ``fullscale`` (comb 2 and comb 8, full band, full-scale tones)
+       against the model
+   * - R2
+     - ``clk`` samples an ``aclk`` request twice, so a commit is applied twice
+       and flips back, a write-one-to-clear bit clears an event that arrived
+       in between, and a one-cycle response is gone before ``aclk`` takes it.
+     - high
+     - A phase flag from an ``aclk`` toggle lets the register file act only
+       in the ``clk`` cycle that ends on an ``aclk`` edge, and its response
+       holds until the next such edge.
+     - Run ``axi`` (commit, write-one-to-clear and status reads at both
+       ``clk`` phases)
+   * - R3
+     - A 4-RB antenna that follows a full-band one waits for the whole
+       output pass, over 3,000 cycles of latency against 1,950.
+     - high
+     - The last tone of an antenna is held back until the other bank is free
+       or has at most 1,800 beats left to send.
+     - Run ``mixed`` (272, 4, 68 and 272 RB), which asserts every antenna's
+       latency
+   * - R4
+     - In the flow a clock gate with its test enable held at 1 passes no
+       edge, so the scan paths of gated registers are never timed and fail
+       hold at FF.
+     - high
+     - The flow's constraints leave ``scan_en`` free, and only sign-off holds
+       it by case analysis.
+     - Sign-off hold in ``shift`` at FF, and the scan shift simulation
+       through all 16 chains
+   * - R5
+     - The kit's SRAM model ORs each write into the old word, so a reused
+       bank returns the OR of two antennas.
+     - medium
+     - The project's own SRAM model replaces the word, and every simulation
+       uses it.
+     - Every multi-antenna run, which reuses each bank at least twice
+   * - R6
+     - With ``rst_n`` low and ``aresetn`` high, a weight write is answered
+       OKAY while the register file is in reset, and an ``aresetn`` edge
+       can clear a request's address and data at different times.
+     - medium
+     - The front end closes while the core is in reset and answers SLVERR
+       to an access caught by it. Requests into the register file clear
+       synchronously on ``aclk``.
+     - Run ``resets`` (each reset alone in mid-traffic, an access in the
+       first cycle after each)
+   * - R7
+     - At 4 RB and comb 8 a pair ends every 3 cycles and an angle takes
+       about 20, so pair 2's sums overwrite pair 1's.
+     - medium
+     - A pair's sums stay in the correlator's output register until the
+       CORDIC takes them, and the correlator waits meanwhile.
+     - Run ``narrow`` (4 RB at each comb) against the model
+   * - R8
+     - At SS and 100 C an SLVT gate leaks 78 nW against 12 nW in LVT, so
+       idle power reaches 20% of full load at 32% SLVT.
+     - medium
+     - SLVT only where a path needs it, and only the sequencer, the reset
+       synchronizers and the phase flag ungated.
+     - Power of the three workloads on the placed and routed netlists
+   * - R9
+     - One feed point a bump gives about 2.7% of IR drop before the block's
+       own share.
+     - medium
+     - Feed each rail at the M9 points under its 16 um pads, with denser M8
+       and M9 straps over the SRAM row.
+     - Sign-off ``ir`` with those sources
+   * - R10
+     - The SRAM inputs need 50 ps of hold, about five buffers on each of
+       1,104 inputs.
+     - low
+     - The SRAM clock pins are tapped earlier than their channel registers.
+     - Hold buffer count and SRAM pin slack in the clock-tree run record
+   * - R11
+     - Comb 8 with an offset of 0.1 turn a symbol gives a fitter sum of
+       0.7 turn for symbol 7. Saturated to 16 bits it reads just under half a
+       turn, and every tone of that symbol is turned 72 degrees wrong.
+     - high
+     - Phases and angles wrap (modulo 2^16) after rounding in the fitter,
+       CORDIC and table addressing. Amplitudes, sums and ``grid_cfo`` still
+       saturate.
+     - Run ``phase_wrap`` against the model, and the model's own check of
+       the recovered offset
+   * - R12
+     - ``rst_n`` falling just before an ``aclk`` edge clears the register
+       file's response while live ``aclk`` registers capture it, and a
+       ready gated by the raw reset can fall in mid-cycle and lose a
+       response.
+     - high
+     - ``rst_n`` is synchronized into ``aclk`` first. The front end closes
+       and answers SLVERR there, and the core reset is then asserted from a
+       ``clk`` register, so no live register sees an asynchronous edge.
+     - Run ``resets`` (``rst_n`` alone during AXI traffic), and sign-off
+       ``crossings``
+   * - R13
+     - After a reset of ``rst_n`` alone in mid-antenna, or a dropped tone,
+       a count of tones from the wrong start misaligns every later antenna.
+     - medium
+     - An antenna starts only on symbol 0, index 0, and ends on
+       ``tone_last`` or the configured count, whichever comes first. A
+       broken antenna is sent as a full grid with ``grid_error``.
+     - Runs ``malformed`` and ``resets`` against the model
