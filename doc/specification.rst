@@ -112,9 +112,11 @@ For position m of every symbol the reference phase is
 so the generator restarts at the first tone of each symbol.
 The reference tone is the table entry at r(m), and the descrambled tone is
 the conjugate product of the received tone and that entry.
-A Zadoff-Chu root q of length L with cyclic shift alpha is loaded as
-``ZC_DELTA = -q / L``, ``ZC_STEP = -q / (2 L) + alpha / (2 pi)`` and
-``ZC_PHASE = 0``, each times 2^40 and taken modulo 2^40.
+A Zadoff-Chu root q of length L with cyclic shift alpha, whose phase is
+``-q m (m + 1) / (2 L)`` turns, is loaded as
+``ZC_DELTA = -q / L``, ``ZC_STEP = -q / L + alpha / (2 pi)`` and
+``ZC_PHASE = 0``, each times 2^40, rounded to the nearest integer and taken
+modulo 2^40.
 
 Tone buffer and storage map
 ---------------------------
