@@ -1,0 +1,98 @@
+# Tools of the flow: synthesis, place and route, equivalence
+
+SYNTH = gatesyn
+PNR = laypnr
+EQUIV = eqcheck
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | tail -1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# Synthesis
+SYNTH_EFFORT = medium
+SYNTH_LATE_ENDS = u_csr.resp_rdata*
+SYNTH_SETTINGS = $(SYNTH_VERSION) LANES=$(LANES) $(SYNTH_EFFORT) $(SYNTH_LATE_ENDS) $(SLOW_LIBS)
+
+$(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) FORCE
+	$(call input_hash,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha
+	@echo "synthesis: LANES=$(LANES), $(THREADS) threads"
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES=$(RTL_LIST) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_ENDS="$(SYNTH_LATE_ENDS)" \
+	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
+
+# Place and route: one stage a script, each from the last stage's database
+PNR_RUN = $(PIN) $(PNR) -threads $(THREADS) -exit
+
+$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha
+	@echo "floorplan"
+	NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -h "^cells\|^die" $(@D)/floorplan.log
+
+$(FLOW_DIR)/pdn/inputs.sha: $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha
+	@echo "power grid"
+	INPUT=$(FLOORPLAN_DB) OUTPUT=$@ $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+
+$(FLOW_DIR)/scan/inputs.sha: $(PDN_DB) flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(SCAN_DB): $(FLOW_DIR)/scan/inputs.sha
+	@echo "scan flops"
+	INPUT=$(PDN_DB) OUTPUT=$@ $(PNR_RUN) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	@grep -h "^scan:" $(@D)/scan.log
+
+$(FLOW_DIR)/place/inputs.sha: $(SCAN_DB) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
+	@echo "placement"
+	INPUT=$(SCAN_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@grep -h "^placed:" $(@D)/place.log
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+# Timing in each mode; a constraint that matches nothing stops the run
+$(FLOW_DIR)/place/%.txt: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON)
+	INPUT=$(PLACED_DB) SDC=constraints/$*.sdc MODE=$* OUTPUT=$@ \
+	$(PIN) $(PNR) -threads $(THREADS) --no-guess -exit flow/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	@cat $@
+
+# Equivalence of the placed netlist with the RTL, in functional mode: scan_en
+# held at 0 and the scan outputs taken off both sides. The checker refuses
+# links and inputs in its own folder, so it runs in the real build folder.
+EQUIV_DIR = $(FLOW_DIR)/eqcheck
+.PHONY: eqcheck
+eqcheck: $(EQUIV_DIR)/pass
+$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk
+	@echo "equivalence: placed netlist against the RTL"
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	sed -e '/^ *scan_out, *$$/d' -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages', 'in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	@tail -3 $(EQUIV_DIR)/eqcheck.log
+	touch $@
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
