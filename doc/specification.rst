@@ -318,10 +318,14 @@ At power-up both are asserted.
 
 ``rst_n`` is taken into the ``aclk`` domain first, so that the AXI front end
 closes its ready outputs before the register file is cleared.
-The core reset is asserted from a ``clk`` register one cycle after the
-front end closes, at most 3 ``aclk`` cycles after ``rst_n`` falls, and
-released the same way once ``rst_n`` has been high for 2 ``aclk`` cycles.
-The front end opens again one ``aclk`` cycle after the core reset releases.
+Two ``aclk`` stages synchronize it, and a third delays it by one more
+``aclk`` cycle.
+The front end closes when the second stage falls.
+The core reset is a ``clk`` register loaded from the third stage, so it is
+asserted 2.5 to 3.5 ``aclk`` cycles (5 to 7 ``clk`` cycles) after ``rst_n``
+falls, and released as long after ``rst_n`` rises.
+The front end opens again once both stages are high and the core reset has
+released.
 An access that the front end has accepted but not answered when it closes is
 answered with SLVERR and has no effect.
 This keeps every flip-flop that the live ``aclk`` domain samples free of an
@@ -329,8 +333,11 @@ asynchronous edge.
 
 ``rst_n`` alone clears the datapath, both banks, every antenna in flight and
 the register file, configuration included.
-No tone is accepted and no beat is sent while it is active, and
-``grid_valid`` falls with it.
+Until the core reset is asserted the datapath runs on, so a tone can still be
+taken and a beat sent in the first 7 ``clk`` cycles after ``rst_n`` falls.
+From then on, and until ``rst_n`` has been high for 7 ``clk`` cycles, no tone
+is accepted and no beat is sent.
+``grid_valid`` falls with the core reset, withdrawing a beat on offer.
 The AXI front end keeps its state and answers every access with SLVERR until
 the core is out of reset.
 
