@@ -16,21 +16,23 @@ set_dont_use {
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
-# Read the file list
+# Read the file list; its paths count from the copy of the sources that the
+# flow takes at the start of the run
+set root $::env(SYNTH_ROOT)
 set files {}
 set includes {}
-set listed [open $::env(SYNTH_FILES)]
+set listed [open [file join $root $::env(SYNTH_FILES)]]
 foreach line [split [read $listed] "\n"] {
   set line [string trim [regsub {(//|#).*$} $line ""]]
   if {$line eq ""} continue
-  if {[regexp {^\+incdir\+(.*)$} $line -> folder]} {
-    lappend includes {*}[split [string trimright $folder +] +]
+  if {[regexp {^\+incdir\+(.*)$} $line -> folders]} {
+    foreach folder [split [string trimright $folders +] +] {
+      lappend includes [file join $root $folder]
+    }
   } elseif {[regexp {^-I(.*)$} $line -> folder]} {
-    lappend includes [string trim $folder]
-  } elseif {[file exists $line]} {
-    lappend files $line
+    lappend includes [file join $root [string trim $folder]]
   } else {
-    lappend files [file join [file dirname $::env(SYNTH_FILES)] $line]
+    lappend files [file join $root $line]
   }
 }
 close $listed

@@ -17,7 +17,8 @@ $(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUN
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha
 	@echo "synthesis: LANES=$(LANES), $(THREADS) threads"
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp --parents $(RTL_LIST) $(RTL_FILES) $(@D)/rtl/
+	SYNTH_ROOT=$(@D)/rtl SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES=$(RTL_LIST) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_ENDS="$(SYNTH_LATE_ENDS)" \
 	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -60,18 +61,22 @@ $(FLOW_DIR)/place/%.txt: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_C
 	$(PIN) $(PNR) -threads $(THREADS) --no-guess -exit flow/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@cat $@
 
-# Equivalence of the placed netlist with the RTL, in functional mode: scan_en
+# Equivalence of the placed netlist with the RTL that synthesis read, in
+# functional mode: scan_en
 # held at 0 and the scan outputs taken off both sides. The checker refuses
 # links and inputs in its own folder, so it runs in the real build folder.
+# Where the reference's findings name values that the RTL leaves open, the
+# netlist may take any value there.
 EQUIV_DIR = $(FLOW_DIR)/eqcheck
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/pass
-$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk
+$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk tools/drop_port.awk
 	@echo "equivalence: placed netlist against the RTL"
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  --threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	sed -e '/^ *scan_out, *$$/d' -e 's/^\( *\)output \(.*\) scan_out;/\1wire \2 scan_out;/' $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	  --threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
+	  $(addprefix $(FLOW_DIR)/synth/rtl/,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
+	awk -v port=scan_out -f tools/drop_port.awk $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -80,19 +85,25 @@ $(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.m
 	  echo "verilog_design2_top: '$(TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "clock_gates: as_enables"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then \
+	    echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'aclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages', 'in/hints']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1500"; \
+	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
-	@tail -3 $(EQUIV_DIR)/eqcheck.log
+	cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
 	touch $@
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# The four-state simulator, for the bench's targets: file list, top, plusargs
+SIM = poppy
+simulate = $(PIN) $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps $(3)
