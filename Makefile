@@ -1,0 +1,67 @@
+# Focsani-SDC build
+
+BUILD = build
+FLOW_DIR = $(BUILD)/flow
+THREADS = 8
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+
+include flow/config.mk
+export PLATFORM_DIR SLOW_LIBS
+RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST))
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/config.mk
+
+# Stage results
+SYNTH_NETLIST = $(FLOW_DIR)/synth/$(TOP).v
+FLOORPLAN_DB = $(FLOW_DIR)/floorplan/floorplan.odb
+PDN_DB = $(FLOW_DIR)/pdn/pdn.odb
+SCAN_DB = $(FLOW_DIR)/scan/scan.odb
+PLACED_DB = $(FLOW_DIR)/place/placed.odb
+PLACED_DEF = $(FLOW_DIR)/place/placed.def
+PLACED_NETLIST = $(FLOW_DIR)/place/placed.v
+TIMING = $(FLOW_DIR)/place/func.txt $(FLOW_DIR)/place/shift.txt
+
+.PHONY: all ci bench-check synth floorplan pdn scan place timing flow early check-floorplan images clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+# Rewrite a stage's input hash only when it changes, so that make reruns a stage
+# on the content of its inputs and settings, not on their dates
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+include tools/tools.mk
+-include tests/tests.mk
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+place: $(PLACED_DB)
+timing: $(TIMING)
+flow: timing images
+
+# Sign-off before routing: constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+images: $(FLOW_DIR)/place/placed.png
+$(FLOW_DIR)/place/placed.png: $(PLACED_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
+
+# The bench, then the flow through placement with its checks
+bench-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: bench-check timing eqcheck early check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,20 @@
+# Flow configuration
+
+TOP = focsani
+LANES ?= 2
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+            SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+
+# Slow libraries: LVT first, which gives the flops and clock buffers, then RVT
+# and SLVT, and the SRAM last
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_KINDS)))) \
+            $(LIB_DIR)/fakeram_256x128.lib
+
+# Sources and constraints
+RTL_LIST = rtl/$(TOP).f
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc

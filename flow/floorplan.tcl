@@ -1,0 +1,147 @@
+# Floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design_top
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc master_area {name} {
+  global dbu
+  set master [[ord::get_db] findMaster $name]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Add up cells and SRAMs, with the area that scan will add
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+array set swaps $scan_flop_swaps
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {[info exists swaps($name)]} {
+    set scan_area [expr {$scan_area + [master_area $swaps($name)] - $area}]
+  } elseif {$name in $scan_mux_flops} {
+    set scan_area [expr {$scan_area + [master_area $scan_mux_master]}]
+  }
+}
+set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
+puts [format "cells %.1f um2, scan %.1f um2, SRAMs %.1f um2" $cell_area $scan_area $macro_area]
+
+# Size the core for the target utilization, taps included; the die is twice as
+# wide as tall, so the core is wider than twice its height by the margins
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    set row_height [expr {[$site getHeight] / double($dbu)}]
+  }
+}
+set tap_area [master_area $tap_master]
+set tap_share 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_area [expr {($placed_area + $macro_area) / ($utilization_target - $tap_share)}]
+  set margin_width [expr {($die_aspect - 1) * 2 * $core_margin}]
+  set core_height [expr {(-$margin_width + sqrt($margin_width ** 2 + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+  set core_width [expr {$die_aspect * $core_height + $margin_width}]
+  set taps_per_row [expr {$core_width / $tap_distance + 2}]
+  set tap_share [expr {$taps_per_row * $tap_area / ($core_width * $row_height)}]
+}
+
+# Snap the core to whole rows and the die to the placement grid
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {$die_aspect * $die_height}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height [expr {$die_width - 2 * $core_margin}] $core_height $rows]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Find the SRAMs by name: bank 0 and bank 1 of each index form a facing pair
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {u_sram_b([01])_([0-9]+)[./]u_macro$} [$inst getName] -> bank index]} {
+    fail "SRAM [$inst getName] is not named u_sram_b<bank>_<index>"
+  }
+  dict set srams $index $bank [$inst getName]
+}
+set pairs [lsort -integer [dict keys $srams]]
+if {[llength $pairs] != 4} {
+  fail "expected four SRAM pairs, found [llength $pairs]"
+}
+
+# Place the pairs along the north edge, one to each quarter of the core, pins
+# facing across the channel: bank 0 mirrored on the west, bank 1 on the east
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set quarter [expr {($core_right - $core_left) / [llength $pairs]}]
+set sram_bottom [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
+foreach index $pairs {
+  set pair_left [expr {$core_left + ($index + 0.5) * $quarter - $pair_width / 2}]
+  set west [expr {round($pair_left / 0.054) * 0.054}]
+  set east [expr {round(($pair_left + $sram_width + $sram_channel) / 0.054) * 0.054}]
+  place_macro -macro_name [dict get $srams $index 0] -location [list $west $sram_bottom] -orientation MY
+  place_macro -macro_name [dict get $srams $index 1] -location [list $east $sram_bottom] -orientation R0
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps, with rows cut around the SRAMs
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface: tone input west and grid output east beneath the SRAM row,
+# AXI4-Lite and scan south on either side of the clocks and resets in the middle
+proc ports_like {patterns} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+set lower_band [expr {$sram_bottom - $macro_halo}]
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [ports_like tone_*] -region left:[format %.3f-%.3f $core_bottom $lower_band]
+set_io_pin_constraint -pin_names [ports_like grid_*] -region right:[format %.3f-%.3f $core_bottom $lower_band]
+set_io_pin_constraint -pin_names [ports_like {clk aclk rst_n aresetn}] -region bottom:[format %.3f-%.3f [expr {$middle - 4}] [expr {$middle + 4}]]
+set_io_pin_constraint -pin_names [ports_like s_axi_*] -region bottom:[format %.3f-%.3f [expr {0.25 * $die_width}] [expr {$middle - 5}]]
+set_io_pin_constraint -pin_names [ports_like scan_*] -region bottom:[format %.3f-%.3f [expr {$middle + 5}] [expr {0.75 * $die_width}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Save
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def

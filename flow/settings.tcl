@@ -1,0 +1,57 @@
+# Flow settings
+
+# Outline
+set design_top focsani
+set utilization_target 0.53
+set die_aspect 2.0
+set core_margin 2.16
+
+# Growth of the cell area from the scan netlist to the end of placement, from
+# repair buffers; checked against each placed run
+set placement_growth 1.04
+
+# SRAM row
+set sram_master fakeram_256x128
+set sram_channel 14.0
+set macro_halo 2.0
+
+# Rows and taps
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Scan
+set scan_chains 16
+set scan_flop_swaps {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set scan_mux_flops {DFFASRHQNx1_ASAP7_75t_L}
+set scan_mux_master AO22x1_ASAP7_75t_L
+set scan_inverter_master INVx2_ASAP7_75t_L
+set scan_output_master AND2x2_ASAP7_75t_L
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_excluded {u_reset.u_*_sync.*}
+
+# Power grid: bumps of each rail on a 50 um pitch, staggered, land on the M9 straps
+set bump_pitch 50.0
+set bump_offset 12.5
+set top_strap_width 1.6
+
+# Placement
+set place_density 0.60
+set repair_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
+}

@@ -1,0 +1,33 @@
+# Libraries for every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+set flow_folder [file dirname [info script]]
+
+# Read the physical views when a stage starts from a netlist
+proc read_views {} {
+  global platform
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+}
+
+# Slow corner, LVT first, the SRAM last
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+
+# Wire values of the platform
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Stop on a failed check
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}

@@ -1,0 +1,57 @@
+# Timing of a placed design in one mode
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+set_wire_values
+estimate_parasitics -placement
+check_run {clocked timed}
+
+set mode $::env(MODE)
+set report [file rootname $::env(OUTPUT)]
+
+# Every endpoint timed
+with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+if {[string trim $gaps] ne ""} {
+  puts $gaps
+  fail "$mode: constraints leave gaps"
+}
+
+# Figures
+set setup_slack [sta::worst_slack -max]
+set setup_total [sta::total_negative_slack -max]
+set hold_slack [sta::worst_slack -min]
+set hold_total [sta::total_negative_slack -min]
+set figures [open $::env(OUTPUT) w]
+puts $figures [format "mode %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f hold_tns_ps %.1f" \
+  $mode $setup_slack $setup_total $hold_slack $hold_total]
+close $figures
+puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+  $mode $setup_slack $setup_total $hold_slack $hold_total]
+
+# Failing endpoints by unit
+with_output_to_variable ends {report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end}
+set units {}
+foreach line [split $ends "\n"] {
+  if {[regexp {^(\S+)\s.*\s(-[0-9.]+)\s+\(VIOLATED\)} $line -> end slack]} {
+    set unit [lindex [split $end ./] 0]
+    if {![dict exists $units $unit]} {
+      dict set units $unit [list 0 0.0 0.0]
+    }
+    lassign [dict get $units $unit] count worst total
+    dict set units $unit [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+  }
+}
+set summary [open $report.units.txt w]
+puts $summary [format "%-24s %8s %10s %12s" unit ends worst_ps total_ps]
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] count worst total
+  puts $summary [format "%-24s %8d %10.1f %12.1f" $unit $count $worst $total]
+}
+close $summary
+
+# Worst paths
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $report.setup.txt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt

@@ -1,0 +1,327 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc microns {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+proc judge {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+judge [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
+  [format "outline %.2f x %.2f um, %.3f times as wide as tall" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Utilization of the core by cells, taps and SRAMs
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+set counts [dict create all 0 SLVT 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    dict incr counts all
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      dict incr counts SLVT
+    }
+  }
+}
+set utilization [expr {100 * $used / $core_area}]
+judge [expr {abs($utilization - 100 * $utilization_target) <= 2.0}] \
+  [format "utilization %.1f%% against %.0f%%" $utilization [expr {100 * $utilization_target}]]
+set slvt [expr {100.0 * [dict get $counts SLVT] / [dict get $counts all]}]
+judge [expr {$slvt <= 32.0}] [format "SLVT %.1f%% of %d cells, at most 32%%" $slvt [dict get $counts all]]
+
+# SRAMs: one row against the north core edge, four facing pairs from west to east
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {![regexp {u_sram_b([01])_([0-9]+)[./]u_macro$} [$inst getName] -> bank index]} {
+    judge 0 "SRAM [$inst getName] is named u_sram_b<bank>_<index>"
+    continue
+  }
+  dict set srams $index $bank $inst
+}
+judge [expr {[dict size $srams] == 4}] "[dict size $srams] SRAM pairs"
+set previous_east -1
+foreach index [lsort -integer [dict keys $srams]] {
+  foreach bank {0 1} {
+    if {![dict exists $srams $index $bank]} {
+      judge 0 "SRAM u_sram_b${bank}_$index is there"
+      continue
+    }
+    set inst [dict get $srams $index $bank]
+    set box [$inst getBBox]
+    set wanted [expr {$bank == 0 ? "MY" : "R0"}]
+    judge [expr {[$inst getOrient] eq $wanted && [$inst isFixed]}] \
+      "u_sram_b${bank}_$index placed and fixed in [$inst getOrient], pins facing the channel ($wanted)"
+    judge [expr {[$core yMax] - [$box yMax] < 0.3 * $dbu && [$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] \
+      [format "u_sram_b%d_%d against the north core edge, %.2f um below it" $bank $index [microns [expr {[$core yMax] - [$box yMax]}]]]
+  }
+  if {[dict exists $srams $index 0] && [dict exists $srams $index 1]} {
+    set west [[dict get $srams $index 0] getBBox]
+    set east [[dict get $srams $index 1] getBBox]
+    set channel [microns [expr {[$east xMin] - [$west xMax]}]]
+    judge [expr {abs($channel - $sram_channel) <= 1.0}] [format "pair %d channel %.2f um" $index $channel]
+    judge [expr {[$west xMin] > $previous_east}] "pair $index east of the pair before it"
+    set previous_east [$east xMax]
+  }
+}
+
+# Keep-outs: no cell within the halo of an SRAM
+set intruders 0
+set halo [expr {round($macro_halo * $dbu) - 1}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set cell [$other getBBox]
+    if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+judge [expr {$intruders == 0}] "$intruders cells within $macro_halo um of an SRAM"
+
+# Pins by interface
+proc edge_of {bterm} {
+  global die
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+  }
+  return none
+}
+set misplaced {}
+set far {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -glob $name {
+    tone_* { set wanted west }
+    grid_* { set wanted east }
+    default { set wanted south }
+  }
+  if {[edge_of $bterm] ne $wanted} {
+    lappend misplaced $name
+  }
+  if {$name in {clk aclk rst_n aresetn}} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {abs([microns [expr {[$box xMin] + [$box xMax]}]] / 2 - $die_width / 2) > 10} {
+      lappend far $name
+    }
+  }
+}
+judge [expr {[llength $misplaced] == 0}] "pins on their edges: tone west, grid east, AXI4-Lite and scan south [lrange $misplaced 0 4]"
+judge [expr {[llength $far] == 0}] "clocks and resets within 10 um of the south centre $far"
+
+# Routing layers of the flow's settings
+judge [expr {[lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"}] \
+  "signals and clocks route up to M7 ($signal_layers, clocks $clock_layers)"
+set wires_above 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+      incr wires_above
+    }
+  }
+}
+judge [expr {$wires_above == 0}] "$wires_above signal wire shapes above M7"
+
+# Scan chains. Each scan input, lockup latch and output gate is traced back
+# through buffers and inverters to the register or port that feeds it; then each
+# chain is walked from its scan input to its output gate.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc upstream {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+proc downstream {net pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        return [[$iterm getInst] getName]
+      }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return none
+    }
+    set net $next
+  }
+  return none
+}
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return unknown
+}
+proc excluded {name} {
+  foreach pattern $::scan_excluded {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Successors: what each register, latch or port feeds on the chains
+set next {}
+set outputs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SI] getNet]
+  } elseif {[string match scan_mux_* $name]} {
+    set net [[$inst findITerm A2] getNet]
+    set name [downstream [[$inst findITerm Y] getNet] D]
+  } elseif {[string match scan_lockup_* $name]} {
+    set net [[$inst findITerm D] getNet]
+  } elseif {[string match scan_out_gate_* $name]} {
+    foreach pin {A B} {
+      set source [upstream [[$inst findITerm $pin] getNet]]
+      if {$source eq "scan_mode"} {
+        dict set outputs $name [downstream [[$inst findITerm Y] getNet] none]
+      } else {
+        set net [[$inst findITerm $pin] getNet]
+      }
+    }
+  } else {
+    continue
+  }
+  dict lappend next [expr {$net eq "NULL" ? "none" : [upstream $net]}] $name
+}
+
+set lengths {}
+set on_chains 0
+set bad_links {}
+set synchronizers {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set current "scan_in\[$chain\]"
+  set length 0
+  set domain ""
+  set latched 0
+  set ended 0
+  while {1} {
+    set successors [expr {[dict exists $next $current] ? [dict get $next $current] : {}}]
+    if {[llength $successors] != 1} {
+      lappend bad_links "chain $chain after $current: [llength $successors] successors"
+      break
+    }
+    set current [lindex $successors 0]
+    if {[string match scan_out_gate_* $current]} {
+      set ended [expr {[dict exists $outputs $current] && [dict get $outputs $current] eq "scan_out\[$chain\]"}]
+      break
+    }
+    if {[string match scan_lockup_* $current]} {
+      set latched 1
+      continue
+    }
+    set inst [$block findInst $current]
+    if {[excluded $current]} {
+      lappend synchronizers $current
+    }
+    set source [clock_source $inst]
+    if {$domain ne "" && $source ne $domain && !$latched} {
+      lappend bad_links "chain $chain: $domain to $source without a lockup latch at $current"
+    }
+    set domain $source
+    set latched 0
+    incr length
+    if {$length > 100000} break
+  }
+  judge $ended "chain $chain: $length registers, ends in scan_out\[$chain\] gated by scan_mode"
+  lappend lengths $length
+  incr on_chains $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[llength $lengths]} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  judge [expr {$longest - $shortest <= 2}] "chain lengths $shortest to $longest"
+}
+judge [expr {[llength $bad_links] == 0}] "every link a scan input, latches at clock changes [lrange $bad_links 0 3]"
+judge [expr {[llength $synchronizers] == 0}] "no synchronizer flop on a chain [lrange $synchronizers 0 3]"
+judge [expr {$on_chains >= $scan_flops}] "$on_chains registers on chains, $scan_flops scan flops"
+
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
