@@ -13,3 +13,8 @@ sdc = "constraints/func.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/shift.sdc"
+
+# Placed design, until the flow routes
+[files]
+synth = "build/flow/synth/focsani.v"
+def = "build/flow/place/placed.def"
