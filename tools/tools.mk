@@ -17,8 +17,8 @@ $(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUN
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha
 	@echo "synthesis: LANES=$(LANES), $(THREADS) threads"
-	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp --parents $(RTL_LIST) $(RTL_FILES) $(@D)/rtl/
-	SYNTH_ROOT=$(@D)/rtl SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
+	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp --parents $(RTL_LIST) $(RTL_FILES) $(@D)/rtl/
+	@SYNTH_ROOT=$(@D)/rtl SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES=$(RTL_LIST) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_ENDS="$(SYNTH_LATE_ENDS)" \
 	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -31,33 +31,33 @@ $(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COM
 	$(call input_hash,$(PNR_VERSION))
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha
 	@echo "floorplan"
-	NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	@grep -h "^cells\|^die" $(@D)/floorplan.log
 
 $(FLOW_DIR)/pdn/inputs.sha: $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(PDN_DB): $(FLOW_DIR)/pdn/inputs.sha
 	@echo "power grid"
-	INPUT=$(FLOORPLAN_DB) OUTPUT=$@ $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
+	@INPUT=$(FLOORPLAN_DB) OUTPUT=$@ $(PNR_RUN) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || { tail -20 $(@D)/pdn.log; exit 1; }
 
 $(FLOW_DIR)/scan/inputs.sha: $(PDN_DB) flow/scan.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(SCAN_DB): $(FLOW_DIR)/scan/inputs.sha
 	@echo "scan flops"
-	INPUT=$(PDN_DB) OUTPUT=$@ $(PNR_RUN) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
+	@INPUT=$(PDN_DB) OUTPUT=$@ $(PNR_RUN) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
 	@grep -h "^scan:" $(@D)/scan.log
 
 $(FLOW_DIR)/place/inputs.sha: $(SCAN_DB) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
 	@echo "placement"
-	INPUT=$(SCAN_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	@INPUT=$(SCAN_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	@grep -h "^placed:" $(@D)/place.log
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
 $(FLOW_DIR)/place/%.txt: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON)
-	INPUT=$(PLACED_DB) SDC=constraints/$*.sdc MODE=$* OUTPUT=$@ \
+	@INPUT=$(PLACED_DB) SDC=constraints/$*.sdc MODE=$* OUTPUT=$@ \
 	$(PIN) $(PNR) -threads $(THREADS) --no-guess -exit flow/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@cat $@
 
@@ -72,13 +72,13 @@ EQUIV_DIR = $(FLOW_DIR)/eqcheck
 eqcheck: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk tools/drop_port.awk
 	@echo "equivalence: placed netlist against the RTL"
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
 	  $(addprefix $(FLOW_DIR)/synth/rtl/,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
-	awk -v port=scan_out -f tools/drop_port.awk $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/
-	{ echo "input_paths:"; \
+	@awk -v port=scan_out -f tools/drop_port.awk $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(TOP)'"; \
@@ -96,9 +96,9 @@ $(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.m
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
-	touch $@
+	@touch $@
 
 comma := ,
 empty :=
