@@ -47,19 +47,23 @@ flow: timing images
 
 # Sign-off before routing: constraints and taps of the placed design
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	@echo "early sign-off"
+	@signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+	@echo "floorplan check"
+	@DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/place/check.log; exit $$status
 
 images: $(FLOW_DIR)/place/placed.png
 $(FLOW_DIR)/place/placed.png: $(PLACED_DEF) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
+	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
 
 # The bench, then the flow through placement with its checks
 bench-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	@echo "bench"
+	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
 ci: bench-check timing eqcheck early check-floorplan
 
