@@ -56,7 +56,10 @@ $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
-$(FLOW_DIR)/place/%.txt: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON)
+.PRECIOUS: $(FLOW_DIR)/place/%.sha
+$(FLOW_DIR)/place/%.sha: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(FLOW_DIR)/place/%.txt: $(FLOW_DIR)/place/%.sha
 	@INPUT=$(PLACED_DB) SDC=constraints/$*.sdc MODE=$* OUTPUT=$@ \
 	$(PIN) $(PNR) -threads $(THREADS) --no-guess -exit flow/timing.tcl > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@cat $@
@@ -70,7 +73,9 @@ $(FLOW_DIR)/place/%.txt: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_C
 EQUIV_DIR = $(FLOW_DIR)/eqcheck
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/pass
-$(EQUIV_DIR)/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/tools.mk tools/drop_port.awk
+$(FLOW_DIR)/eqcheck.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/tools.mk tools/drop_port.awk FORCE
+	$(call input_hash,$(EQUIV_VERSION) $(SYNTH_VERSION))
+$(EQUIV_DIR)/pass: $(FLOW_DIR)/eqcheck.sha
 	@echo "equivalence: placed netlist against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
