@@ -57,7 +57,9 @@ check-floorplan: $(PLACED_DEF)
 	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/place/check.log; exit $$status
 
 images: $(FLOW_DIR)/place/placed.png
-$(FLOW_DIR)/place/placed.png: $(PLACED_DEF) flow/image.tcl
+$(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.tcl FORCE
+	$(call input_hash,openroad)
+$(FLOW_DIR)/place/placed.png: $(FLOW_DIR)/place/image.sha
 	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
 
 # The bench, then the flow through placement with its checks

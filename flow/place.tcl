@@ -8,6 +8,60 @@ read_sdc $::env(SDC)
 set_wire_values
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Registers on an SRAM's signal pins, through buffers and inverters
+proc sram_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          set master [[$inst getMaster] getName]
+          if {$inst eq $sram} continue
+          if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set pin [expr {[$iterm isInputSignal] ? "A" : "Y"}]
+            if {[$other isInputSignal] != [$iterm isInputSignal]} {
+              lappend next [[$inst findITerm $pin] getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Keep each SRAM pair's address, write data and read capture registers in the
+# channel between its pin edges; other cells may share it
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_sram_b([01])_([0-9]+)[./]u_macro$} [$inst getName] -> bank index]} {
+    dict set pairs $index $bank $inst
+  }
+}
+dict for {index banks} $pairs {
+  set west [[dict get $banks 0] getBBox]
+  set east [[dict get $banks 1] getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set region [odb::dbRegion_create $block "sram_channel_$index"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$west xMax] + $halo}] [$west yMin] [expr {[$east xMin] - $halo}] [$west yMax]
+  set group [odb::dbGroup_create $region "sram_channel_$index"]
+  set members [lsort -unique [concat [sram_registers [dict get $banks 0]] [sram_registers [dict get $banks 1]]]]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "channel $index: [llength $members] registers"
+}
 
 # Rough placement to find where the registers lie
 global_placement -skip_io -density $place_density
@@ -36,7 +90,6 @@ detailed_placement
 check_placement -verbose
 
 # Figures
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used 0.0

@@ -93,6 +93,49 @@ foreach index [lsort -integer [dict keys $srams]] {
   }
 }
 
+# Channel registers: every register on an SRAM's signal pins, through buffers and
+# inverters, lies in its pair's channel
+proc pin_registers {sram} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $sram || [$other isInputSignal] == [$iterm isInputSignal]} continue
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend next [[$inst findITerm [expr {[$iterm isInputSignal] ? "A" : "Y"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+foreach index [lsort -integer [dict keys $srams]] {
+  if {![dict exists $srams $index 0] || ![dict exists $srams $index 1]} continue
+  set west [[dict get $srams $index 0] getBBox]
+  set east [[dict get $srams $index 1] getBBox]
+  set registers [lsort -unique [concat [pin_registers [dict get $srams $index 0]] [pin_registers [dict get $srams $index 1]]]]
+  set outside 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$west xMax] || [$box xMax] > [$east xMin] || [$box yMin] < [$west yMin]} {
+      incr outside
+    }
+  }
+  judge [expr {[llength $registers] > 0 && $outside == 0}] \
+    "pair $index: [llength $registers] address, write data and capture registers, $outside outside the channel"
+}
+
 # Keep-outs: no cell within the halo of an SRAM
 set intruders 0
 set halo [expr {round($macro_halo * $dbu) - 1}]
@@ -202,7 +245,7 @@ proc downstream {net pin} {
       if {[[$iterm getMTerm] getName] eq $pin} {
         return [[$iterm getInst] getName]
       }
-      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -289,6 +332,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       continue
     }
     set inst [$block findInst $current]
+    if {$inst eq "NULL"} {
+      lappend bad_links "chain $chain: $current is no register"
+      break
+    }
     if {[excluded $current]} {
       lappend synchronizers $current
     }
