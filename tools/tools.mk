@@ -9,7 +9,7 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # Synthesis
 SYNTH_EFFORT = medium
-SYNTH_LATE_ENDS = u_csr.resp_rdata*
+SYNTH_LATE_ENDS =
 SYNTH_SETTINGS = $(SYNTH_VERSION) LANES=$(LANES) $(SYNTH_EFFORT) $(SYNTH_LATE_ENDS) $(SLOW_LIBS)
 
 $(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) FORCE
@@ -54,6 +54,14 @@ $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
 	@INPUT=$(SCAN_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	@grep -h "^placed:" $(@D)/place.log
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+# Clock tree, with hold repaired at both corners
+$(FLOW_DIR)/cts/inputs.sha: $(PLACED_DB) flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
+	@echo "clock tree"
+	@INPUT=$(PLACED_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	@grep -h "CTS-0901\|^worst\|^tns" $(@D)/cts.log
 
 # Timing in each mode; a constraint that matches nothing stops the run
 .PRECIOUS: $(FLOW_DIR)/place/%.sha
