@@ -20,8 +20,9 @@ PLACED_DB = $(FLOW_DIR)/place/placed.odb
 PLACED_DEF = $(FLOW_DIR)/place/placed.def
 PLACED_NETLIST = $(FLOW_DIR)/place/placed.v
 TIMING = $(FLOW_DIR)/place/func.txt $(FLOW_DIR)/place/shift.txt
+CTS_DB = $(FLOW_DIR)/cts/cts.odb
 
-.PHONY: all ci bench-check synth floorplan pdn scan place timing flow early check-floorplan images clean-flow FORCE
+.PHONY: all ci bench-check synth floorplan pdn scan place cts timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -43,6 +44,7 @@ pdn: $(PDN_DB)
 scan: $(SCAN_DB)
 place: $(PLACED_DB)
 timing: $(TIMING)
+cts: $(CTS_DB)
 flow: timing images
 
 # Sign-off before routing: constraints and taps of the placed design

@@ -15,6 +15,10 @@ LIB_KINDS = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nl
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_KINDS)))) \
             $(LIB_DIR)/fakeram_256x128.lib
 
+# Fast libraries, for hold from the clock tree on
+FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_KINDS))))) \
+            $(LIB_DIR)/fakeram_256x128.lib
+
 # Sources and constraints
 RTL_LIST = rtl/$(TOP).f
 SDC_FUNC = constraints/func.sdc

@@ -42,7 +42,7 @@ add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing [expr {6.25
 
 # M9 under the bumps: each rail's straps on the bump pitch, half a pitch apart
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing [expr {$bump_pitch / 2 - $top_strap_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_offset - $core_margin - $top_strap_width / 2}] -starts_with POWER
+  -pitch $bump_pitch -offset [expr {$bump_offset - $core_margin}] -starts_with POWER
 
 # Vias; the upper ones at wider cut pitches to keep the via spacing rules
 add_pdn_connect -grid core -layers {M1 M2}

@@ -26,7 +26,7 @@ proc sram_registers {sram} {
           if {$inst eq $sram} continue
           if {[regexp {^(SDF|DFF)} $master]} {
             lappend found $inst
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             set pin [expr {[$iterm isInputSignal] ? "A" : "Y"}]
             if {[$other isInputSignal] != [$iterm isInputSignal]} {
               lappend next [[$inst findITerm $pin] getNet]

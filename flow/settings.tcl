@@ -55,3 +55,9 @@ set repair_dont_use {
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 }
+
+# Clock tree: LVT buffers on M5, whose resistance the estimate takes
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set hold_margin 10

@@ -15,9 +15,20 @@ proc read_views {} {
   read_lef $platform/lef/fakeram_256x128.lef
 }
 
-# Slow corner, LVT first, the SRAM last
-foreach library $::env(SLOW_LIBS) {
-  read_liberty $library
+# Slow corner, LVT first, the SRAM last; the fast corner too where a stage
+# repairs hold
+if {[info exists ::env(FAST_LIBS)]} {
+  define_corners slow fast
+  foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+  }
+  foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+  }
+} else {
+  foreach library $::env(SLOW_LIBS) {
+    read_liberty $library
+  }
 }
 
 # Wire values of the platform

@@ -110,7 +110,7 @@ proc pin_registers {sram} {
           set master [[$inst getMaster] getName]
           if {[regexp {^(SDF|DFF)} $master]} {
             lappend found $inst
-          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
             lappend next [[$inst findITerm [expr {[$iterm isInputSignal] ? "A" : "Y"}]] getNet]
           }
         }
@@ -227,7 +227,7 @@ proc upstream {net} {
     if {$driver eq "NULL"} {
       return none
     }
-    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$driver getMaster] getName]]} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
@@ -245,7 +245,7 @@ proc downstream {net pin} {
       if {[[$iterm getMTerm] getName] eq $pin} {
         return [[$iterm getInst] getName]
       }
-      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
