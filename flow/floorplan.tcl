@@ -108,10 +108,25 @@ foreach index $pairs {
   place_macro -macro_name [dict get $srams $index 0] -location [list $west $sram_bottom] -orientation MY
   place_macro -macro_name [dict get $srams $index 1] -location [list $east $sram_bottom] -orientation R0
 }
+# Every SRAM inside the core, on the manufacturing grid, clear of the others
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "[$inst getName] lies outside the core"
   }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "[$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      fail "[$inst getName] overlaps another SRAM"
+    }
+  }
+  lappend placed $box
+  $inst setPlacementStatus FIRM
 }
 
 # Taps, with rows cut around the SRAMs
