@@ -1,4 +1,4 @@
-# Tools of the flow: synthesis, place and route, equivalence
+# Tool commands of the flow
 
 SYNTH = gatesyn
 PNR = laypnr
@@ -6,6 +6,14 @@ EQUIV = eqcheck
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | tail -1)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# Every tool on the path, with its version
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "$$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
 
 # Synthesis
 SYNTH_EFFORT = medium
@@ -24,7 +32,10 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha
 	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
 
-# Place and route: one stage a script, each from the last stage's database
+# Place and route: one stage a script, each from the last stage's database, with
+# the tool's own settings in hooks/
+HOOKS = tools/hooks
+export HOOKS
 PNR_RUN = $(PIN) $(PNR) -threads $(THREADS) -exit
 
 $(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
@@ -47,7 +58,7 @@ $(SCAN_DB): $(FLOW_DIR)/scan/inputs.sha
 	@INPUT=$(PDN_DB) OUTPUT=$@ $(PNR_RUN) flow/scan.tcl > $(@D)/scan.log 2>&1 || { tail -20 $(@D)/scan.log; exit 1; }
 	@grep -h "^scan:" $(@D)/scan.log
 
-$(FLOW_DIR)/place/inputs.sha: $(SCAN_DB) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/place/inputs.sha: $(SCAN_DB) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
 	@echo "placement"
@@ -56,7 +67,7 @@ $(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 # Clock tree, with hold repaired at both corners
-$(FLOW_DIR)/cts/inputs.sha: $(PLACED_DB) flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/cts/inputs.sha: $(PLACED_DB) flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	@echo "clock tree"
@@ -65,7 +76,7 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 
 # Timing in each mode; a constraint that matches nothing stops the run
 .PRECIOUS: $(FLOW_DIR)/place/%.sha
-$(FLOW_DIR)/place/%.sha: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/place/%.sha: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON) $(HOOKS)/timing.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(FLOW_DIR)/place/%.txt: $(FLOW_DIR)/place/%.sha
 	@INPUT=$(PLACED_DB) SDC=constraints/$*.sdc MODE=$* OUTPUT=$@ \
@@ -78,12 +89,12 @@ $(FLOW_DIR)/place/%.txt: $(FLOW_DIR)/place/%.sha
 # links and inputs in its own folder, so it runs in the real build folder.
 # Where the reference's findings name values that the RTL leaves open, the
 # netlist may take any value there.
-EQUIV_DIR = $(FLOW_DIR)/eqcheck
-.PHONY: eqcheck
-eqcheck: $(EQUIV_DIR)/pass
-$(FLOW_DIR)/eqcheck.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/tools.mk tools/drop_port.awk FORCE
+EQUIV_DIR = $(FLOW_DIR)/equivalence
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/pass
+$(FLOW_DIR)/equivalence.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/tools.mk tools/drop_port.awk FORCE
 	$(call input_hash,$(EQUIV_VERSION) $(SYNTH_VERSION))
-$(EQUIV_DIR)/pass: $(FLOW_DIR)/eqcheck.sha
+$(EQUIV_DIR)/pass: $(FLOW_DIR)/equivalence.sha
 	@echo "equivalence: placed netlist against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
@@ -109,7 +120,7 @@ $(EQUIV_DIR)/pass: $(FLOW_DIR)/eqcheck.sha
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
-	@cd $(realpath $(BUILD))/flow/eqcheck && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@cd $(realpath $(BUILD))/flow/equivalence && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
 	@touch $@
 
