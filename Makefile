@@ -69,7 +69,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: bench-check timing eqcheck early check-floorplan
+ci: tools-check bench-check timing equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

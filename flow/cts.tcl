@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Setup, then hold at both corners
-set_opt_config -close_reachable 1
+tool_hook repair
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement

@@ -84,7 +84,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair every path within reach, though some end misses by far
-set_opt_config -close_reachable 1
+tool_hook repair
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -37,6 +37,17 @@ proc set_wire_values {} {
   source $platform/setRC.tcl
 }
 
+# Settings of the tool that runs the stage, from the hooks folder that the make
+# include names
+proc tool_hook {name} {
+  if {[info exists ::env(HOOKS)]} {
+    set hook [file join $::env(HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
 # Stop on a failed check
 proc fail {message} {
   puts "FAIL: $message"

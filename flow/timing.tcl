@@ -6,7 +6,7 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC)
 set_wire_values
 estimate_parasitics -placement
-check_run {clocked timed}
+tool_hook timing
 
 set mode $::env(MODE)
 set report [file rootname $::env(OUTPUT)]

@@ -1,23 +1,19 @@
 First equivalence job
 =====================
 
-The first job compared the placed netlist with the RTL's reference under
-``mode: replace``, the hints of synthesis and ``golden_x: free``.
-It ran for eight minutes and ended without an answer:
+The first job compared the placed netlist with the RTL, guided by the inner
+stages of synthesis, and ran for eight minutes without an answer: no relation
+between the registers was found, and 13,977 registers of the RTL stayed
+without a partner.
 
-.. code-block:: text
-
-   diagnosis: 13977 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The hints that synthesis writes name the key the job lacked
-(``clock_gates: as_enables``), since the netlist holds 1,013 clock gates where
-the RTL holds enables.
-The reference's findings also name six values that the RTL leaves open (the
-sine tables' magnitudes among them), for which ``golden_x: dont_care`` is
-the setting.
-With both, the RTL against the synthesized netlist and the RTL against the
-placed netlist each proved equivalent in 23 s.
+The netlist holds 1,013 clock gates where the RTL holds register enables, and
+the job did not let a clock gate stand for an enable.
+The RTL also leaves six values open (the sine tables' magnitudes among them),
+which the job must let the netlist choose.
+With both settings, the RTL against the synthesized netlist and the RTL
+against the placed netlist each proved equivalent in 23 s.
+The tools page (tools/README.rst) gives the job's keys and the checker's own
+lines.
 
 Two later jobs failed the same way because the RTL changed in the working
 tree between synthesis and the writing of the reference.

@@ -16,7 +16,7 @@ global placement and after design repair found all 10,312 registers on
 their chains, so timing repair had cut them: its rebuilding of logic cones
 (reported as 188 cones rebuilt, with pins swapped on 28 cells) took the
 links from ``QN`` to the next ``SI`` for logic that it could rewire.
-Repair now runs with ``-skip_pin_swap``, which keeps logic and pin order, and
+Repair now keeps logic and pin order (``repair_timing -skip_pin_swap``), and
 all 16 chains trace from ``scan_in`` to their gated ``scan_out`` again
 (place_skip_swap).
 The worst slack moved from -1,673.5 ps to -1,759.5 ps, all of it in the

@@ -26,6 +26,7 @@ fan out to 15 partial products through buffers that placement spread
 (1,193 ps against 840 ps).
 Timing repair by default stopped at once, because it judged the register
 file's path out of reach.
-With ``set_opt_config -close_reachable 1`` it repaired every end within reach
+Told to repair every end within reach (a setting of the router's own, in
+tools/hooks/repair.tcl), it repaired them
 for 0.6% of area, and only the 18 ends of ``u_csr.resp_rdata`` were left
 (place_chains).

@@ -10,17 +10,19 @@ netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
 place_chains.
 
-===============  ===========  =====  ===========  =========  =========  =====  ========  ========  ======  ============================================
-Run              Stage        LANES  WNS func     TNS func   WNS shift  Hold   Overflow  Area um2  Cells   Decided
-===============  ===========  =====  ===========  =========  =========  =====  ========  ========  ======  ============================================
-synth_lanes      synthesis    1      n/a          n/a        n/a        n/a    n/a       6,299     41,113  LANES = 2
-                              2      n/a          n/a        n/a        n/a    n/a       6,718     44,055
-synth_late_path  synthesis    2      -905 (est.)  n/a        n/a        n/a    n/a       6,417     41,197  Register file read path untimed in synthesis
-place_first      placement    2      -1,760.4     -74,162.6  n/a        n/a    0.099     7,957     48,633  Timing repair after placement
-place_chains     placement    2      -1,673.5     -28,079.9  n/a        n/a    0.099     8,006     48,645  Repair keeps logic and pins
-place_skip_swap  placement    2      -1,759.5     -29,824.3  +806.3     +1.1   0.099     8,020     48,343  Floorplan check passes
-eqcheck_first    equivalence  2      n/a          n/a        n/a        n/a    n/a       n/a       n/a     Clock gates as enables, open values free
-early_first      early        2      n/a          n/a        n/a        n/a    n/a       n/a       n/a     Scan inputs held in functional sign-off
-check_floorplan  check        2      n/a          n/a        n/a        n/a    n/a       n/a       n/a     The check fails on a turned SRAM
-place_current    placement    2      -2,180.6     -27,189.4  +827.9     -10.7  0.100     8,048     48,695  Open: the register file's read path
-===============  ===========  =====  ===========  =========  =========  =====  ========  ========  ======  ============================================
+=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
+Run                Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  Cells   Decided
+=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
+synth_lanes        synthesis    1      n/a          n/a         n/a        n/a   n/a       6,299     41,113  LANES = 2
+                                2      n/a          n/a         n/a        n/a   n/a       6,718     44,055
+synth_late_path    synthesis    2      -905 (est.)  n/a         n/a        n/a   n/a       6,417     41,197  Register file read path untimed in synthesis
+place_first        placement    2      -1,760.4     -74,162.6   n/a        n/a   0.099     7,957     48,633  Timing repair after placement
+place_chains       placement    2      -1,673.5     -28,079.9   n/a        n/a   0.099     8,006     48,645  Repair keeps logic and pins
+place_skip_swap    placement    2      -1,759.5     -29,824.3   +806.3     +1.1  n/a       n/a       48,343  Floorplan check passes
+equivalence_first  equivalence  2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Gates as enables, open values free
+early_first        early        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan inputs held in functional sign-off
+check_floorplan    check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     The check fails on a turned SRAM
+synth_timed_read   placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       48,868  Read path stays untimed in synthesis
+place_current      placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     49,928  Open: the register file's read path
+cts_first          clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a     Hold repaired at SS and FF
+=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================

@@ -2,21 +2,16 @@ Register file read path
 =======================
 
 The first synthesis of the full RTL reported the clock missed by 905 ps and
-built every adder as a ripple chain (message FLOW-042: under a clock out of
-reach the tool aims at what it can reach, and all paths may miss by as much
-as the worst).
-A build for speed alone found the limiting path:
-
-.. code-block:: text
-
-   the period comes to 1123 ps under a clock of 904 ps
-   the latest path runs from u_csr.weight_loaded[63]/QN to u_csr.resp_rdata[0]/D
+built every adder as a ripple chain: under a clock out of reach, synthesis
+aims at what it can reach, and all paths may miss by as much as the worst.
+A build for speed alone reached a period of 1,123 ps, limited by the path from
+``u_csr.weight_loaded[63]`` to ``u_csr.resp_rdata[0]``.
 
 With that endpoint cut, the same build reached 734 ps, so this one path in
 ``u_csr`` (the read multiplexer from the 63 weight registers and the other
 registers to ``resp_rdata``) is the only one out of reach.
 The synthesis script now leaves the endpoints ``u_csr.resp_rdata*`` untimed
-(``SYNTH_LATE_ENDS`` in tools.mk), and the rest meets 904 ps by the
+(a list in the make include, tools/tools.mk), and the rest meets 904 ps by the
 synthesis estimate.
 Placement and sign-off still time the path in full, where it misses by about
 2 ns (place_current).
