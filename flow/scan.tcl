@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
     set data [$inst findITerm D]
     set data_net [$data getNet]
     set mux [odb::dbInst_create $block [$db findMaster $scan_mux_master] "scan_mux_$muxed"]
-    set mux_net [odb::dbNet_create $block "scan_mux_$muxed"]
+    set mux_net [odb::dbNet_create $block "scan_mux_out_$muxed"]
     $data disconnect
     $data connect $mux_net
     [$mux findITerm Y] connect $mux_net

@@ -151,7 +151,7 @@ proc stitch_chains {count} {
       lassign $element name x y element_domain input output element_clock
       if {$domain ne "" && $element_domain ne $domain} {
         set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$latches"]
-        set latch_net [odb::dbNet_create $block "scan_lockup_$latches"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_out_$latches"]
         [$latch findITerm D] connect $previous
         [$latch findITerm CLK] connect $clock
         [$latch findITerm Q] connect $latch_net
