@@ -25,4 +25,5 @@ check_floorplan    check        2      n/a          n/a         n/a        n/a  
 synth_timed_read   placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       48,868  Read path stays untimed in synthesis
 place_current      placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     49,928  Open: the register file's read path
 cts_first          clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a     Hold repaired at SS and FF
+signoff_structure  sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan nets named apart from their cells
 =================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
