@@ -17,7 +17,7 @@ tools-check:
 
 # Synthesis
 SYNTH_EFFORT = medium
-SYNTH_LATE_ENDS = u_csr.resp_rdata*
+SYNTH_LATE_ENDS =
 SYNTH_SETTINGS = $(SYNTH_VERSION) LANES=$(LANES) $(SYNTH_EFFORT) $(SYNTH_LATE_ENDS) $(SLOW_LIBS)
 
 $(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) FORCE
