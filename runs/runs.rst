@@ -8,22 +8,24 @@ Area is the standard-cell area with taps, without the SRAMs.
 Overflow is the placer's final density overflow. Cells are those of the
 netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
-place_chains.
+place_chains, and cts_met in place_met.
 
-=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
-Run                Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  Cells   Decided
-=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
-synth_lanes        synthesis    1      n/a          n/a         n/a        n/a   n/a       6,299     41,113  LANES = 2
-                                2      n/a          n/a         n/a        n/a   n/a       6,718     44,055
-synth_late_path    synthesis    2      -905 (est.)  n/a         n/a        n/a   n/a       6,417     41,197  Register file read path untimed in synthesis
-place_first        placement    2      -1,760.4     -74,162.6   n/a        n/a   0.099     7,957     48,633  Timing repair after placement
-place_chains       placement    2      -1,673.5     -28,079.9   n/a        n/a   0.099     8,006     48,645  Repair keeps logic and pins
-place_skip_swap    placement    2      -1,759.5     -29,824.3   +806.3     +1.1  n/a       n/a       48,343  Floorplan check passes
-equivalence_first  equivalence  2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Gates as enables, open values free
-early_first        early        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan inputs held in functional sign-off
-check_floorplan    check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     The check fails on a turned SRAM
-synth_timed_read   placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       48,868  Read path stays untimed in synthesis
-place_current      placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     49,928  Open: the register file's read path
-cts_first          clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a     Hold repaired at SS and FF
-signoff_structure  sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan nets named apart from their cells
-=================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
+==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
+Run                 Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  Cells   Decided
+==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
+synth_lanes         synthesis    1      n/a          n/a         n/a        n/a   n/a       6,299     41,113  LANES = 2
+                                 2      n/a          n/a         n/a        n/a   n/a       6,718     44,055
+synth_late_path     synthesis    2      -905 (est.)  n/a         n/a        n/a   n/a       6,417     41,197  Register file read path untimed in synthesis
+place_first         placement    2      -1,760.4     -74,162.6   n/a        n/a   0.099     7,957     48,633  Timing repair after placement
+place_chains        placement    2      -1,673.5     -28,079.9   n/a        n/a   0.099     8,006     48,645  Repair keeps logic and pins
+place_skip_swap     placement    2      -1,759.5     -29,824.3   +806.3     +1.1  n/a       n/a       48,343  Floorplan check passes
+equivalence_first   equivalence  2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Gates as enables, open values free
+early_first         early        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan inputs held in functional sign-off
+check_floorplan     check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     The check fails on a turned SRAM
+synth_timed_read    placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       48,868  Read path stays untimed in synthesis
+place_read_untimed  placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     49,928  Register file read path the one miss
+cts_first           clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a     Hold repaired at SS and FF
+signoff_structure   sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan nets named apart from their cells
+place_met           placement    2      +19.1        0           +814.1     -3.9  0.099     8,189     49,231  Every path timed in synthesis; met
+cts_met             clock tree   2      +13.7        0           n/a        +9.9  n/a       n/a       n/a     Hold met at SS and FF
+==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================

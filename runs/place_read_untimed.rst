@@ -1,5 +1,5 @@
-Placement of the committed RTL
-==============================
+Placement with the read path untimed
+====================================
 
 This run is ``make ci`` and ``make cts`` in a fresh clone of the repository,
 with an empty HOME, as CI runs it (4 minutes 58 seconds in all).
