@@ -14,7 +14,7 @@ The synthesis script now leaves the endpoints ``u_csr.resp_rdata*`` untimed
 (a list in the make include, tools/tools.mk), and the rest meets 904 ps by the
 synthesis estimate.
 Placement and sign-off still time the path in full, where it misses by about
-2 ns (place_current).
+2 ns (place_read_untimed).
 
 A second cause of the same message was the input delay of 362 ps that the
 functional constraints first gave ``scan_mode``, which reaches the reset
@@ -28,5 +28,5 @@ Read path timed                           41,197      -905 ps
 Read path untimed                         43,646      +1 ps
 ========================================  ==========  ==========
 
-Open: the read path needs a change in the RTL (a register stage or a
-multicycle read in the phase cycle); the line in tools.mk goes with it.
+The register file's RTL later came to index its weight reads directly; the
+path then met the clock, and the list was emptied (place_met).
