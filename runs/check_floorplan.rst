@@ -7,7 +7,7 @@ floorplan and scan targets: outline, utilization, SLVT share, the SRAM row
 pin edges, routing layers and the 16 chains.
 
 To see it fail, SRAM ``u_sram_b1_2`` was turned from N to FN in a copy of the
-placed DEF of place_current, so that its pins face away from the channel:
+placed DEF of an earlier placement, so that its pins face away from the channel:
 
 .. code-block:: text
 

@@ -22,6 +22,6 @@ u_reference     38     -302.5      -5,120.3
 ==============  =====  ==========  ===========
 
 With the read data untimed in synthesis again, only ``u_csr`` fails
-(place_current), so the setting stays until the read path is mended.
+(place_read_untimed), so the setting stayed until the read path was mended (place_met).
 SLVT fell to 1.9% in the relaxed build, against 10.3% in the build for
 904 ps.
