@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=backpressure +seed=1",
       "+test=malformed",
-      "+test=phase_wrap"
+      "+test=phase_wrap",
+      "+test=early_last"
     ]
   },
   "spec": "doc/specification.rst",
