@@ -74,6 +74,35 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	@INPUT=$(PLACED_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	@grep -h "CTS-0901\|^worst\|^tns" $(@D)/cts.log
 
+# Global routing, with slew, setup and hold repaired on the routes' wires
+$(FLOW_DIR)/groute/inputs.sha: $(CTS_DB) flow/global_route.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(GROUTE_DB): $(FLOW_DIR)/groute/inputs.sha
+	@echo "global routing"
+	@INPUT=$(CTS_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/global_route.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
+	@grep -h "GRT-9010\|GRT-9011\|^routed:\|^worst\|^tns" $(@D)/groute.log
+
+# Detailed routing, antennas and fill
+$(FLOW_DIR)/route/inputs.sha: $(GROUTE_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION) $(ROUTE_TIME_LIMIT))
+$(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
+	@echo "detailed routing"
+	@INPUT=$(GROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(if $(ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)) \
+	  $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	@grep -h "DRT-9[0-9]*\|^antennas:" $(@D)/route.log | tail -5
+$(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DB)
+
+# Repair rounds on the routed design, on sign-off's parasitics where
+# SIGNOFF_SPEF names its folder; the result is the final database
+$(FLOW_DIR)/final/inputs.sha: $(ROUTE_DB) flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
+	$(call input_hash,$(PNR_VERSION) $(SIGNOFF_SPEF) $(if $(SIGNOFF_SPEF),$(shell cat $(SIGNOFF_SPEF)/*.spef 2>/dev/null | sha256sum)))
+$(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
+	@echo "routed repair"
+	@INPUT=$(ROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) \
+	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -h "^parasitics:\|^routed:\|^round\|^eco:" $(@D)/eco.log
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
+
 # Timing in each mode; a constraint that matches nothing stops the run
 .PRECIOUS: $(FLOW_DIR)/place/%.sha
 $(FLOW_DIR)/place/%.sha: $(PLACED_DB) flow/timing.tcl constraints/%.sdc $(FLOW_COMMON) $(HOOKS)/timing.tcl FORCE
