@@ -21,8 +21,16 @@ PLACED_DEF = $(FLOW_DIR)/place/placed.def
 PLACED_NETLIST = $(FLOW_DIR)/place/placed.v
 TIMING = $(FLOW_DIR)/place/func.txt $(FLOW_DIR)/place/shift.txt
 CTS_DB = $(FLOW_DIR)/cts/cts.odb
+GROUTE_DB = $(FLOW_DIR)/groute/groute.odb
+ROUTE_DB = $(FLOW_DIR)/route/route.odb
+ROUTE_DEF = $(FLOW_DIR)/route/route.def
+ROUTE_NETLIST = $(FLOW_DIR)/route/route.v
+FINAL_DB = $(FLOW_DIR)/final/final.odb
+FINAL_DEF = $(FLOW_DIR)/final/final.def
+FINAL_NETLIST = $(FLOW_DIR)/final/final.v
+FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
-.PHONY: all ci bench-check synth floorplan pdn scan place cts timing flow early check-floorplan images clean-flow FORCE
+.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -45,6 +53,18 @@ scan: $(SCAN_DB)
 place: $(PLACED_DB)
 timing: $(TIMING)
 cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+
+# GDS: the final DEF with the cells' layouts
+$(FLOW_DIR)/final/gds.sha: $(FINAL_DEF) flow/gds.py FORCE
+	$(call input_hash,gds)
+$(FINAL_GDS): $(FLOW_DIR)/final/gds.sha
+	@echo "gds"
+	@TOP=$(TOP) DEF=$(FINAL_DEF) OUTPUT=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 flow: timing images
 
 # Sign-off before routing: constraints and taps of the placed design

@@ -56,6 +56,22 @@ set repair_dont_use {
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 }
 
+# Global routing: a quarter of each layer's capacity held back for detailed
+# routing, less on M6, whose power straps already take a share of it
+set route_layer_adjustments {M2-M7 0.25 M6 0.15}
+set route_critical_nets 10
+
+# Detailed routing: M1 only for pin access, nothing above M7; rows filled with
+# plain fillers of each threshold's implant, since decaps after routing can
+# come too close to the wires
+set route_bottom_layer M2
+set route_top_layer M7
+set pin_access_layer M1
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Repair rounds on the routed design
+set eco_rounds 2
+
 # Clock tree: LVT buffers on M5, whose resistance the estimate takes
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -1,0 +1,68 @@
+# Timing repair on the routed design
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+set_wire_values
+set_dont_use $repair_dont_use
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+set report [file rootname $::env(OUTPUT)]
+
+# Parasitics of the sign-off run where its folder is given, else extracted here
+proc read_parasitics {} {
+  global platform
+  if {[info exists ::env(SIGNOFF_SPEF)] && [file exists $::env(SIGNOFF_SPEF)/SS.spef]} {
+    read_spef -corner slow $::env(SIGNOFF_SPEF)/SS.spef
+    read_spef -corner fast $::env(SIGNOFF_SPEF)/FF.spef
+    puts "parasitics: sign-off's, from $::env(SIGNOFF_SPEF)"
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    puts "parasitics: extracted"
+  }
+}
+
+proc limit_misses {} {
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  return [regexp -all {\(VIOLATED\)} $limits]
+}
+
+proc report_figures {label} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps; %d limit misses" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [limit_misses]]
+}
+
+read_parasitics
+report_figures "routed"
+
+# One round of repair where setup, hold or a limit misses: the repaired nets are
+# routed again from what is left of their wires, and the rows filled anew
+set rounds 0
+while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_misses] > 0)} {
+  incr rounds
+  remove_fillers
+  global_route -start_incremental
+  tool_hook repair
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
+    -output_drc $report.drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  report_figures "round $rounds"
+}
+puts "eco: $rounds rounds"
+check_antennas
+
+write_db $::env(OUTPUT)
+write_def [file rootname $::env(OUTPUT)].def
+write_verilog [file rootname $::env(OUTPUT)].v
