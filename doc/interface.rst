@@ -71,6 +71,13 @@ rule of the specification holds it back.
 While the block waits for the start of an antenna (symbol 0, index 0), it
 takes and discards every other tone and sets ``EVENTS.DISCARD``.
 
+``tone_ready`` is a register, decided a cycle ahead from the tones that the
+block's two-entry input buffer holds.
+So when an antenna ends early on ``tone_last``, up to two more tones can be
+taken before ``tone_ready`` falls, even with no bank free.
+A start tone among them takes the set that was committed when it was taken,
+and its antenna starts once a bank is free.
+
 Grid output
 ~~~~~~~~~~~
 
@@ -205,10 +212,12 @@ Read and write accepted in one cycle         The write takes effect first
 Read of a register while its value changes   The value at the cycle the read takes
                                              effect
 Event and clearing write in one cycle        The bit stays set
-``COMMIT`` and an antenna start in one       The antenna takes the set that was
+``COMMIT`` and a start tone taken in one     The antenna takes the set that was
 cycle                                        committed before the write
 Write to a set as it becomes free            Refused if the set is in use in the
                                              cycle the write takes effect
-Tone start while both banks are busy         ``tone_ready`` stays low
+Tone start while both banks are busy         ``tone_ready`` stays low, but for the
+                                             tones taken just after an early
+                                             ``tone_last``
 Beat and ``rst_n``                           The beat is withdrawn with ``grid_valid``
 ===========================================  ========================================

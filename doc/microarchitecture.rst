@@ -113,8 +113,9 @@ Signal                 From, to            Meaning
                                            committed, the next bank FREE
 ``last_allowed``       sequencer, ingress  The other bank is FREE, or OUT with at most
                                            1,800 beats left
-``antenna_start``      ingress, sequencer  First tone taken; the bank takes
-                                           ``committed_set``
+``antenna_start``      ingress, sequencer  Antenna starts; the bank takes
+                                           ``start_set``, the set committed when
+                                           its first tone was taken
 ``fill_bank``          sequencer           Bank being filled, and ``fill_set``
 ``fill_done``          writer, sequencer   Last word written, with ``fill_error``
 ``corr_start``         sequencer           Pulse with ``corr_bank`` and ``corr_set``

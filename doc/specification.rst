@@ -273,7 +273,10 @@ To keep every antenna within 1,950 cycles, the block withholds
 other bank is free, or is in its output pass with at most 1,800 beats still
 to send.
 With equal full-band antennas this never stalls.
-The latency limit holds while ``grid_ready`` stays high.
+The latency limit holds while ``grid_ready`` stays high, for every antenna
+that is not broken.
+A broken antenna that ends early on ``tone_last`` is not held back, so its
+error grid can leave later than that.
 
 Clocks
 ------
