@@ -72,7 +72,7 @@
       "+test=backpressure +seed=1",
       "+test=malformed",
       "+test=phase_wrap",
-      "+test=early_last"
+      "+test=early_commit"
     ]
   },
   "spec": "doc/specification.rst",
