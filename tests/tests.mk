@@ -2,7 +2,7 @@
 
 BENCH_BUILD := build/bench
 BENCH_TOP := focsani_tb
-BENCH_RUNS := workload quarter idle mixed fullscale narrow axi resets backpressure malformed phase_wrap early_last
+BENCH_RUNS := workload quarter idle mixed fullscale narrow axi resets backpressure malformed phase_wrap early_commit
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.904
 BENCH_THREADS ?= 4
