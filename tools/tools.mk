@@ -160,3 +160,20 @@ space := $(empty) $(empty)
 # The four-state simulator, for the bench's targets: file list, top, plusargs
 SIM = poppy
 simulate = $(PIN) $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps $(3)
+
+# Hand-off views from the final database, each in a session of its own: the
+# abstract, Liberty at SS and at FF from constraints without driving cells,
+# and the parasitics
+VIEW_RUN = $(PIN) $(PNR) -threads $(THREADS) -exit flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "view: LEF"
+	@VIEW=lef LIBS="$(SLOW_LIBS)" INPUT=$(FINAL_DB) OUTPUT=$@ $(VIEW_RUN) > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) flow/views.tcl $(VIEWS_DIR)/func.sdc
+	@echo "view: Liberty at $*"
+	@VIEW=liberty CORNER=$* LIBS="$(if $(filter FF,$*),$(FAST_LIBS),$(SLOW_LIBS))" SDC=$(VIEWS_DIR)/func.sdc INPUT=$(FINAL_DB) OUTPUT=$@ \
+	  $(VIEW_RUN) > $(@D)/liberty_$*.log 2>&1 || { tail -20 $(@D)/liberty_$*.log; exit 1; }
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "view: SPEF"
+	@VIEW=spef LIBS="$(SLOW_LIBS)" INPUT=$(FINAL_DB) OUTPUT=$@ $(VIEW_RUN) > $(@D)/spef.log 2>&1 || { tail -20 $(@D)/spef.log; exit 1; }
