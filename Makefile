@@ -29,8 +29,9 @@ FINAL_DB = $(FLOW_DIR)/final/final.odb
 FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
+VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds timing flow early check-floorplan images clean-flow FORCE
+.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds lef liberty spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -58,6 +59,20 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
+# Hand-off views
+lef: $(VIEWS_DIR)/$(TOP).lef
+liberty: $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib
+spef: $(VIEWS_DIR)/$(TOP).spef
+netlist: $(VIEWS_DIR)/$(TOP).v
+views: gds lef liberty spef netlist
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	@cp $< $@
+	@echo "view: netlist"
+$(VIEWS_DIR)/func.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
 # GDS: the final DEF with the cells' layouts
 $(FLOW_DIR)/final/gds.sha: $(FINAL_DEF) flow/gds.py FORCE
 	$(call input_hash,gds)
@@ -83,6 +98,25 @@ $(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.tcl FORCE
 	$(call input_hash,openroad)
 $(FLOW_DIR)/place/placed.png: $(FLOW_DIR)/place/image.sha
 	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
+
+# Picture of the routed design
+layout-picture: doc/layout.png
+$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.tcl FORCE
+	$(call input_hash,openroad)
+doc/layout.png: $(FLOW_DIR)/final/image.sha
+	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=800 SHOW_WIRES=1 openroad -exit -no_splash flow/image.tcl > $(FLOW_DIR)/final/image.log 2>&1
+
+# Sign-off of the final layout: every check of the sign-off command, with its
+# figures recorded in runs/signoff.csv, then the project's own checks. Run it
+# in a fresh clone, so that every stage is built from the sources.
+SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
+-include scripts/checks.mk
+signoff: gds
+	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
+	@status=0; \
+	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) --record -j $(THREADS) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
+	exit $$status
 
 # The bench, then the flow through placement with its checks
 bench-check:

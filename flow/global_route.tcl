@@ -18,7 +18,9 @@ foreach {layer share} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Route, with the crowded gcells written out for the congestion map
+# Route, with the crowded gcells written out for the congestion map; the
+# router writes no report where nothing is crowded
+file delete $report.congestion.rpt $report.congestion_final.rpt
 global_route -verbose -congestion_report_file $report.congestion.rpt -critical_nets_percentage $route_critical_nets
 estimate_parasitics -global_routing
 

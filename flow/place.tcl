@@ -80,6 +80,9 @@ close $report
 
 # Placement for timing
 global_placement -timing_driven -routability_driven -density $place_density
+
+# A buffer on every port but the clocks, then slew and load repair
+buffer_ports
 estimate_parasitics -placement
 repair_design
 
