@@ -3,9 +3,12 @@ Runs
 
 Every run that decided something, in order.
 Timing is at SS (0.63 V, 100 C) with 5% derates and 27 ps of setup
-uncertainty, on the placer's wire estimate with ideal clocks.
+uncertainty, on the placer's wire estimate with ideal clocks until the clock tree, with
+propagated clocks from there on, and on sign-off's extracted parasitics
+in routed runs.
 Area is the standard-cell area with taps, without the SRAMs.
-Overflow is the placer's final density overflow. Cells are those of the
+Overflow is the placer's final density overflow, and in routed runs the
+global router's. Cells are those of the
 netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
 place_chains, and cts_met in place_met.
@@ -28,4 +31,7 @@ cts_first           clock tree   2      -2,053       n/a         n/a        +7.6
 signoff_structure   sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     Scan nets named apart from their cells
 place_met           placement    2      +19.1        0           +814.1     -3.9  0.099     8,189     49,231  Every path timed in synthesis; met
 cts_met             clock tree   2      +13.7        0           n/a        +9.9  n/a       n/a       n/a     Hold met at SS and FF
+cts_sram_clock      clock tree   2      +9.3         0           n/a        +10   n/a       n/a       n/a     SRAM clocks ahead of their registers
+route_first         routing      2      +18.9        0           n/a        +7.4  0         n/a       49,231  A buffer on every port
+signoff_first       sign-off     2      +24.8        0           +1,734.6   +7.7  0         8,517     53,611  SIGNOFF PASS
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
