@@ -10,20 +10,24 @@ document.
 Hand-off views
 --------------
 
-============================  ================================================
-View                          Made by
-============================  ================================================
-GDS                           ``make gds``
-LEF abstract                  ``make lef``
-Liberty at SS and FF          ``make liberty``, one session a corner
-Netlist                       ``make netlist`` (final, with scan)
-SPEF at SS and FF             ``make spef``
+============================  ================================================  =======================================
+View                          Made by                                           File
+============================  ================================================  =======================================
+GDS                           ``make gds``                                      build/flow/final/final.gds
+LEF abstract                  ``make lef``                                      build/views/focsani.lef
+Liberty at SS and FF          ``make liberty``, one session a corner            build/views/focsani_SS.lib, _FF.lib
+Netlist                       ``make netlist`` (final, with scan)               build/views/focsani.v
+SPEF                          ``make spef``                                     build/views/focsani.spef
 SDC for ``func`` and          constraints/func.sdc, constraints/shift.sdc
 ``shift``
-============================  ================================================
+============================  ================================================  =======================================
 
-Every view is built from the repository by ``make``.
+Every view is built from the repository by ``make``, and ``make views``
+builds them all.
 None is committed.
+The kit has one set of RC rules, so one SPEF serves both corners.
+The Liberty views are timed from the functional constraints without their
+driving cells, which would otherwise count into every arc.
 
 Clocks
 ------
