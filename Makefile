@@ -106,15 +106,17 @@ $(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.tcl FORCE
 doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=800 SHOW_WIRES=1 openroad -exit -no_splash flow/image.tcl > $(FLOW_DIR)/final/image.log 2>&1
 
-# Sign-off of the final layout: every check of the sign-off command, with its
-# figures recorded in runs/signoff.csv, then the project's own checks. Run it
-# in a fresh clone, so that every stage is built from the sources.
+# Sign-off of the final layout: every check of the sign-off command, then the
+# project's own checks. Run it in a fresh clone, so that every stage is built
+# from the sources; SIGNOFF_ARGS=--record writes new figures to
+# runs/signoff.csv after a change that moves them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
+SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 signoff: gds
 	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
 	@status=0; \
-	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) --record -j $(THREADS) || status=1; \
+	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
 	exit $$status
 

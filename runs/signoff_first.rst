@@ -73,6 +73,13 @@ DRC ran the flow's deck on 79 of the die's 392 windows.
 The workload figures of the bench were 3,273 cycles an antenna and a latency
 of 1,557 cycles.
 
+The routed repair stage, given this run's parasitics (``make final
+SIGNOFF_SPEF=build/signoff/focsani.full/parasitics``), read setup +23.9 ps
+and hold +7.7 ps, within 1 ps of sign-off, and ran no round.
+A trial round with hold aimed at 20 ps took hold to +20.4 ps and setup to
++14.2 ps, and detailed routing closed from 336 markers to none in ten
+seconds, so the stage is ready for misses that later changes bring.
+
 Not checked here: the project's own scripts (scan shift through every chain,
 the four-state reset simulation and the power ratios), which the sign-off
 target runs once their make include is in the repository.
