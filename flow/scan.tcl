@@ -81,7 +81,27 @@ foreach inst [$block getInsts] {
     incr muxed
   }
 }
+
+# Open the clock gates that synthesis inferred during shift. Their test enable
+# is tied low, so the registers behind them would shift only while their
+# functional enable happens to be high.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      $test_enable disconnect
+      $test_enable connect $scan_enable
+      incr opened
+      break
+    }
+  }
+}
+
 global_connect
-puts "scan: $swapped flops swapped, $muxed behind a multiplexer, $left synchronizer flops left off the chains"
+puts "scan: $swapped flops swapped, $muxed behind a multiplexer, $left synchronizer flops left off the chains, $opened clock gates opened by scan_en"
 
 write_db $::env(OUTPUT)

@@ -59,7 +59,7 @@ set repair_dont_use {
 # Global routing: a quarter of each layer's capacity held back for detailed
 # routing, less on M6, whose power straps already take a share of it, and on
 # M4, the SRAM pins' layer, where the channels' wires leave the pin edges
-set route_layer_adjustments {M2-M7 0.25 M4 0.2 M6 0.15}
+set route_layer_adjustments {M2-M7 0.25 M4 0.2 M6 0.1}
 set route_critical_nets 10
 
 # Detailed routing: M1 only for pin access, nothing above M7; rows filled with
