@@ -423,3 +423,11 @@ with each rail fed only at the M9 points under its bumps (16 um pads, 50 um
 pitch a rail, staggered).
 The SRAM clock pins are tapped earlier than their channel registers by about
 50 ps, the SRAMs' input hold time, so that hold needs few buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 76093bf, the last change to rtl/.
+From there on, a change to the design is made as an ECO: a script on the
+routed database, with any RTL or test change as a patch that make applies to
+a copy.
