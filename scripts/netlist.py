@@ -33,7 +33,11 @@ class Netlist:
                 master, name, connections = instance.groups()
                 pins = {}
                 for pin, net in CONNECTION.findall(connections):
-                    if net and not net.startswith("{"):
+                    if net.startswith("{"):
+                        bits = [net_name(bit) for bit in net.strip("{}").split(",")]
+                        for index, bit in enumerate(reversed(bits)):
+                            pins["%s[%d]" % (pin, index)] = bit
+                    elif net:
                         pins[pin] = net_name(net)
                 self.instances[net_name(name)] = (master, pins)
 
@@ -54,7 +58,7 @@ class Netlist:
         for name, (master, pins) in self.instances.items():
             outputs = output_pins(master)
             for pin, net in pins.items():
-                if pin in outputs:
+                if pin.split("[")[0] in outputs:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))

@@ -1,0 +1,73 @@
+# Project checks
+
+# Inputs: the netlist, its chains and layout, and the layout with the clock
+# tree. SPEF names a parasitics file, or is "extract" for a routed layout, or
+# is empty for the placement estimate. For the placed design:
+#   make checks CHECK_NETLIST=$(FLOW_DIR)/place/placed.v CHECK_DEF=$(FLOW_DIR)/place/placed.def CHECK_SPEF=
+#   CHECK_CLOCK_DEF=$(FLOW_DIR)/cts/cts.def CHECK_CLOCK_SPEF=
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+CHECK_DIR = $(BUILD)/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/final/final.v
+CHECK_CHAINS ?= $(FLOW_DIR)/place/chains.txt
+CHECK_DEF ?= $(FLOW_DIR)/final/final.def
+CHECK_SPEF ?= extract
+CHECK_CLOCK_DEF ?= $(FLOW_DIR)/final/final.def
+CHECK_CLOCK_SPEF ?= extract
+CHECK_SDC ?= constraints/func.sdc
+CHECK_PERIOD_NS ?= 0.904
+
+# Four threads on their own cores
+CHECK_CPUS ?= 8-11
+CHECK_THREADS = 4
+CHECK_PIN = taskset -c $(CHECK_CPUS)
+PYTHON ?= python3
+
+CHECK_MODELS = $(CHECK_DIR)/models/cells.sv
+CHECK_COPY = $(CHECK_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
+CHECK_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/focsani.f)
+VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
+
+.PHONY: check-scan check-always
+
+# Kit cell models from the slow Liberty files; the SRAM has its own model
+$(CHECK_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/cell_models.py --output $@ --skip fakeram_256x128 $(SLOW_LIBS) > $(@D)/models.log \
+	  || { cat $(@D)/models.log; echo "checks: FAIL, no cell models"; exit 1; }
+	@tail -1 $(@D)/models.log
+
+# Copy of the netlist without the cells that have no pins (taps, fill), taken
+# only when it changed, so that the simulations build again only then
+$(CHECK_COPY): check-always
+	@mkdir -p $(@D)
+	@test -f $(CHECK_NETLIST) || { echo "checks: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
+	@sed -E '/^\s*[A-Za-z_][A-Za-z0-9_]*\s+\S+\s*\(\s*\);\s*$$/d' $(CHECK_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "checks: netlist $(CHECK_NETLIST) taken"; fi
+
+check-always:
+
+# Scan shift through every chain, in shift mode
+SCAN_DIR = $(CHECK_DIR)/scan
+SCAN_BENCH = $(SCAN_DIR)/verilator/scan_shift
+
+$(SCAN_BENCH): $(CHECK_COPY) $(CHECK_MODELS) scripts/scan_shift_tb.sv tb/fakeram_256x128.sv
+	@echo "scan shift: building the netlist in Verilator"
+	@mkdir -p $(SCAN_DIR)
+	@$(VERILATE) --binary --top-module scan_shift_tb -Mdir $(SCAN_DIR)/verilator -o scan_shift \
+	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) scripts/scan_shift_tb.sv > $(SCAN_DIR)/build.log 2>&1 \
+	  || { grep -m5 -A3 '%Error' $(SCAN_DIR)/build.log; echo "scan shift: FAIL, the simulation did not build"; exit 1; }
+
+check-scan: $(CHECK_COPY) $(CHECK_MODELS) $(SCAN_BENCH)
+	@echo "scan shift: chains of $(CHECK_NETLIST)"
+	@listed=""; if [ -f "$(CHECK_CHAINS)" ]; then listed="--listed $(CHECK_CHAINS)"; fi; \
+	$(PYTHON) scripts/scan_chains.py --netlist $(CHECK_COPY) --models $(CHECK_MODELS) $$listed \
+	  --table $(SCAN_DIR)/chains.hex --order $(SCAN_DIR)/order.txt > $(SCAN_DIR)/chains.log 2>&1; traced=$$?; \
+	grep -E '^(pass|FAIL|note|scan chains: [0-9])' $(SCAN_DIR)/chains.log; \
+	if [ $$traced -ne 0 ] && ! grep -q '^FAIL' $(SCAN_DIR)/chains.log; then tail -3 $(SCAN_DIR)/chains.log; fi; \
+	$(CHECK_PIN) $(SCAN_BENCH) +chains=$(SCAN_DIR)/chains.hex +verilator+rand+reset+2 > $(SCAN_DIR)/shift.log 2>&1; \
+	grep -E '^(FAIL|scan shift)' $(SCAN_DIR)/shift.log | grep -v '^scan shift: PASS$$'; \
+	echo "scan shift: $$(grep -c '^pass' $(SCAN_DIR)/shift.log) chain passes right, log in $(SCAN_DIR)/shift.log"; \
+	if [ $$traced -ne 0 ]; then echo "scan shift: FAIL, the chains do not trace"; exit 1; fi; \
+	if ! grep -q '^scan shift: PASS' $(SCAN_DIR)/shift.log; then echo "scan shift: FAIL"; exit 1; fi; \
+	echo "scan shift: PASS"
