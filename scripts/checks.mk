@@ -28,7 +28,7 @@ CHECK_COPY = $(CHECK_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
 CHECK_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/focsani.f)
 VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
 
-.PHONY: check-scan check-always
+.PHONY: check-scan check-reset-x check-always
 
 # Kit cell models from the slow Liberty files; the SRAM has its own model
 $(CHECK_MODELS): scripts/cell_models.py
@@ -71,3 +71,22 @@ check-scan: $(CHECK_COPY) $(CHECK_MODELS) $(SCAN_BENCH)
 	if [ $$traced -ne 0 ]; then echo "scan shift: FAIL, the chains do not trace"; exit 1; fi; \
 	if ! grep -q '^scan shift: PASS' $(SCAN_DIR)/shift.log; then echo "scan shift: FAIL"; exit 1; fi; \
 	echo "scan shift: PASS"
+
+# Control outputs after reset from an unknown start, RTL and netlist, in the
+# four-state simulator that tools/ names as $(call simulate,FILES,TOP,PLUSARGS)
+RESET_DIR = $(CHECK_DIR)/reset
+
+check-reset-x: CPUS = $(CHECK_CPUS)
+check-reset-x: $(CHECK_COPY) $(CHECK_MODELS) scripts/reset_x_tb.sv
+	@if [ -z '$(value simulate)' ]; then echo "reset X check: FAIL, no simulator command (simulate)"; exit 1; fi
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(CHECK_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv scripts/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) scripts/reset_x_tb.sv > $(RESET_DIR)/netlist.f
+	@failed=""; for design in rtl netlist; do \
+	  echo "reset X check: $$design"; \
+	  $(call simulate,$(RESET_DIR)/$$design.f,reset_x_tb,) > $(RESET_DIR)/$$design.log 2>&1; \
+	  grep -E '^(FAIL|reset X check)' $(RESET_DIR)/$$design.log | sed "s/^/  /"; \
+	  grep -q '^reset X check: PASS' $(RESET_DIR)/$$design.log || failed="$$failed $$design"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset X check: FAIL on$$failed, logs in $(RESET_DIR)"; exit 1; fi; \
+	echo "reset X check: PASS"
