@@ -34,4 +34,6 @@ cts_met             clock tree   2      +13.7        0           n/a        +9.9
 cts_sram_clock      clock tree   2      +9.3         0           n/a        +10   n/a       n/a       n/a     SRAM clocks ahead of their registers
 route_first         routing      2      +18.9        0           n/a        +7.4  0         n/a       49,231  A buffer on every port
 signoff_first       sign-off     2      +24.8        0           +1,734.6   +7.7  0         8,517     53,611  SIGNOFF PASS
+scan_gates_open     routing      2      +23.7        0           n/a        +8.6  0         n/a       49,112  Inferred clock gates opened by scan_en
+signoff_second      sign-off     2      +23.7        0           +1,739.3   +8.6  0         8,450     52,808  SIGNOFF PASS, figures recorded
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================

@@ -23,8 +23,10 @@ ran every check of the sign-off command in 19 minutes:
    SIGNOFF PASS focsani: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Nothing is pending.
-The record check only wrote its 21 figures to runs/signoff.csv, which later
-runs are compared with.
+The record check only wrote its 21 figures to runs/signoff.csv, which
+signoff_second has since replaced.
+The project's scan shift simulation then failed on this netlist
+(scan_gates_open), which this run could not see.
 
 Timing
 ------
