@@ -125,7 +125,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check bench-check timing equivalence early check-floorplan
+ci: tools-check function-check timing equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
