@@ -28,7 +28,7 @@ CHECK_COPY = $(CHECK_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
 CHECK_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/focsani.f)
 VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
 
-.PHONY: check-scan check-reset-x check-always
+.PHONY: checks check-scan check-reset-x check-power check-clocks check-always
 
 # Kit cell models from the slow Liberty files; the SRAM has its own model
 $(CHECK_MODELS): scripts/cell_models.py
@@ -90,3 +90,74 @@ check-reset-x: $(CHECK_COPY) $(CHECK_MODELS) scripts/reset_x_tb.sv
 	done; \
 	if [ -n "$$failed" ]; then echo "reset X check: FAIL on$$failed, logs in $(RESET_DIR)"; exit 1; fi; \
 	echo "reset X check: PASS"
+
+# Standard-cell power of the three workloads at SS: the bench on the netlist,
+# once for its windows and once counting toggles in them, then the timer's
+# power report
+POWER_DIR = $(CHECK_DIR)/power
+POWER_BENCH = $(POWER_DIR)/verilator/power_bench
+POWER_WORKLOADS = workload quarter idle
+
+$(POWER_BENCH): $(CHECK_COPY) $(CHECK_MODELS) tb/focsani_tb.sv tb/fakeram_256x128.sv scripts/power_trace.cpp scripts/power_trace.vlt
+	@echo "power: building the netlist and the bench in Verilator"
+	@mkdir -p $(POWER_DIR)
+	@$(VERILATE) --cc --exe --build --coverage-toggle --coverage-underscore --top-module focsani_tb \
+	  -Mdir $(POWER_DIR)/verilator -o power_bench scripts/power_trace.vlt \
+	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) tb/focsani_tb.sv scripts/power_trace.cpp > $(POWER_DIR)/build.log 2>&1 \
+	  || { grep -m5 -A3 '%Error' $(POWER_DIR)/build.log; echo "power: FAIL, the simulation did not build"; exit 1; }
+
+check-power: $(POWER_BENCH)
+	@test -f $(CHECK_DEF) || { echo "power check: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@cp $(CHECK_DEF) $(POWER_DIR)/layout.def
+	@echo "power: bench runs on $(CHECK_NETLIST) for the windows"
+	@for run in $(POWER_WORKLOADS); do \
+	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run +period_ns=$(CHECK_PERIOD_NS) > $(POWER_DIR)/$$run.run.log 2>&1 & \
+	done; wait; \
+	for run in $(POWER_WORKLOADS); do \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$run.run.log || { echo "power check: FAIL, $$run does not pass on the netlist"; exit 1; }; \
+	  start=$$(awk -v key=$${run}_start_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $(POWER_DIR)/$$run.run.log); \
+	  end=$$(awk -v key=$${run}_end_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $(POWER_DIR)/$$run.run.log); \
+	  if [ -z "$$start" ] || [ -z "$$end" ]; then echo "power check: FAIL, $$run prints no window"; exit 1; fi; \
+	  echo "power: $$run window $$start to $$end ns"; \
+	  echo "$$start $$end" > $(POWER_DIR)/$$run.window; \
+	done
+	@echo "power: counting toggles in the windows"
+	@for run in $(POWER_WORKLOADS); do \
+	  read start end < $(POWER_DIR)/$$run.window; \
+	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run +period_ns=$(CHECK_PERIOD_NS) +toggles=$(POWER_DIR)/$$run.toggles \
+	    +window_start_ns=$$start +window_end_ns=$$end > $(POWER_DIR)/$$run.count.log 2>&1 & \
+	done; wait; \
+	for run in $(POWER_WORKLOADS); do \
+	  grep -q '^BENCH PASS' $(POWER_DIR)/$$run.count.log || { echo "power check: FAIL, the counted $$run run does not pass"; exit 1; }; \
+	  $(PYTHON) scripts/toggle_saif.py --log $(POWER_DIR)/$$run.count.log --toggles $(POWER_DIR)/$$run.toggles \
+	    --netlist $(CHECK_COPY) --scope TOP.focsani_tb.dut --output $(POWER_DIR)/$$run.saif || { echo "power check: FAIL, no activity for $$run"; exit 1; }; \
+	done
+	@echo "power: report at SS"
+	@DEF=$(POWER_DIR)/layout.def SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) SAIF_SCOPE=TOP/focsani_tb/dut OUTPUT=$(POWER_DIR)/figures.txt \
+	WORKLOADS="$(foreach run,$(POWER_WORKLOADS),$(run) $(POWER_DIR)/$(run).saif)" \
+	$(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/power.tcl > $(POWER_DIR)/power.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|power|note)' $(POWER_DIR)/power.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^power check: FAIL' $(POWER_DIR)/power.log; then \
+	  tail -5 $(POWER_DIR)/power.log; echo "power check: FAIL, the report did not finish"; fi; \
+	exit $$status
+
+# Insertion delay and skew from the clock tree's layout
+CLOCK_DIR = $(CHECK_DIR)/clocks
+
+check-clocks:
+	@test -f $(CHECK_CLOCK_DEF) || { echo "clock report: FAIL, no clock tree layout $(CHECK_CLOCK_DEF)"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@DEF=$(CHECK_CLOCK_DEF) SPEF=$(CHECK_CLOCK_SPEF) SDC=$(CHECK_SDC) OUTPUT=$(CLOCK_DIR)/figures.txt \
+	$(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clocks.log 2>&1; \
+	status=$$?; grep -E '^(pass|FAIL|clock report)' $(CLOCK_DIR)/clocks.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^clock report: FAIL' $(CLOCK_DIR)/clocks.log; then \
+	  tail -5 $(CLOCK_DIR)/clocks.log; echo "clock report: FAIL, the report did not finish"; fi; \
+	exit $$status
+
+# Every check, each to its end
+checks:
+	@failed=""; for check in check-scan check-reset-x check-power check-clocks; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS"

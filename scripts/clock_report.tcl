@@ -1,0 +1,211 @@
+# Clock tree report
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+read_def $::env(DEF)
+read_sdc $::env(SDC)
+puts "clock report: $::env(DEF), SS libraries"
+
+set failures 0
+proc judge {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# Propagated clocks before the parasitics, which leave out the wires of
+# ideal clocks
+set_propagated_clock [all_clocks]
+
+# Parasitics: a SPEF file, or extracted here from a routed layout, else the
+# flow's estimate from placement
+set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$parasitics eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # The timer takes the extracted values only from a SPEF file
+  set extracted [file join [file dirname $::env(OUTPUT)] extracted.spef]
+  write_spef $extracted
+  read_spef $extracted
+  puts "clock report: parasitics extracted from the routed layout"
+} elseif {$parasitics ne ""} {
+  read_spef $parasitics
+  puts "clock report: parasitics from $parasitics"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  puts "clock report: parasitics estimated from placement, clock wires on $clock_wire_layer"
+}
+
+# Every clock net with parasitics
+report_parasitic_annotation > [file join [file dirname $::env(OUTPUT)] annotation.txt]
+set channel [open [file join [file dirname $::env(OUTPUT)] annotation.txt]]
+set annotation [read $channel]
+close $channel
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+puts "clock report: $unannotated nets without parasitics"
+
+# Nominal arrivals: the derates of the constraints left out
+unset_timing_derate
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    return ""
+  }
+  return $value
+}
+
+proc summary {values} {
+  set values [lsort -real $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [lindex $values 0] [expr {$total / [llength $values]}] [lindex $values end]]
+}
+
+set figures [open $::env(OUTPUT) w]
+
+# Insertion delay and skew of each clock at its registers, SRAMs apart
+set means {}
+foreach clock {clk aclk} {
+  set port_loads [llength [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]]
+  judge [expr {$port_loads <= 4}] "$clock: the port drives $port_loads cell [expr {$port_loads == 1 ? "pin" : "pins"}], the root of a tree"
+
+  set registers {}
+  set srams {}
+  set missing 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set value [arrival $pin]
+    if {$value eq ""} {
+      incr missing
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      lappend srams $value
+    } else {
+      lappend registers $value
+    }
+  }
+  judge [expr {$missing == 0 && [llength $registers] > 0}] \
+    "$clock: [llength $registers] register clock pins and [llength $srams] SRAM clock pins with an arrival, $missing without"
+  if {[llength $registers] == 0} continue
+
+  lassign [summary $registers] earliest mean latest
+  dict set means $clock $mean
+  puts [format "clock report: %-4s insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps over %d registers" \
+    $clock $earliest $latest $mean [expr {$latest - $earliest}] [llength $registers]]
+  puts $figures [format "%s_insertion_min_ps %.1f" $clock $earliest]
+  puts $figures [format "%s_insertion_mean_ps %.1f" $clock $mean]
+  puts $figures [format "%s_insertion_max_ps %.1f" $clock $latest]
+  puts $figures [format "%s_skew_ps %.1f" $clock [expr {$latest - $earliest}]]
+  if {[llength $srams] > 0} {
+    lassign [summary $srams] earliest mean latest
+    puts [format "clock report: %-4s SRAM clock pins %.1f to %.1f ps" $clock $earliest $latest]
+  }
+}
+if {[dict exists $means clk] && [dict exists $means aclk]} {
+  set balance [expr {[dict get $means aclk] - [dict get $means clk]}]
+  puts [format "clock report: aclk mean arrival %+.1f ps from clk's" $balance]
+  puts $figures [format "aclk_minus_clk_ps %.1f" $balance]
+}
+
+# Each SRAM's clock against the registers on its pins: those that drive its
+# inputs (hold at the SRAM) and those that capture its read data
+set block [ord::get_db_block]
+proc pin_registers {sram direction} {
+  set found {}
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal] != ($direction eq "input")} continue
+    if {[[$iterm getMTerm] getName] eq "clk"} continue
+    set nets [list $net]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $sram || [$other isInputSignal] == [$iterm isInputSignal]} continue
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found [$inst getName]
+          } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+            lappend next [[$inst findITerm [expr {[$iterm isInputSignal] ? "A" : "Y"}]] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+proc register_arrivals {names} {
+  set values {}
+  foreach name $names {
+    set value [arrival [get_pins -of_objects [get_cells $name] -filter "name == CLK"]]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    dict set srams [$inst getName] $inst
+  }
+}
+set leads {}
+foreach name [lsort [dict keys $srams]] {
+  set inst [dict get $srams $name]
+  set sram_arrival [arrival [get_pins -of_objects [get_cells $name] -filter "name == clk"]]
+  set writers [register_arrivals [pin_registers $inst input]]
+  set readers [register_arrivals [pin_registers $inst output]]
+  if {$sram_arrival eq "" || [llength $writers] == 0 || [llength $readers] == 0} {
+    judge 0 "$name: clock arrival and channel registers found"
+    continue
+  }
+  lassign [summary $writers] write_earliest write_mean write_latest
+  lassign [summary $readers] read_earliest read_mean read_latest
+  set lead [expr {$write_earliest - $sram_arrival}]
+  lappend leads $lead
+  puts [format "clock report: %-32s clk %.1f ps, %d input registers %.1f to %.1f ps, %d capture registers %.1f to %.1f ps" \
+    $name $sram_arrival [llength $writers] $write_earliest $write_latest [llength $readers] $read_earliest $read_latest]
+  judge [expr {$lead > 0}] [format "%s clocked %.1f ps before its earliest input register" $name $lead]
+}
+if {[llength $leads] > 0} {
+  lassign [summary $leads] earliest mean latest
+  puts [format "clock report: SRAM clocks lead their input registers by %.1f to %.1f ps (the plan taps them about 50 ps earlier)" \
+    $earliest $latest]
+  puts $figures [format "sram_lead_min_ps %.1f" $earliest]
+  puts $figures [format "sram_lead_max_ps %.1f" $latest]
+}
+close $figures
+
+# Skew as the timer reports it
+report_clock_skew -setup -digits 1
+
+if {$failures == 0} {
+  puts "clock report: PASS"
+} else {
+  puts "clock report: FAIL, $failures failed"
+  exit 1
+}
