@@ -36,4 +36,7 @@ route_first         routing      2      +18.9        0           n/a        +7.4
 signoff_first       sign-off     2      +24.8        0           +1,734.6   +7.7  0         8,517     53,611  SIGNOFF PASS
 scan_gates_open     routing      2      +23.7        0           n/a        +8.6  0         n/a       49,112  Inferred clock gates opened by scan_en
 signoff_second      sign-off     2      +23.7        0           +1,739.3   +8.6  0         8,450     52,808  SIGNOFF PASS, figures recorded
+check_scan          check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     16 chains shift every bit
+check_reset_x       check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     No unknown control output
+check_power         check        2      n/a          n/a         n/a        n/a   n/a       n/a       52,808  Idle 10.4%, quarter 38.6%
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
