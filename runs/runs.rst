@@ -38,5 +38,6 @@ scan_gates_open     routing      2      +23.7        0           n/a        +8.6
 signoff_second      sign-off     2      +23.7        0           +1,739.3   +8.6  0         8,450     52,808  SIGNOFF PASS, figures recorded
 check_scan          check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     16 chains shift every bit
 check_reset_x       check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     No unknown control output
-check_power         check        2      n/a          n/a         n/a        n/a   n/a       n/a       52,808  Idle 10.4%, quarter 38.6%
+check_power         check        2      n/a          n/a         n/a        n/a   n/a       n/a       52,808  Idle 9.3%, quarter 37.8%
+check_clocks        check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     aclk 46.5 ps ahead of clk
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
