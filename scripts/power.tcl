@@ -2,31 +2,8 @@
 
 package require json
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-foreach library $::env(SLOW_LIBS) {
-  read_liberty $library
-}
-read_def $::env(DEF)
-read_sdc $::env(SDC)
+source [file join [file dirname [info script]] views.tcl]
 puts "power: $::env(DEF), SS libraries (0.63 V, 100 C)"
-
-set failures 0
-proc judge {ok text} {
-  global failures
-  if {$ok} {
-    puts "pass  $text"
-  } else {
-    puts "FAIL  $text"
-    incr failures
-  }
-}
 
 # Propagate the clocks once a tree drives them, before the parasitics, which
 # leave out the wires of ideal clocks; before the tree the port would drive
