@@ -401,6 +401,26 @@ Floorplan
 
 The outline is a rectangle twice as wide as tall, sized so that standard
 cells (with scan) and SRAMs fill 53% of the core after placement.
+It was derived once, at the RTL freeze, and is now fixed in the flow's
+settings, so that a later synthesis cannot move it:
+
+=====================================  ==============  ===========================================
+Term                                   Value           From
+=====================================  ==============  ===========================================
+Synthesized standard-cell area         6,909.4 um2     the netlist at the RTL freeze
+Scan flops and multiplexers            +797.8 um2      the scan swaps' larger cells
+Repair growth to the end of placement  x 1.04          placed runs before the freeze
+SRAMs                                  11,235.8 um2    8 x 16.72 x 84 um
+Core area at 53%, taps included        36,740 um2      (8,015.6 + 11,235.8) / (0.53 - 0.006 taps)
+Core                                   273.24 x        498 rows of 0.27 um, twice as wide as tall
+                                       134.46 um       less the margins
+Die                                    277.56 x        the core with a 2.16 um margin on each side;
+                                       138.78 um       38,520 um2, the specification's outline goal
+=====================================  ==============  ===========================================
+
+The floorplan check fails where the die or the core margins differ from
+these, or where placed utilization (cells, taps and SRAMs over the core) is
+more than a point from 53%.
 The eight SRAMs (16.72 x 84 um, pins on one long edge) stand in one row
 against the north edge of the core, in four facing pairs.
 Pair i holds SRAM i of bank 0, mirrored, and SRAM i of bank 1, with a

@@ -40,31 +40,25 @@ foreach inst [$block getInsts] {
 set placed_area [expr {($cell_area + $scan_area) * $placement_growth}]
 puts [format "cells %.1f um2, scan %.1f um2, SRAMs %.1f um2" $cell_area $scan_area $macro_area]
 
-# Size the core for the target utilization, taps included; the die is twice as
-# wide as tall, so the core is wider than twice its height by the margins
+# Take the frozen outline, and predict the placed utilization from the
+# netlist; the rows snap to the core height
 foreach library [[ord::get_db] getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} {
     set row_height [expr {[$site getHeight] / double($dbu)}]
   }
 }
-set tap_area [master_area $tap_master]
-set tap_share 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($placed_area + $macro_area) / ($utilization_target - $tap_share)}]
-  set margin_width [expr {($die_aspect - 1) * 2 * $core_margin}]
-  set core_height [expr {(-$margin_width + sqrt($margin_width ** 2 + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
-  set core_width [expr {$die_aspect * $core_height + $margin_width}]
-  set taps_per_row [expr {$core_width / $tap_distance + 2}]
-  set tap_share [expr {$taps_per_row * $tap_area / ($core_width * $row_height)}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {int(round($core_height / $row_height))}]
+if {abs($rows * $row_height - $core_height) > 0.001} {
+  fail [format "core height %.3f um is not a whole number of %.3f um rows" $core_height $row_height]
 }
-
-# Snap the core to whole rows and the die to the placement grid
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$die_aspect * $die_height}]
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height [expr {$die_width - 2 * $core_margin}] $core_height $rows]
+set taps_per_row [expr {$core_width / $tap_distance + 2}]
+set tap_area [expr {$rows * $taps_per_row * [master_area $tap_master]}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows" $die_width $die_height $core_width $core_height $rows]
+puts [format "predicted utilization %.1f%%, target %.0f%%" \
+  [expr {100 * ($placed_area + $macro_area + $tap_area) / ($core_width * $core_height)}] [expr {100 * $utilization_target}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,13 +1,17 @@
 # Flow settings
 
-# Outline
+# Outline, frozen at the RTL freeze (specification, Floorplan): the die in um,
+# twice as wide as tall, and the core inside it by the margin on every side.
+# Placed utilization is held to the target within a point.
 set design_top focsani
+set die_width 277.56
+set die_height 138.78
+set core_margin 2.16
 set utilization_target 0.53
 set die_aspect 2.0
-set core_margin 2.16
 
 # Growth of the cell area from the scan netlist to the end of placement, from
-# repair buffers; checked against each placed run
+# repair buffers; the floorplan prints the utilization that it predicts
 set placement_growth 1.04
 
 # SRAM row

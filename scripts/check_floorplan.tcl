@@ -32,10 +32,16 @@ proc judge {ok text} {
 # Outline
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
-judge [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
-  [format "outline %.2f x %.2f um, %.3f times as wide as tall" $die_width $die_height [expr {$die_width / $die_height}]]
+set measured_width [microns [$die dx]]
+set measured_height [microns [$die dy]]
+judge [expr {abs($measured_width - $die_width) < 0.001 && abs($measured_height - $die_height) < 0.001}] \
+  [format "outline %.3f x %.3f um, frozen at %.3f x %.3f um" $measured_width $measured_height $die_width $die_height]
+judge [expr {abs($measured_width / $measured_height - $die_aspect) < 0.01}] \
+  [format "outline %.3f times as wide as tall" [expr {$measured_width / $measured_height}]]
+set core_margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
+  [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
+judge [expr {[tcl::mathfunc::max {*}[lmap m $core_margins {expr {abs($m - $core_margin)}}]] < 0.001}] \
+  "core margins $core_margins um, frozen at $core_margin um"
 
 # Utilization of the core by cells, taps and SRAMs
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -52,8 +58,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $used / $core_area}]
-judge [expr {abs($utilization - 100 * $utilization_target) <= 2.0}] \
-  [format "utilization %.1f%% against %.0f%%" $utilization [expr {100 * $utilization_target}]]
+judge [expr {abs($utilization - 100 * $utilization_target) <= 1.0}] \
+  [format "utilization %.1f%%, within a point of %.0f%%" $utilization [expr {100 * $utilization_target}]]
 set slvt [expr {100.0 * [dict get $counts SLVT] / [dict get $counts all]}]
 judge [expr {$slvt <= 32.0}] [format "SLVT %.1f%% of %d cells, at most 32%%" $slvt [dict get $counts all]]
 
