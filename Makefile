@@ -93,18 +93,20 @@ check-floorplan: $(PLACED_DEF)
 	@DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/place/check.log; exit $$status
 
+# Pictures of the placed and routed design: cells by unit, SRAMs and pins
+PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/image.py
 images: $(FLOW_DIR)/place/placed.png
-$(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.tcl FORCE
-	$(call input_hash,openroad)
+$(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.py FORCE
+	$(call input_hash,klayout)
 $(FLOW_DIR)/place/placed.png: $(FLOW_DIR)/place/image.sha
-	@QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_splash flow/image.tcl > $(@D)/image.log 2>&1
+	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# Picture of the routed design
 layout-picture: doc/layout.png
-$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.tcl FORCE
-	$(call input_hash,openroad)
+$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.py FORCE
+	$(call input_hash,klayout)
 doc/layout.png: $(FLOW_DIR)/final/image.sha
-	@QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DEF) IMAGE=$@ WIDTH=800 SHOW_WIRES=1 openroad -exit -no_splash flow/image.tcl > $(FLOW_DIR)/final/image.log 2>&1
+	@echo "picture: doc/layout.png"
+	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
 # Sign-off of the final layout: every check of the sign-off command, then the
 # project's own checks. Run it in a fresh clone, so that every stage is built

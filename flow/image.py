@@ -1,0 +1,325 @@
+# Layout picture
+
+# doc/layout.png is generated: make layout-picture writes it from the final
+# DEF, and make images writes place/placed.png from the placed DEF. The script
+# runs in the KLayout application, whose Qt draws the text.
+
+import collections
+import fnmatch
+import os
+import re
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+def_file = os.environ["DEF"]
+image_file = os.environ["IMAGE"]
+width = int(os.environ.get("WIDTH", "1200"))
+print(f"picture: {def_file} to {image_file}")
+
+# Stop with an error: the application exits 0 on sys.exit
+def fail(message):
+    raise RuntimeError(f"picture: {message}")
+
+# Read the cell sizes and the SRAM's signal pins
+lef_folder = os.path.join(platform, "lef")
+lefs = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+lefs += ["fakeram_256x128.lef"]
+sizes = {}
+pin_boxes = collections.defaultdict(pya.DBox)
+for lef in lefs:
+    macro = pin = None
+    block = False
+    with open(os.path.join(lef_folder, lef)) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                block = False
+            elif words[:2] == ["CLASS", "BLOCK"]:
+                block = True
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "RECT" and block and pin not in (None, "VDD", "VSS"):
+                pin_boxes[macro] += pya.DBox(*map(float, words[1:5]))
+print(f"picture: {len(sizes)} cell sizes, {len(pin_boxes)} SRAM views")
+
+# Read the die, components, pins and signal nets
+components = {}
+pins = []
+nets = []
+section = None
+die = None
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        if section is None:
+            if words[0] in ("COMPONENTS", "PINS", "NETS"):
+                section = words[0]
+            elif words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
+                die = pya.DBox(*numbers[:4])
+            continue
+        if section == "COMPONENTS":
+            if words[0] == "-":
+                name, master = words[1], words[2]
+            if "PLACED" in words or "FIXED" in words:
+                at = words.index("(")
+                components[name] = (master, float(words[at + 1]) / units,
+                                    float(words[at + 2]) / units, words[at + 4])
+        elif section == "PINS":
+            if words[0] == "-":
+                pin_name = words[1]
+                special = "SPECIAL" in words
+            elif words[0] == "+" and words[1] in ("PLACED", "FIXED") and not special:
+                pins.append((pin_name, float(words[3]) / units, float(words[4]) / units))
+        elif section == "NETS":
+            if words[0] == "-":
+                net = {"name": words[1], "pins": [], "use": "SIGNAL"}
+                nets.append(net)
+                connecting = True
+            if connecting:
+                net["pins"] += re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0])
+                connecting = "+" not in words and ";" not in words
+            if "USE" in words:
+                net["use"] = words[words.index("USE") + 1]
+if die is None or not components:
+    fail(f"{def_file} has no die area or no components")
+print(f"picture: die {die.width():.2f} x {die.height():.2f} um, {len(components)} components, "
+      f"{len(pins)} pins, {len(nets)} nets")
+
+# Place each component's box
+orientations = {"N": pya.DTrans.R0, "S": pya.DTrans.R180, "W": pya.DTrans.R90, "E": pya.DTrans.R270,
+                "FN": pya.DTrans.M90, "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FE": pya.DTrans.M135}
+
+def placed_box(master, x, y, orientation, box=None):
+    transform = pya.DTrans(orientations[orientation])
+    outline = transform * pya.DBox(0, 0, *sizes[master])
+    shift = pya.DVector(x - outline.left, y - outline.bottom)
+    return (transform * (box or pya.DBox(0, 0, *sizes[master]))).moved(shift)
+
+# Name the unit of every cell. Registers and wrapped cells carry the top-level
+# instance in their names, while the logic of synthesis and repair is nameless
+# and takes the unit of its nearest named neighbours across signal nets. Scan
+# pins, clock nets and nets of more than 24 cells are left out, because they
+# join units that share no logic; their buffers stay without a unit.
+fillers = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+cells = {name: value for name, value in components.items()
+         if not fillers.match(value[0]) and value[0] not in pin_boxes}
+missing = sorted({master for master, x, y, orientation in components.values() if master not in sizes})
+if missing:
+    fail(f"no size for {' '.join(missing)}")
+unit_of = {}
+for name in cells:
+    match = re.match(r"(u_[^./\\]+)[./]", name)
+    if match:
+        unit_of[name] = match.group(1)
+named = len(unit_of)
+neighbours = collections.defaultdict(list)
+for net in nets:
+    if net["use"] != "SIGNAL":
+        continue
+    members = [inst for inst, pin in net["pins"] if inst in cells and pin not in ("SI", "SE")]
+    if 2 <= len(members) <= 24:
+        for member in members:
+            neighbours[member].append(members)
+frontier = set(unit_of)
+rounds = 0
+while frontier:
+    votes = collections.defaultdict(collections.Counter)
+    for name in frontier:
+        for members in neighbours[name]:
+            for member in members:
+                if member not in unit_of:
+                    votes[member][unit_of[name]] += 1
+    for name, counter in votes.items():
+        unit_of[name] = counter.most_common(1)[0][0]
+    frontier = set(votes)
+    rounds += 1
+print(f"picture: {len(cells)} cells, {named} named, {len(unit_of) - named} joined in {rounds} rounds, "
+      f"{len(cells) - len(unit_of)} without a unit")
+
+# Colour the units in data flow order, then the control units
+colours = {
+    "u_ingress": "#17becf", "u_reference": "#bcbd22", "u_descrambler": "#9467bd",
+    "u_writer": "#8c564b", "u_buffer": "#1f77b4", "u_correlator": "#ff7f0e",
+    "u_cordic": "#e377c2", "u_fitter": "#2ca02c", "u_derotator": "#d62728",
+    "u_interleaver": "#f0c000", "u_axi": "#98df8a", "u_csr": "#aec7e8",
+    "u_sequencer": "#393b79", "u_reset": "#7f7f7f", "": "#c7c7c7",
+}
+unknown = sorted(set(unit_of.values()) - set(colours))
+if unknown:
+    fail(f"no colour for {' '.join(unknown)}")
+sram_colour = "#505050"
+channel_colour = "#fbe3b4"
+
+# Build the layers from the bottom up
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+layers = []
+
+def add_layer(shapes, fill, frame=None, pattern=0):
+    index = layout.layer(len(layers) + 1, 0)
+    top.shapes(index).insert(shapes)
+    node = pya.LayerPropertiesNode()
+    node.source = f"{len(layers) + 1}/0@1"
+    node.fill_color = int(fill[1:], 16)
+    node.frame_color = int((frame or fill)[1:], 16)
+    node.dither_pattern = pattern
+    layers.append(node)
+
+def to_box(box):
+    return pya.Box.from_dbox(box * (1 / layout.dbu))
+
+# Find the SRAMs and their signal pin edges
+srams = []
+for name, (master, x, y, orientation) in sorted(components.items()):
+    if master in pin_boxes:
+        pin_box = pin_boxes[master]
+        edge = pya.DBox(pin_box.left, pin_box.bottom, pin_box.left + 0.8, pin_box.top)
+        title = re.sub(r"^.*?(u_sram[^./\\]*).*$", r"\1", name)
+        srams.append((title, placed_box(master, x, y, orientation), placed_box(master, x, y, orientation, edge)))
+print(f"picture: {len(srams)} SRAMs")
+
+# Shade each channel between two facing pin edges
+channels = pya.Region()
+for title, body, edge in srams:
+    if edge.left < body.center().x:
+        continue
+    facing = [other for other in srams
+              if other[2].left < other[1].center().x and other[2].left > edge.right
+              and other[2].top > edge.bottom and other[2].bottom < edge.top]
+    if facing:
+        other = min(facing, key=lambda item: item[2].left)
+        channels.insert(to_box(pya.DBox(body.right, max(body.bottom, other[1].bottom),
+                                        other[1].left, min(body.top, other[1].top))))
+print(f"picture: {channels.count()} channels")
+add_layer(channels, channel_colour)
+
+# Draw the cells by unit
+boxes = collections.defaultdict(pya.Region)
+for name, (master, x, y, orientation) in cells.items():
+    boxes[unit_of.get(name, "")].insert(to_box(placed_box(master, x, y, orientation)))
+for unit, colour in colours.items():
+    if unit in boxes:
+        add_layer(boxes[unit].merged(), colour)
+
+# Draw the SRAMs, their pin edges and the die
+add_layer(pya.Region([to_box(body) for title, body, edge in srams]), sram_colour, "#000000")
+add_layer(pya.Region([to_box(edge) for title, body, edge in srams]), "#ffffff")
+add_layer(pya.Region(to_box(die)), "#000000", pattern=1)
+
+# Mark the pins outside the die edge and group them by interface
+interfaces = [("tone input", ["tone_*"]), ("grid output", ["grid_*"]), ("AXI4-Lite", ["s_axi_*"]),
+              ("clocks, resets", ["clk", "aclk", "rst_n", "aresetn"]), ("scan", ["scan_*"])]
+marks = pya.Region()
+extents = collections.defaultdict(pya.DBox)
+depth = 3.0
+for pin_name, x, y in pins:
+    if x <= die.left + 0.5:
+        mark = pya.DBox(die.left - depth, y - 0.2, die.left, y + 0.2)
+    elif x >= die.right - 0.5:
+        mark = pya.DBox(die.right, y - 0.2, die.right + depth, y + 0.2)
+    elif y <= die.bottom + 0.5:
+        mark = pya.DBox(x - 0.2, die.bottom - depth, x + 0.2, die.bottom)
+    else:
+        mark = pya.DBox(x - 0.2, die.top, x + 0.2, die.top + depth)
+    marks.insert(to_box(mark))
+    bare = re.sub(r"\\?\[.*$", "", pin_name)
+    interface = next((interface for interface, patterns in interfaces
+                      if any(fnmatch.fnmatchcase(bare, pattern) for pattern in patterns)), None)
+    if interface is None:
+        fail(f"pin {pin_name} is in no interface")
+    extents[interface] += mark
+add_layer(marks, "#000000")
+
+# Render the layout, with room for the labels and the legend below the die
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(layout, False)
+view.active_cellview().cell = top
+view.clear_layers()
+for node in layers:
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+scale = width / (die.width() + 32.0)
+legend_rows = 4
+row_pitch = round(0.028 * width)
+frame = pya.DBox(die.left - 16.0, die.bottom - 10.0 - (3 + legend_rows) * row_pitch / scale,
+                 die.right + 16.0, die.top + 4.0)
+height = round(frame.height() * scale)
+image = view.get_image_with_options(width, height, 0, 2, 0, frame, False)
+
+def pixel(x, y):
+    return pya.QPointF((x - frame.left) * scale, (frame.top - y) * scale)
+
+# Write the labels: SRAM names, pin interfaces, legend and scale bar
+painter = pya.QPainter(image)
+painter.setRenderHint(pya.QPainter.Antialiasing, True)
+painter.setRenderHint(pya.QPainter.TextAntialiasing, True)
+font = pya.QFont("DejaVu Sans")
+font.setPixelSize(round(0.75 * row_pitch))
+painter.setFont(font)
+metrics = painter.fontMetrics()
+
+def label(string, point, angle=0, colour="#000000"):
+    painter.save()
+    painter.setPen(pya.QColor(colour))
+    painter.translate(point)
+    painter.rotate(angle)
+    painter.drawText(pya.QPointF(-metrics.horizontalAdvance(string) / 2, metrics.ascent() / 2 - 1), string)
+    painter.restore()
+
+for title, body, edge in srams:
+    label(title, pixel(body.center().x, body.center().y), -90, "#ffffff")
+for interface, box in extents.items():
+    if box.right <= die.left:
+        label(interface, pixel(box.left, box.center().y) - pya.QPointF(row_pitch * 0.6, 0), -90)
+    elif box.left >= die.right:
+        label(interface, pixel(box.right, box.center().y) + pya.QPointF(row_pitch * 0.6, 0), -90)
+    else:
+        line = 2 if interface == "clocks, resets" else 1
+        label(interface, pixel(box.center().x, box.bottom) + pya.QPointF(0, line * row_pitch))
+
+entries = [(unit, colour) for unit, colour in colours.items() if unit and unit in boxes]
+entries += [("clock tree, buffers", colours[""]), ("SRAM, pin edge", sram_colour), ("SRAM channel", channel_colour)]
+columns = [entries[start:start + legend_rows] for start in range(0, len(entries), legend_rows)]
+swatch = 0.7 * row_pitch
+widths = [swatch * 1.5 + max(metrics.horizontalAdvance(unit) for unit, colour in column) for column in columns]
+spacing = (width - 2 * swatch - sum(widths)) / (len(columns) - 1)
+corner = pya.QPointF(swatch, pixel(die.left, die.bottom).y + 3.5 * row_pitch)
+for column, column_width in zip(columns, widths):
+    for row, (unit, colour) in enumerate(column):
+        y = corner.y + row * row_pitch
+        painter.fillRect(pya.QRectF(corner.x, y - swatch / 2, swatch, swatch), pya.QColor(colour))
+        if colour == sram_colour:
+            painter.fillRect(pya.QRectF(corner.x + 0.75 * swatch, y - swatch / 2, 0.15 * swatch, swatch), pya.QColor("#ffffff"))
+        painter.setPen(pya.QColor("#000000"))
+        painter.drawText(pya.QPointF(corner.x + swatch * 1.5, y + metrics.ascent() / 2 - 1), unit)
+    corner += pya.QPointF(column_width + spacing, 0)
+
+bar = 50.0
+left = pixel(die.right - bar, die.bottom) + pya.QPointF(0, 1.5 * row_pitch)
+painter.fillRect(pya.QRectF(left.x, left.y - 2, bar * scale, 4), pya.QColor("#000000"))
+label(f"{bar:.0f} µm", left + pya.QPointF(bar * scale / 2, 0.6 * row_pitch))
+painter.end()
+
+image.setText("Comment", f"Generated by flow/image.py from {os.path.basename(def_file)}")
+if not image.save(image_file, "PNG"):
+    fail(f"cannot write {image_file}")
+print(f"picture: {image_file} written, {width} x {height} pixels")
