@@ -157,7 +157,7 @@ colours = {
     "u_ingress": "#17becf", "u_reference": "#bcbd22", "u_descrambler": "#9467bd",
     "u_writer": "#8c564b", "u_buffer": "#1f77b4", "u_correlator": "#ff7f0e",
     "u_cordic": "#e377c2", "u_fitter": "#2ca02c", "u_derotator": "#d62728",
-    "u_interleaver": "#f0c000", "u_axi": "#98df8a", "u_csr": "#aec7e8",
+    "u_interleaver": "#f0c000", "u_axi": "#ff9896", "u_csr": "#aec7e8",
     "u_sequencer": "#393b79", "u_reset": "#7f7f7f", "": "#c7c7c7",
 }
 unknown = sorted(set(unit_of.values()) - set(colours))
@@ -258,8 +258,8 @@ for node in layers:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 scale = width / (die.width() + 32.0)
-legend_rows = 4
-row_pitch = round(0.028 * width)
+legend_rows = 5
+row_pitch = round(0.031 * width)
 frame = pya.DBox(die.left - 16.0, die.bottom - 10.0 - (3 + legend_rows) * row_pitch / scale,
                  die.right + 16.0, die.top + 4.0)
 height = round(frame.height() * scale)
