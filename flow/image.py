@@ -140,13 +140,13 @@ frontier = set(unit_of)
 rounds = 0
 while frontier:
     votes = collections.defaultdict(collections.Counter)
-    for name in frontier:
+    for name in sorted(frontier):
         for members in neighbours[name]:
             for member in members:
                 if member not in unit_of:
                     votes[member][unit_of[name]] += 1
     for name, counter in votes.items():
-        unit_of[name] = counter.most_common(1)[0][0]
+        unit_of[name] = max(sorted(counter.items()), key=lambda item: item[1])[0]
     frontier = set(votes)
     rounds += 1
 print(f"picture: {len(cells)} cells, {named} named, {len(unit_of) - named} joined in {rounds} rounds, "
