@@ -21,6 +21,7 @@ module tb_tone_ingress;
   logic [1:0][1:0] cfg_comb;
   logic [1:0][8:0] cfg_bandwidth;
   logic            antenna_start;
+  logic            start_set;
   logic            out_valid;
   tone_t           out_tone;
   logic            event_discard;
@@ -31,7 +32,7 @@ module tb_tone_ingress;
     .tone_index (tone_index), .tone_last (tone_last), .tone_ready (tone_ready),
     .start_allowed (start_allowed), .last_allowed (last_allowed), .committed_set (committed_set),
     .cfg_comb (cfg_comb), .cfg_bandwidth (cfg_bandwidth),
-    .antenna_start (antenna_start), .out_valid (out_valid), .out_tone (out_tone),
+    .antenna_start (antenna_start), .start_set (start_set), .out_valid (out_valid), .out_tone (out_tone),
     .event_discard (event_discard)
   );
 
@@ -42,6 +43,7 @@ module tb_tone_ingress;
     logic [11:0] index;
     bit          last;
     bit          last_allowed_before;
+    bit          set;
   } port_tone_t;
 
   typedef struct {
@@ -52,7 +54,7 @@ module tb_tone_ingress;
   // Tones waiting to be offered, and tones taken
   port_tone_t offered [$];
   port_tone_t taken [$];
-  size_t      start_sizes [$];
+  bit         start_sets [$];
 
   int errors = 0;
   int discards_seen = 0;
@@ -69,6 +71,7 @@ module tb_tone_ingress;
   int last_hold = 0;
   int start_hold = 0;
   int generated_antennas = 0;
+  int commits_while_waiting = 0;
 
   // Model state
   bit    receiving = 0;
@@ -102,12 +105,15 @@ module tb_tone_ingress;
           discards_expected++;
           continue;
         end
-        if (start_sizes.size() == 0) begin
+        // The antenna takes the set committed when its first tone was taken
+        if (start_sets.size() == 0) begin
           $error("antenna tone without antenna_start");
           errors++;
-        end else begin
-          size = start_sizes.pop_front();
+        end else if (start_sets.pop_front() != tone.set) begin
+          $error("start_set %0d, but set %0d was committed when the start tone was taken", !tone.set, tone.set);
+          errors++;
         end
+        size = size_of(cfg_comb[tone.set], cfg_bandwidth[tone.set]);
         receiving = 1;
         place = 0;
         model_broken = 0;
@@ -142,7 +148,7 @@ module tb_tone_ingress;
     if (rst_n) begin
       if (tone_valid && tone_ready) begin
         taken.push_back('{i: tone_i, q: tone_q, symbol: tone_symbol, index: tone_index, last: tone_last,
-                          last_allowed_before: last_allowed_before});
+                          last_allowed_before: last_allowed_before, set: committed_set});
       end
       // Count stalls between an antenna's first and T-th tone at full rate
       if (full_rate_phase && port_count > 0 && tone_valid && !tone_ready) begin
@@ -158,7 +164,8 @@ module tb_tone_ingress;
           $error("antenna_start while start_allowed is low");
           errors++;
         end
-        start_sizes.push_back(size_of(cfg_comb[committed_set], cfg_bandwidth[committed_set]));
+        start_sets.push_back(start_set);
+        if (start_set != committed_set) commits_while_waiting++;
       end
       if (event_discard) discards_seen++;
       if (tone_valid && !tone_ready && !last_allowed_before && dut.at_last) held_cycles++;
@@ -238,7 +245,7 @@ module tb_tone_ingress;
 
   task automatic offer(input int symbol, input int index, input bit last);
     offered.push_back('{i: 16'($urandom()), q: 16'($urandom()), symbol: 3'(symbol), index: 12'(index),
-                        last: last, last_allowed_before: 0});
+                        last: last, last_allowed_before: 0, set: 0});
   endtask
 
   // Queue one antenna of the given size, broken in one way at random
@@ -365,6 +372,8 @@ module tb_tone_ingress;
 
     $display("tone_ingress: %0d tones, %0d antennas (%0d broken), %0d discards, %0d cycles holding a T-th tone",
              tones_seen, antennas_seen, broken_seen, discards_seen, held_cycles);
+    $display("tone_ingress: %0d antennas started after a commit that followed their first tone",
+             commits_while_waiting);
     if (discards_seen != discards_expected) begin
       $error("discard events %0d, expected %0d", discards_seen, discards_expected);
       errors++;
