@@ -101,3 +101,119 @@ function-check:
 	print("function-check:", "FAIL" if failed else ("OPEN" if "open" in states.values() else "PASS")); \
 	sys.exit(1 if failed else 0)' $(FUNCTION_OUT)/report.json $(FUNCTION_CHECKS) || status=1; \
 	exit $$status
+
+# Unit benches
+# Each bench builds in Verilator under build/unit and prints one line: its name,
+# PASS or FAIL, and what it checked. The target runs every bench to its end and
+# fails if any fails, or fails to build or run.
+UNIT_BUILD := build/unit
+UNIT_THREADS := 4
+UNIT_VERILATE = verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style
+UNIT_PARTS := arith control storage ingress smoke
+UNIT_ARITH := tb_conjugate_multiply tb_zc_descrambler tb_cordic tb_phase_fitter tb_derotator
+UNIT_CASES = $(sort $(patsubst %/tones.hex,%,$(wildcard tests/cases/*/tones.hex)))
+UNIT_SMOKE_SOURCES = $(BENCH_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv tests/unit/focsani_smoke_tb.sv
+
+# Verdict of one run: exit code, its pass line, and no error from the simulator
+define unit_verdict
+if [ $$status -eq 0 ] && grep -q '$(2)' $(1) && ! grep -q '%Error\|%Fatal' $(1); then verdict=PASS; else verdict=FAIL; fi
+endef
+
+define unit_line
+printf '%-22s %s  %s\n' "$(1)" "$$verdict" "$(2)"
+endef
+
+.PHONY: unit $(addprefix unit-,$(UNIT_PARTS))
+
+unit:
+	@echo "Unit benches in $(UNIT_BUILD), Verilator with -j $(UNIT_THREADS)"
+	@failed=""; \
+	for part in $(UNIT_PARTS); do \
+	  $(MAKE) --no-print-directory unit-$$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit: FAIL in$$failed"; exit 1; fi; \
+	echo "unit: PASS, every bench passed"
+
+# Arithmetic units against the model's vectors, one line a unit
+unit-arith:
+	@mkdir -p $(UNIT_BUILD)/arith
+	@rm -f $(UNIT_BUILD)/arith/*.log
+	@ARITH_BUILD=$(CURDIR)/$(UNIT_BUILD)/arith tests/unit/run_arith.sh 1 > $(UNIT_BUILD)/arith/run.log 2>&1; \
+	script=$$?; failed=0; \
+	for test in $(UNIT_ARITH); do \
+	  log=$(UNIT_BUILD)/arith/$$test.log; \
+	  if [ -f $$log ]; then status=0; else status=1; fi; \
+	  $(call unit_verdict,$$log,^PASS); \
+	  if [ $$verdict = PASS ]; then figure="$$(grep -m1 'checked' $$log)"; else figure="see $$log and $(UNIT_BUILD)/arith/run.log"; failed=1; fi; \
+	  $(call unit_line,$$test,$$figure); \
+	done; \
+	if [ $$script -ne 0 ] || [ $$failed -ne 0 ]; then exit 1; fi
+
+# Register file, AXI port and resets: three seeds at both clock alignments
+unit-control:
+	@mkdir -p $(UNIT_BUILD)/control
+	@log=$(UNIT_BUILD)/control/run.log; \
+	CONTROL_BUILD=$(UNIT_BUILD)/control tests/unit/run_control.sh > $$log 2>&1; status=$$?; \
+	$(call unit_verdict,$$log,^PASS: every control path run passed); \
+	if [ $$verdict = PASS ]; then \
+	  figure="$$(grep -c '^  passed' $$log) runs, $$(awk '/^  passed/ {sum += $$2} END {print sum}' $$log) register file accesses checked"; \
+	else \
+	  figure="$$(grep -m1 '^FAIL' $$log || echo 'no verdict'), see $$log"; \
+	fi; \
+	$(call unit_line,tb_control,$$figure); \
+	[ $$verdict = PASS ]
+
+# Bank writer, tone buffer and correlator against the model's pair sums
+unit-storage:
+	@mkdir -p $(UNIT_BUILD)/storage
+	@cd $(UNIT_BUILD)/storage; rm -f run.log; \
+	python3 $(CURDIR)/tests/unit/make_correlator_cases.py 1 > cases.log 2>&1 \
+	&& $(UNIT_VERILATE) --top-module tb_storage -Mdir obj -F $(CURDIR)/tests/unit/storage.f > build.log 2>&1 \
+	&& ./obj/Vtb_storage +verilator+seed+1 > run.log 2>&1; status=$$?; \
+	touch run.log; \
+	$(call unit_verdict,run.log,^storage: PASS); \
+	if [ $$verdict = PASS ]; then \
+	  figure="$$(grep -m1 -o '[0-9]* cases' run.log): $$(sed -n 's/^storage: \(.*checked\)$$/\1/p' run.log)"; \
+	else \
+	  figure="$$(grep -m1 'FAIL\|%Error' run.log || echo 'did not build or run'), see $(UNIT_BUILD)/storage"; \
+	fi; \
+	$(call unit_line,tb_storage,$$figure); \
+	[ $$verdict = PASS ]
+
+# Tone ingress against a port model with faults, gaps and held last tones
+unit-ingress:
+	@mkdir -p $(UNIT_BUILD)/ingress
+	@cd $(UNIT_BUILD)/ingress; rm -f run.log; \
+	$(UNIT_VERILATE) --top-module tb_tone_ingress -Mdir obj -F $(CURDIR)/tests/unit/tone_ingress.f > build.log 2>&1 \
+	&& ./obj/Vtb_tone_ingress +verilator+seed+1 > run.log 2>&1; status=$$?; \
+	touch run.log; \
+	$(call unit_verdict,run.log,^tone_ingress: PASS); \
+	if [ $$verdict = PASS ]; then \
+	  figure="$$(sed -n 's/^tone_ingress: \([0-9]* tones, .*\) discards.*/\1 discards/p' run.log)"; \
+	else \
+	  figure="$$(grep -m1 'FAIL\|%Error' run.log || echo 'did not build or run'), see $(UNIT_BUILD)/ingress"; \
+	fi; \
+	$(call unit_line,tb_tone_ingress,$$figure); \
+	[ $$verdict = PASS ]
+
+# The whole block on every bench case, each beat against the model's grid
+unit-smoke:
+	@mkdir -p $(UNIT_BUILD)/smoke
+	@rm -f $(UNIT_BUILD)/smoke/*.log
+	@$(UNIT_VERILATE) --timescale 1ns/1ps --top-module focsani_smoke_tb -Mdir $(UNIT_BUILD)/smoke/obj \
+	  $(UNIT_SMOKE_SOURCES) > $(UNIT_BUILD)/smoke/build.log 2>&1; status=$$?; \
+	failed=""; beats=0; cases=0; \
+	for case in $(UNIT_CASES); do \
+	  name=$$(basename $$case); log=$(UNIT_BUILD)/smoke/$$name.log; \
+	  if [ $$status -eq 0 ]; then $(UNIT_BUILD)/smoke/obj/Vfocsani_smoke_tb +case=$$case > $$log 2>&1; run=$$?; else run=1; touch $$log; fi; \
+	  if [ $$run -eq 0 ] && grep -q '^PASS focsani smoke' $$log && ! grep -q '%Error\|%Fatal' $$log; then \
+	    cases=$$((cases + 1)); beats=$$((beats + $$(sed -n 's/^smoke: \([0-9]*\) of .*/\1/p' $$log))); \
+	  else \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ] && [ -z "$$failed" ] && [ $$cases -gt 0 ]; then verdict=PASS; figure="$$cases cases, $$beats beats equal to the model"; \
+	elif [ $$status -ne 0 ]; then verdict=FAIL; figure="did not build, see $(UNIT_BUILD)/smoke/build.log"; \
+	else verdict=FAIL; figure="failed on$$failed, logs in $(UNIT_BUILD)/smoke"; fi; \
+	$(call unit_line,focsani_smoke_tb,$$figure); \
+	[ $$verdict = PASS ]
