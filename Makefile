@@ -127,7 +127,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check function-check timing equivalence early check-floorplan
+ci: tools-check unit function-check timing equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
