@@ -142,6 +142,9 @@ Comb      SRAM of word w of symbol s           Address
 In every comb, word w of symbol s and word w of symbol s-1 lie in different
 SRAMs, so the correlator reads both in one cycle.
 Each SRAM's ``ce_in`` is high only for an access.
+An access is one word that the bank writer writes, or that the correlator or
+the output pass reads, and the SRAM takes it in the cycle after the request,
+at that word's address and with ``we_in`` high only for a write.
 The SRAM model leaves read data unknown after a cycle without ``ce_in``, so
 read data is used only in the cycle after a read.
 
