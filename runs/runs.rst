@@ -40,4 +40,5 @@ check_scan          check        2      n/a          n/a         n/a        n/a 
 check_reset_x       check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     No unknown control output
 check_power         check        2      n/a          n/a         n/a        n/a   n/a       n/a       52,808  Idle 9.3%, quarter 37.8%
 check_clocks        check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     aclk 46.5 ps ahead of clk
+function_second     sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     SRAM pins asserted; sign-off still misses 111
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
