@@ -29,9 +29,19 @@ FINAL_DB = $(FLOW_DIR)/final/final.odb
 FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
-VIEWS_DIR = $(BUILD)/views
 
-.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds lef liberty spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
+# Hand-off views: Liberty at each corner, SDC for each mode and corner, the
+# stem of a pattern rule naming the mode and corner (func_SS)
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = SS FF
+VIEW_MODES = func shift
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_CHECK = $(VIEWS_DIR)/check
+view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
+view_mode = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+
+.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -59,19 +69,18 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
-# Hand-off views
+# Hand-off views and their read-back (scripts/views.mk)
 lef: $(VIEWS_DIR)/$(TOP).lef
-liberty: $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib
+liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 spef: $(VIEWS_DIR)/$(TOP).spef
 netlist: $(VIEWS_DIR)/$(TOP).v
-views: gds lef liberty spef netlist
+views: gds lef liberty sdc spef netlist
+.PHONY: views-check
 $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "view: netlist"
-$(VIEWS_DIR)/func.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell $< > $@
 
 # GDS: the final DEF with the cells' layouts
 $(FLOW_DIR)/final/gds.sha: $(FINAL_DEF) flow/gds.py FORCE
@@ -115,6 +124,7 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
+-include scripts/views.mk
 signoff: gds
 	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
 	@status=0; \

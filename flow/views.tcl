@@ -13,15 +13,56 @@ read_db $::env(INPUT)
 
 switch $view {
   lef {
-    write_abstract_lef $output
+    # Options of the tool's own from the hooks folder
+    set abstract_options {}
+    if {[info exists ::env(HOOKS)] && [file exists [file join $::env(HOOKS) abstract.tcl]]} {
+      source [file join $::env(HOOKS) abstract.tcl]
+    }
+    write_abstract_lef {*}$abstract_options $output
+  }
+  sdc {
+    # Parasitics of the SPEF view ahead of the constraints, so that the port
+    # budgets count from the clock arrivals on the routed wires
+    read_spef $::env(SPEF)
+
+    # The project's constraints after the tree, as sign-off reads them, but
+    # without the driving cells, which the view leaves out: the clock ports'
+    # drivers would shift every arrival that the port budgets count from
+    set channel [open $::env(SDC)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set constraints [file rootname $output].source.sdc
+    set channel [open $constraints w]
+    puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+    close $channel
+    set ::clock_tree_built 1
+    read_sdc $constraints
+    set_propagated_clock [all_clocks]
+    write_sdc -digits 3 $output
+
+    # Clock arrival, early and late, at each reference pin of a port delay
+    set channel [open $output]
+    set written [read $channel]
+    close $channel
+    set arrivals [open $::env(ARRIVALS) w]
+    set pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $written]]
+    foreach reference $pins {
+      regexp {\{([^\}]+)\}} $reference -> name
+      with_output_to_variable text [list report_arrival -digits 3 [get_pins $name]]
+      foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+          puts $arrivals "$name\t$clock\t$early\t$late"
+        }
+      }
+    }
+    close $arrivals
+    puts "view: [llength $pins] reference pins"
   }
   liberty {
-    # Constraints without the driving cells, which would count into every arc
+    # Parasitics of the SPEF view, and the SDC view, which has no driving
+    # cells: those would count into every arc
+    read_spef $::env(SPEF)
     read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     write_timing_model -library_name ${design_top}_$::env(CORNER) $output
   }
   spef {
