@@ -1,0 +1,45 @@
+# Read-back of the hand-off views
+
+# The sign-off run of the same layout, whose slack the netlist and SPEF views
+# must give again
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP).full/report.json
+VIEWS_JOBS ?= 4
+STA_RUN = $(PIN) sta -no_splash -threads 1 -exit scripts/views_timing.tcl
+
+VIEWS_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_source.txt $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_view.txt \
+  $(VIEWS_CHECK)/signoff_$(mode)_$(corner).txt)) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat_func_$(corner).txt $(VIEWS_CHECK)/top_$(corner).txt) \
+  $(VIEWS_CHECK)/route.def
+
+.PHONY: views-timing
+
+# Flat timing of the netlist and SPEF views with an SDC view in sta, a timer
+# other than the one that wrote them, as the Liberty view's reference
+$(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
+	@mkdir -p $(@D)
+	@echo "views check: netlist and SPEF, $(subst _, at ,$*)"
+	@LIBS="$(call view_libs,$(view_corner))" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) \
+	  SPEF=$(VIEWS_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
+	  $(STA_RUN) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+# The block as one cell of its Liberty view in a wrapper with the same ports;
+# the view's units (ps, fF) hold, since it is read first
+$(VIEWS_CHECK)/wrapper.v: $(VIEWS_DIR)/$(TOP).v scripts/views_check.py
+	@mkdir -p $(@D)
+	@python3 scripts/views_check.py --netlist $< --wrapper $@
+$(VIEWS_CHECK)/top_%.txt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_CHECK)/wrapper.v $(VIEWS_DIR)/$(TOP)_func_%.sdc scripts/views_timing.tcl
+	@echo "views check: Liberty at $* as a cell"
+	@LIBS="$< $(LIB_DIR)/fakeram_256x128.lib" NETLIST=$(VIEWS_CHECK)/wrapper.v TOP=$(TOP)_top \
+	  SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc OUTPUT=$@ \
+	  $(STA_RUN) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
+views-timing: $(VIEWS_CHECKS)
+
+# Every comparison, after the timing sessions, four at a time
+views-check: views
+	@test -f $(VIEWS_SIGNOFF) || { echo "views check: FAIL, no sign-off report $(VIEWS_SIGNOFF)"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-timing
+	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DEF) --views $(VIEWS_DIR) \
+	  --route $(VIEWS_CHECK)/route.def --route-drc $(VIEWS_CHECK)/route.drc \
+	  --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
