@@ -41,4 +41,5 @@ check_reset_x       check        2      n/a          n/a         n/a        n/a 
 check_power         check        2      n/a          n/a         n/a        n/a   n/a       n/a       52,808  Idle 9.3%, quarter 37.8%
 check_clocks        check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     aclk 46.5 ps ahead of clk
 function_second     sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a     SRAM pins asserted; sign-off still misses 111
+views_first         views        2      +17.4        0           +1,741.8   +8.2  n/a       n/a       52,808  Views read back; abstract not grown
 ==================  ===========  =====  ===========  ==========  =========  ====  ========  ========  ======  ============================================
