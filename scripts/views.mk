@@ -2,7 +2,7 @@
 
 # The sign-off run of the same layout, whose slack the netlist and SPEF views
 # must give again
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP).full/report.json
+VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 VIEWS_JOBS ?= 4
 STA_RUN = $(PIN) sta -no_splash -threads 1 -exit scripts/views_timing.tcl
 
