@@ -51,6 +51,13 @@ to = ["u_reset.u_core_sync.*"]
 modes = ["func"]
 reason = "asynchronous core reset, taken into aclk before it resets the core"
 
+# Faults of this project, each planted in a copy: an SRAM enabled off its
+# accesses changes no port, and only the assertions beside the enables see it
+[[fault]]
+name = "sram_enable_stuck"
+patch = "tests/faults/sram_enable_stuck.patch"
+fails = "bench"
+
 # Scan is stitched in layout: the chains' ports are rewired, and every scan
 # multiplexer selects functional data while scan_en is 0
 [[inserted]]
