@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for you if you place ``focsani`` in the baseband SoC.
-The block is a flat ASAP7 macro of 277.56 x 138.78 um with one supply, two
-clocks from one root and three interfaces.
+The block is a flat ASAP7 macro of 277.56 x 138.78 um (signoff_second) with
+one supply, two clocks from one root and three interfaces.
 Its function and registers are in the specification and the interface
 document.
 
@@ -271,9 +271,13 @@ Stream interfaces
 -----------------
 
 Both streams are valid and ready, registered at the block's pins.
-``tone_ready`` can stay low for up to about 1,600 cycles before an antenna's
-last tone, while the previous antenna's output drains.
-Keep ``grid_ready`` high if you rely on the 1,950-cycle latency.
+The block withholds ``tone_ready`` for an antenna's last tone until the
+other bank is free, or in its output pass with at most 1,800 beats still to
+send, as the specification's throughput and latency section gives.
+With equal full-band antennas this never stalls: the bench's workload took an
+antenna every 3,273 cycles, and its worst latency was 1,557 cycles
+(signoff_second).
+Keep ``grid_ready`` high if you rely on the 1,950-cycle latency limit.
 
 Known limits
 ------------

@@ -22,6 +22,10 @@ The views and the read-back took 1.5 minutes:
    ...
    views check: PASS
 
+A fresh clone at commit be33a9a then ran the same target from an empty build
+folder, flow included, in 3.4 minutes, with the same final DEF and the same
+71 passes and two notes.
+
 SDC views
 ---------
 
