@@ -22,6 +22,7 @@ PLACED_NETLIST = $(FLOW_DIR)/place/placed.v
 TIMING = $(FLOW_DIR)/place/func.txt $(FLOW_DIR)/place/shift.txt
 CTS_DB = $(FLOW_DIR)/cts/cts.odb
 GROUTE_DB = $(FLOW_DIR)/groute/groute.odb
+DECAP_DB = $(FLOW_DIR)/decap/decap.odb
 ROUTE_DB = $(FLOW_DIR)/route/route.odb
 ROUTE_DEF = $(FLOW_DIR)/route/route.def
 ROUTE_NETLIST = $(FLOW_DIR)/route/route.v
@@ -41,7 +42,7 @@ view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
 
-.PHONY: all ci bench-check synth floorplan pdn scan place cts groute route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
+.PHONY: all ci bench-check synth floorplan pdn scan place cts groute decap route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -65,6 +66,7 @@ place: $(PLACED_DB)
 timing: $(TIMING)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
+decap: $(DECAP_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)

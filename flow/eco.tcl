@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set report [file rootname $::env(OUTPUT)]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Parasitics of the sign-off run where its folder is given, else extracted here
 proc read_parasitics {} {
@@ -37,6 +38,40 @@ proc report_figures {label} {
 
 read_parasitics
 report_figures "routed"
+
+# Balance aclk's tree against clk's on the extracted wires: a buffer at aclk's
+# root added or taken off a round, the changed nets routed again
+set lag [clock_lag]
+puts [format "clock balance: aclk %.1f ps ahead of clk on the extracted wires" $lag]
+for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr round} {
+  remove_fillers
+  if {$lag > 0} {
+    set nets [add_balance_buffer]
+  } elseif {[llength [balance_buffers]] > 0} {
+    set nets [remove_balance_buffer]
+  } else {
+    puts "clock balance: aclk later than clk with no buffer to take off"
+    break
+  }
+  detailed_placement
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
+    -output_drc $report.drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set lag [clock_lag]
+  puts [format "clock balance: %d buffers, aclk %.1f ps ahead of clk on the extracted wires" [llength [balance_buffers]] $lag]
+  report_figures "balanced"
+}
 
 # One round of repair where setup, hold or a limit misses: the repaired nets are
 # routed again from what is left of their wires, and the rows filled anew

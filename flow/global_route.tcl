@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set report [file rootname $::env(OUTPUT)]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Signals on M2 to M7, clocks on M4 to M7; M8 and M9 carry only the grid
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -29,9 +30,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew, setup and hold on the routes' wires, then route the repaired nets
-tool_hook repair
+# Balance the clocks and repair slew, setup and hold on the routes' wires,
+# then route the changed nets
 global_route -start_incremental
+balance_clocks $clock_balance_estimate_lag
+tool_hook repair
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin

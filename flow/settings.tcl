@@ -66,6 +66,18 @@ set repair_dont_use {
 set route_layer_adjustments {M2-M7 0.25 M4 0.2 M6 0.1}
 set route_critical_nets 10
 
+# Decoupling capacitors (specification, Power): each cell's capacitance at SS
+# from a small-signal run of its transistor netlist at 0.63 V, and the amount
+# the specification derives, in fF; placed by the grid's drop at a mean
+# activity on the inputs
+set decap_cells {
+  DECAPx10_ASAP7_75t_L 4.76 DECAPx6_ASAP7_75t_L 2.89 DECAPx4_ASAP7_75t_L 1.95
+}
+set decap_target_ff 139000
+set decap_activity 0.2
+set supply_volts 0.63
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 # Detailed routing: M1 only for pin access, nothing above M7; rows filled with
 # plain fillers of each threshold's implant, since decaps after routing can
 # come too close to the wires
@@ -82,3 +94,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10
+
+# Balance of aclk's tree against clk's: buffers at aclk's root, at most this
+# many. Global routing's estimate puts clk's mean 15 ps later against aclk's
+# than extraction does (route_clock_balance), so it leaves aclk that far ahead;
+# the routed repair then balances on the extracted wires to within the tolerance
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_limit 8
+set clock_balance_estimate_lag 15.0
+set clock_balance_tolerance 8.0

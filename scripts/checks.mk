@@ -147,12 +147,16 @@ CLOCK_DIR = $(CHECK_DIR)/clocks
 check-clocks:
 	@test -f $(CHECK_CLOCK_DEF) || { echo "clock report: FAIL, no clock tree layout $(CHECK_CLOCK_DEF)"; exit 1; }
 	@mkdir -p $(CLOCK_DIR)
-	@DEF=$(CHECK_CLOCK_DEF) SPEF=$(CHECK_CLOCK_SPEF) SDC=$(CHECK_SDC) OUTPUT=$(CLOCK_DIR)/figures.txt \
-	$(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clocks.log 2>&1; \
-	status=$$?; grep -E '^(pass|FAIL|clock report)' $(CLOCK_DIR)/clocks.log; \
-	if [ $$status -ne 0 ] && ! grep -q '^clock report: FAIL' $(CLOCK_DIR)/clocks.log; then \
-	  tail -5 $(CLOCK_DIR)/clocks.log; echo "clock report: FAIL, the report did not finish"; fi; \
-	exit $$status
+	@status=0; for corner in SS FF; do \
+	  libraries="$(SLOW_LIBS)"; if [ $$corner = FF ]; then libraries="$(FAST_LIBS)"; fi; \
+	  DEF=$(CHECK_CLOCK_DEF) SPEF=$(CHECK_CLOCK_SPEF) SDC=$(CHECK_SDC) OUTPUT=$(CLOCK_DIR)/figures_$$corner.txt \
+	  CORNER=$$corner SLOW_LIBS="$$libraries" \
+	  $(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clocks_$$corner.log 2>&1; \
+	  result=$$?; grep -E '^(pass|FAIL|clock report)' $(CLOCK_DIR)/clocks_$$corner.log; \
+	  if [ $$result -ne 0 ] && ! grep -q '^clock report: FAIL' $(CLOCK_DIR)/clocks_$$corner.log; then \
+	    tail -5 $(CLOCK_DIR)/clocks_$$corner.log; echo "clock report: FAIL, the $$corner report did not finish"; fi; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
 
 # Every check, each to its end
 checks:

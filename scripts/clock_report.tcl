@@ -1,7 +1,8 @@
 # Clock tree report
 
 source [file join [file dirname [info script]] views.tcl]
-puts "clock report: $::env(DEF), SS libraries"
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+puts "clock report: $::env(DEF), $corner libraries"
 
 # Propagated clocks before the parasitics, which leave out the wires of
 # ideal clocks
@@ -101,6 +102,10 @@ if {[dict exists $means clk] && [dict exists $means aclk]} {
   set balance [expr {[dict get $means aclk] - [dict get $means clk]}]
   puts [format "clock report: aclk mean arrival %+.1f ps from clk's" $balance]
   puts $figures [format "aclk_minus_clk_ps %.1f" $balance]
+  # The trees are balanced to 10 ps at SS; other corners are reported
+  if {$corner eq "SS"} {
+    judge [expr {abs($balance) <= 10.0}] [format "aclk and clk mean insertion delays %.1f ps apart, at most 10 ps at SS" [expr {abs($balance)}]]
+  }
 }
 
 # Each SRAM's clock against the registers on its pins: those that drive its
