@@ -82,12 +82,20 @@ $(GROUTE_DB): $(FLOW_DIR)/groute/inputs.sha
 	@INPUT=$(CTS_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/global_route.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
 	@grep -h "GRT-9010\|GRT-9011\|^routed:\|^worst\|^tns" $(@D)/groute.log
 
+# Decoupling capacitors, where the drop is largest
+$(FLOW_DIR)/decap/inputs.sha: $(GROUTE_DB) flow/decap.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(DECAP_DB): $(FLOW_DIR)/decap/inputs.sha
+	@echo "decoupling capacitors"
+	@INPUT=$(GROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/decap.tcl > $(@D)/decap.log 2>&1 || { tail -20 $(@D)/decap.log; exit 1; }
+	@grep -h "^decaps:\|PSM-0069\|Worstcase voltage\|Average IR drop\|Worstcase IR drop" $(@D)/decap.log
+
 # Detailed routing, antennas and fill
-$(FLOW_DIR)/route/inputs.sha: $(GROUTE_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/route/inputs.sha: $(DECAP_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
 	$(call input_hash,$(PNR_VERSION) $(ROUTE_TIME_LIMIT))
 $(ROUTE_DB): $(FLOW_DIR)/route/inputs.sha
 	@echo "detailed routing"
-	@INPUT=$(GROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(if $(ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)) \
+	@INPUT=$(DECAP_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(if $(ROUTE_TIME_LIMIT),ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)) \
 	  $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	@grep -h "DRT-9[0-9]*\|^antennas:" $(@D)/route.log | tail -5
 $(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DB)
