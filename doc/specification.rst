@@ -294,7 +294,11 @@ Clock     Port      Period                           Domain
 The two clocks come from one root, and every rising edge of ``aclk`` coincides
 with a rising edge of ``clk`` at the ports.
 Paths between them are timed as single-cycle paths and need no synchronizer.
-The clock trees of the two are balanced against each other.
+The clock trees of the two are balanced against each other: their mean
+insertion delays at the registers lie within 10 ps at SS with extracted
+parasitics.
+The tree builder balances each clock alone, so the flow delays ``aclk``'s
+smaller tree by buffers at its root.
 
 Because ``clk`` sees every ``aclk`` signal for two of its cycles, the
 register file acts on a request only in the ``clk`` cycle that ends on an
@@ -399,6 +403,44 @@ Quarter load   68 RB, comb 4, one antenna every 3,400 cycles  40% of full
 Idle           Clocks running after configuration, no tones   15% of full
 =============  =============================================  ===============
 
+Decoupling
+~~~~~~~~~~
+
+The cells' supply charge at a clock edge comes from capacitance on the die,
+since the bumps deliver only the cycle's mean current in that time.
+You size that capacitance from the full-load switching charge per cycle
+against a droop budget, at SS:
+
+===============================  ===========  ==================================================
+Term                             Value        From
+===============================  ===========  ==================================================
+Full-load cell power             9.50 mW      the power check of the three workloads, routed
+Charge per cycle, Q              13.6 pC      9.50 mW / (0.63 V x 1.10592 GHz)
+Drawn at the edge                56% of Q,    the clock and sequential share of the cells'
+                                 7.66 pC      power in the sign-off power check
+Edge window                      100 ps       clk's 49 ps skew and a flop's clock-to-output
+Delivered by the bumps           1.51 pC      the mean current, 15.1 mA, over the window
+Charge from the die              6.15 pC      what the edge draws less what the bumps deliver
+Droop budget                     44.1 mV      7% of 0.63 V: 10% supply noise less the 3% static
+                                              IR drop limit
+Decoupling capacitance           139 pF       6.15 pC / 44.1 mV
+===============================  ===========  ==================================================
+
+The cells' own capacitance that does not switch is not counted, which leaves
+margin.
+The SRAMs' current is left to their own decoupling: the fakeram macro has
+no drawn array, and its power is the stated estimate of 3 mW.
+The flow places the decaps after global routing and before detailed routing
+(decaps placed after routing can come too close to the wires), in the free
+sites nearest the largest drop of the grid under the cells' power, which is
+where switching is densest.
+The kit's LVT decaps give, from small-signal runs of their transistor
+netlists at SS and 0.63 V, 4.76 fF (``DECAPx10``), 2.89 fF (``DECAPx6``) and
+1.95 fF (``DECAPx4``), about 15 fF/um2; their leakage at SS is 43 pA per
+``DECAPx10``, under 2 uW in all.
+``DECAPx1`` is left out: its 0.5 fF a cell would add many cells for little
+capacitance.
+
 Floorplan
 ---------
 
@@ -450,7 +492,10 @@ The SRAM clock pins are tapped earlier than their channel registers by about
 RTL freeze
 ----------
 
-The RTL is frozen at commit 76093bf, the last change to rtl/.
+The RTL is frozen at commit 76093bf.
+Since then rtl/ has changed only by the assertions beside the tone buffer's
+SRAM enables (commit 8817aa3), which synthesis drops: its elaborated design is
+the same as at the freeze.
 From there on, a change to the design is made as an ECO: a script on the
 routed database, with any RTL or test change as a patch that make applies to
 a copy.
