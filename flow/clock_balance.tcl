@@ -2,9 +2,9 @@
 #
 # The tree builder balances each clock alone, and aclk's small tree arrives
 # earlier than clk's. Buffers at aclk's root, beside its pin, named
-# clock_balance_N from the register side to the pin, delay it. The measure is
-# the mean nominal insertion delay at the registers, SRAMs apart, with the
-# constraints' derates left out.
+# clock_balance_N (nets clock_balance_net_N) from the register side to the
+# pin, delay it. The measure is the mean nominal insertion delay at the
+# registers, SRAMs apart, with the constraints' derates left out.
 
 # Mean insertion delay of a clock at its registers, SRAMs apart
 proc mean_insertion {clock} {
@@ -55,14 +55,14 @@ proc add_balance_buffer {} {
   set index [llength [balance_buffers]]
   set net [[$port getNet] getName]
   set inst [insert_buffer -net $net -buffer_cell $clock_balance_buffer -location $location \
-    -buffer_name clock_balance_$index -net_name clock_balance_$index]
+    -buffer_name clock_balance_$index -net_name clock_balance_net_$index]
   if {[catch {$inst getName}]} {
     set inst [$block findInst [get_full_name $inst]]
   }
   # Name the buffer and its net by their place in the chain
   $inst rename clock_balance_$index
   set output [[$inst findITerm Y] getNet]
-  $output rename clock_balance_$index
+  $output rename clock_balance_net_$index
   puts "clock balance: added [$inst getName]"
   return [list $net [$output getName]]
 }
