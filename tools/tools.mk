@@ -75,7 +75,7 @@ $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	@grep -h "CTS-0901\|^worst\|^tns" $(@D)/cts.log
 
 # Global routing, with slew, setup and hold repaired on the routes' wires
-$(FLOW_DIR)/groute/inputs.sha: $(CTS_DB) flow/global_route.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
+$(FLOW_DIR)/groute/inputs.sha: $(CTS_DB) flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(GROUTE_DB): $(FLOW_DIR)/groute/inputs.sha
 	@echo "global routing"
@@ -102,7 +102,7 @@ $(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DB)
 
 # Repair rounds on the routed design, on sign-off's parasitics where
 # SIGNOFF_SPEF names its folder; the result is the final database
-$(FLOW_DIR)/final/inputs.sha: $(ROUTE_DB) flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
+$(FLOW_DIR)/final/inputs.sha: $(ROUTE_DB) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION) $(SIGNOFF_SPEF) $(if $(SIGNOFF_SPEF),$(shell cat $(SIGNOFF_SPEF)/*.spef 2>/dev/null | sha256sum)))
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	@echo "routed repair"
