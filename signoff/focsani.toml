@@ -2,6 +2,11 @@
 include = "signoff/focsani.limits.toml"
 design = "design.json"
 
+# Workload of the power check: the full-load run by default; -D power_run=quarter
+# or idle gives those runs' power
+[vars]
+power_run = "workload"
+
 # clk and aclk come from one root, every aclk edge on a clk edge
 related_clocks = [["aclk", "clk"]]
 
@@ -71,6 +76,9 @@ reason = "scan flops, multiplexers, lockup latches and chains are added after sy
 # x = 37.5 + 50i, y = 37.5 + 50j); each pad feeds the strap under it at five
 # points 4 um apart
 [power]
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"
 sources.VDD = [
   ["M9", 12.5, 4.5], ["M9", 12.5, 8.5], ["M9", 12.5, 12.5], ["M9", 12.5, 16.5],
   ["M9", 12.5, 20.5], ["M9", 12.5, 54.5], ["M9", 12.5, 58.5], ["M9", 12.5, 62.5],
