@@ -36,7 +36,7 @@ global_route -start_incremental
 balance_clocks $clock_balance_estimate_lag
 tool_hook repair
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

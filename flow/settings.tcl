@@ -95,6 +95,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10
 
+# Setup margin of the repair at global routing, in ps: the routed design's
+# extraction reads the worst paths up to 15 ps slower than the route's estimate
+# (route_setup_margin)
+set setup_margin 15
+
 # Balance of aclk's tree against clk's: buffers at aclk's root, at most this
 # many. Global routing's estimate puts clk's mean 15 ps later against aclk's
 # than extraction does (route_clock_balance), so it leaves aclk that far ahead;
