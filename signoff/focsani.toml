@@ -2,13 +2,13 @@
 include = "signoff/focsani.limits.toml"
 design = "design.json"
 
+# clk and aclk come from one root, every aclk edge on a clk edge
+related_clocks = [["aclk", "clk"]]
+
 # Workload of the power check: the full-load run by default; -D power_run=quarter
 # or idle gives those runs' power
 [vars]
 power_run = "workload"
-
-# clk and aclk come from one root, every aclk edge on a clk edge
-related_clocks = [["aclk", "clk"]]
 
 [[macro]]
 name = "fakeram_256x128"
