@@ -365,13 +365,13 @@ shift is not disturbed.
 Modes
 -----
 
-=========  ====================  ==============================================
-Mode       Constraints           Use
-=========  ====================  ==============================================
-``func``   constraints/func.sdc  Mission mode, ``scan_mode`` and ``scan_en`` at 0
-``shift``  constraints/shift.sdc Scan shift at 200 MHz on 16 chains,
-                                 ``scan_mode`` and ``scan_en`` at 1
-=========  ====================  ==============================================
+=========  =====================  ==============================================
+Mode       Constraints            Use
+=========  =====================  ==============================================
+``func``   constraints/func.sdc   Mission mode, ``scan_mode`` and ``scan_en`` at 0
+``shift``  constraints/shift.sdc  Scan shift at 200 MHz on 16 chains,
+                                  ``scan_mode`` and ``scan_en`` at 1
+=========  =====================  ==============================================
 
 In ``shift`` both clock ports are driven by one 200 MHz waveform.
 ``scan_out`` is gated by ``scan_mode``, so it is constant in ``func``.
