@@ -2,15 +2,18 @@ Integration notes
 =================
 
 These notes are for you if you place ``focsani`` in the baseband SoC.
-The block is a flat ASAP7 macro of 277.56 x 138.78 um (signoff_second) with
+The block is a flat ASAP7 macro of 277.56 x 138.78 um (signoff_fourth) with
 one supply, two clocks from one root and three interfaces.
 Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-The layout behind them is the one signed off in signoff_second (final DEF
-SHA-256 5a4155f1), which views_first rebuilt from the sources at commit
-3450f28.
+The layout behind them is the one that signoff_fourth signed off (SIGNOFF
+PASS, 29 checks) in a fresh clone of commit cba7495, and views_second built
+and read back the views in that clone.
+The project's own checks (check_scan, check_reset_x, check_power and
+check_clocks) ran with ``make checks`` after that sign-off, on a clone whose
+final DEF is the same byte for byte, and their figures name the check.
 When the layout changes, ``make views-check`` prints the views' figures
 again, and each table below holds one topic, so that its figures can be
 replaced together.
@@ -19,7 +22,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the final database, and ``make
-views-check`` reads each one back (views_first).
+views-check`` reads each one back.
 None is committed.
 
 ===============  ===========  ======================================  ===================  ==============================
@@ -36,11 +39,43 @@ SDC              make sdc     build/views/focsani_func_SS.sdc,        one file a
                               _func_FF, _shift_SS, _shift_FF          corner
 ===============  ===========  ======================================  ===================  ==============================
 
+Every view built, and the read-back passed 70 items and failed one
+(views_second):
+
++----------------------------+--------------------------------------------+----------------------+---------+
+| Read-back                  | Result                                     | Tolerance            | Verdict |
++============================+============================================+======================+=========+
+| LEF against the final DEF  | die, 279 pins with edges and layers, 6 VDD | exact                | pass    |
+|                            | and 5 VSS M9 pins, every wire under an     |                      |         |
+|                            | obstruction                                |                      |         |
++----------------------------+--------------------------------------------+----------------------+---------+
+| A top routed to the LEF    | 279 of 279 pins, 0 DRC markers             | 0                    | pass    |
++----------------------------+--------------------------------------------+----------------------+---------+
+| SDC views against the      | inputs within 0.001 ps, outputs up to 34.9 | the reference pin's  | pass    |
+| project's constraints      | ps (SS) and 21.5 ps (FF) worse             | early to late spread |         |
++----------------------------+--------------------------------------------+----------------------+---------+
+| Netlist and SPEF against   | setup at SS +24.9 ps against sign-off's    | 10 ps                | fail    |
+| sign-off                   | +35.9 ps, the rest within 3.8 ps           |                      |         |
++----------------------------+--------------------------------------------+----------------------+---------+
+| Liberty as a cell against  | within 4.5 ps on every port group          | 5 ps                 | pass    |
+| the flat block, SS and FF  |                                            |                      |         |
++----------------------------+--------------------------------------------+----------------------+---------+
+| Clock insertion, Liberty   | within 0.1 ps                              | 2 ps                 | pass    |
+| against flat               |                                            |                      |         |
++----------------------------+--------------------------------------------+----------------------+---------+
+
+The failing item stays in as a listed miss.
+The SPEF view is the router's own extraction of the final layout, which
+reads the worst setup path at SS (the CORDIC's shift multiplexers) 11.0 ps
+slower than sign-off's extraction does.
+It errs on the safe side, so a top that times the block from these views
+sees 11 ps less setup at SS than sign-off does.
+
 Each view was written in a session with one corner's libraries, so no view
 mixes two corners' delays.
 The kit has one set of RC rules, so one SPEF serves both corners.
 The netlist is the final one, with scan.
-Fillers and taps appear in it as cells without pins.
+Fillers, taps and decaps appear in it as cells without pins.
 
 The SDC views are the constraints that sign-off reads, with every port budget
 written as a number against the clock edge at the clock's port, and every
@@ -56,14 +91,16 @@ Their clock-to-output arcs and clock tree paths are nominal, so apply your
 on-chip variation to the cell as to any other.
 Their setup and hold arcs at the inputs already hold the block's 5% derates.
 As a cell with the SDC view of ``func``, each view gives the flat block's
-port slacks within 2.0 ps (views_first).
+port slacks within 4.5 ps, the largest difference on the tone inputs' setup
+at SS (+59.1 ps as a cell, +63.6 ps flat) (views_second).
 
 Pins
 ----
 
-Every signal pin is a 24 x 84 nm shape at the die edge (views_first, from
-the LEF), and every port but the clocks has a buffer inside the block
-(route_first):
+Every signal pin is a 24 x 84 nm shape at the die edge (views_second, from
+the LEF).
+Every signal port meets a buffer before any logic (signoff_fourth), and each
+clock port drives one cell, the root of its tree (check_clocks):
 
 =====  =====  ===================================  =====  ==================
 Edge   Layer  Interface                            Pins   Along the edge
@@ -80,7 +117,7 @@ The abstract keeps the block's shapes as drawn within 1 um of the edge and
 closes the rest of M1 to M7 over the block.
 M8 and M9 are open between the block's supply straps.
 A top with the block as a macro of the abstract routed to all 279 pins with
-no DRC violation (views_first).
+no DRC marker (views_second).
 
 Clocks
 ------
@@ -92,57 +129,109 @@ The block times the paths between them as single-cycle paths, and a phase
 flag inside marks the ``clk`` cycle that ends on an ``aclk`` edge, so keep
 ``aclk`` at exactly half the frequency of ``clk`` and in phase with it.
 The skew between the two pins counts against those paths.
+The worst of them, the register read from ``aclk`` request registers into
+``clk``, has +37.5 ps of setup at SS (signoff_fourth).
+Balance your tree to the two pins, since the block's own trees are balanced
+against each other from there.
 
-The insertion delay from each clock pin to its sinks, with a sharp edge at
-the pin, comes from the netlist and SPEF views (views_first).
-The Liberty views' clock tree paths give the same figures within 0.2 ps.
+The insertion delay from each clock pin to its sinks, nominal and with a
+sharp edge at the pin, comes from the flat block (views_second).
+The Liberty views' clock tree paths give the same figures within 0.1 ps.
 
-=====  ======  ===================  ==========  ========================
-Clock  Corner  Min, nominal         Max,        Min to max, with the 5%
-                                    nominal     derates
-=====  ======  ===================  ==========  ========================
-clk    SS      188.5 ps (SRAMs),    268.1 ps    179.0 to 281.5 ps
-               203.8 ps (flops)
-clk    FF      110.8 ps (SRAMs),    165.7 ps    105.2 to 174.0 ps
-               120.9 ps (flops)
-aclk   SS      177.0 ps (lockup     193.1 ps    168.2 to 202.8 ps
-               latches), 180.5 ps
-               (flops)
-aclk   FF      109.5 ps (lockup     117.8 ps    104.1 to 123.7 ps
-               latches), 111.6 ps
-               (flops)
-=====  ======  ===================  ==========  ========================
+=====  ======  ==========  ==========
+Clock  Corner  Min         Max
+=====  ======  ==========  ==========
+clk    SS      188.4 ps    268.0 ps
+clk    FF      110.6 ps    165.5 ps
+aclk   SS      228.5 ps    246.2 ps
+aclk   FF      139.1 ps    148.2 ps
+=====  ======  ==========  ==========
 
-The ``aclk`` tree is shorter than the ``clk`` tree.
-The mean arrival at ``aclk``'s registers is 45.6 ps ahead of ``clk``'s at SS and 23.1 ps at FF
-(signoff_second, with a BUFx2 driving each clock pin).
-Sign-off passes with it, but balance your tree to the two pins, not to the
-registers inside.
+With the block's 5% derates the early figure is 0.95 times the minimum and
+the late one 1.05 times the maximum.
+The minimum of ``clk`` is an SRAM clock pin, which the flow taps early, and
+``aclk`` drives no SRAM, so its minimum lies 40.1 ps above that of ``clk``
+at SS.
+
+The specification's clock section asks for the two trees' mean insertion
+delays at the registers to lie within 10 ps at SS.
+The tree builder balances each clock alone, so the flow delays ``aclk``'s
+173-register tree with two ``BUFx4`` buffers at its root, beside its pin
+(``clock_balance_0`` and ``clock_balance_1``).
+Global routing placed them, adding 21.0 and 24.3 ps on the router's
+estimate at SS, and the routed repair read ``aclk`` 1.2 ps ahead on the
+extracted wires and changed nothing (signoff_fourth, the flow's logs).
+
++--------------------------------------+------------------+------------------+----------------+
+| Figure, nominal at the registers     | SS               | FF               | Run            |
++======================================+==================+==================+================+
+| Mean insertion, ``clk`` (10,168      | 246.3 ps         | 141.3 ps         | check_clocks   |
+| registers)                           |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
+| Mean insertion, ``aclk`` (173        | 245.2 ps         | 145.4 ps         | check_clocks   |
+| registers)                           |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
+| ``aclk`` mean against that of        | 1.0 ps ahead     | 4.0 ps behind    | check_clocks   |
+| ``clk``                              |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
+| Means of ``clk`` and ``aclk`` with a | 244.0, 244.2 ps  | 143.7, 147.2 ps  | signoff_fourth |
+| ``BUFx2`` driving each pin           |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
+| Skew at the port registers, ``clk``  | 15.1 ps          | 9.3 ps           | signoff_fourth |
+| (193 registers, limit 45.2 ps)       |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
+| Skew at the port registers, ``aclk`` | 1.7 ps           | 0.8 ps           | signoff_fourth |
+| (107 registers, limit 90.4 ps)       |                  |                  |                |
++--------------------------------------+------------------+------------------+----------------+
 
 Port budgets
 ------------
 
-Each budget counts from the mean clock arrival at the block's registers,
-in both directions.
-The SDC views give them against the clock edge at the pin (views_first):
+Each budget counts from the clock arrival at one register near the mean
+arrival of its clock, in both directions.
+The SDC views resolve it against the clock edge at the pin, taking that
+register's arrival early for the minimum input delays and the maximum
+output delays, and late otherwise (views_second):
 
-=========================  ========  ======  ================  ================
-Ports                      Budget    Clock   SS, max and min   FF, max and min
-=========================  ========  ======  ================  ================
-Tone inputs                400 ps    clk     650.2, 208.8 ps   546.4, 125.3 ps
-``grid_ready``             360 ps    clk     610.2, 208.8 ps   506.4, 125.3 ps
-AXI4-Lite inputs           900 ps    aclk    1,100.7, 172.6    1,022.7, 106.6
-                                             ps                ps
-``tone_ready`` (output)    400 ps    clk     191.2, -250.2 ps  274.7, -146.4 ps
-Grid outputs               360 ps    clk     151.2, -250.2 ps  234.7, -146.4 ps
-AXI4-Lite outputs          900 ps    aclk    727.4, -200.7 ps  793.4, -122.7 ps
-=========================  ========  ======  ================  ================
+======  ====================================  ====================================
+Corner  ``clk`` reference, early and late     ``aclk`` reference, early and late
+======  ====================================  ====================================
+SS      ``u_csr.weights[152]``, 211.1 and     ``u_axi.s_axi_bvalid``, 221.4 and
+        248.8 ps                              256.4 ps
+FF      ``u_correlator.real_low[0][17]``,     ``u_axi.w_held``, 134.8 and
+        125.3 and 146.8 ps                    154.4 ps
+======  ====================================  ====================================
+
+In ``func`` the port delays are:
+
+=========================  ========  ======  ==================  ==================
+Ports                      Budget    Clock   SS, max and min     FF, max and min
+=========================  ========  ======  ==================  ==================
+Tone inputs                400 ps    clk     648.8, 211.1 ps     546.8, 125.3 ps
+``grid_ready``             360 ps    clk     608.8, 211.1 ps     506.8, 125.3 ps
+AXI4-Lite inputs           900 ps    aclk    1,156.4, 221.4 ps   1,054.4, 134.8 ps
+``tone_ready`` (output)    400 ps    clk     188.9, -248.8 ps    274.7, -146.8 ps
+Grid outputs               360 ps    clk     148.9, -248.8 ps    234.7, -146.8 ps
+AXI4-Lite outputs          900 ps    aclk    678.6, -256.4 ps    765.2, -154.4 ps
+=========================  ========  ======  ==================  ==================
+
+In ``shift`` every port has 2,000 ps (40% of the 5,000 ps period), and the
+scan ports join the ``clk`` groups:
+
+======================================  ======  ==================  ==================
+Ports                                   Clock   SS, max and min     FF, max and min
+======================================  ======  ==================  ==================
+Tone, ``grid_ready`` and scan inputs    clk     2,248.8, 211.1 ps   2,146.8, 125.3 ps
+AXI4-Lite inputs                        aclk    2,256.4, 221.4 ps   2,154.4, 134.8 ps
+Tone, grid and scan outputs             clk     1,788.9, -248.8 ps  1,874.7, -146.8 ps
+AXI4-Lite outputs                       aclk    1,778.6, -256.4 ps  1,865.2, -154.4 ps
+======================================  ======  ==================  ==================
 
 Inputs are given as input delays and outputs as output delays.
-An output's slack in the view is up to 27.8 ps (SS) and 11.2 ps (FF) worse
-than with the block's own constraints, which give back the clock path that
-the output's register shares with the budget's reference register
-(views_first).
+An output's slack in the view is up to 34.9 ps (SS) and 19.4 ps (FF) worse
+in ``func``, and 21.5 ps at FF in ``shift``, than with the block's own
+constraints, which give back the clock path that the output's register
+shares with the budget's reference register (views_second).
 The resets are bounded at 904 ps (2,000 ps in ``shift``) from the ``aclk``
 arrival, with no hold check.
 
@@ -176,12 +265,14 @@ Reset          Minimum length       What it does alone
 =============  ===================  ===================================================
 
 In ``scan_mode`` both resets are held inactive inside the block.
+No control output is unknown after reset, in the RTL and in the final
+netlist (check_reset_x).
 
 Power
 -----
 
 The block has one supply, VDD and VSS, on M9 straps that run north to south
-over the whole core (views_first, from the LEF):
+over the whole core (views_second, from the LEF):
 
 ======  ==========================  =====================================================
 Rail    M9 straps, 1.6 um wide      Bumps (16 um pads, 50 um pitch a rail, staggered)
@@ -193,30 +284,80 @@ VSS     x = 37.5 to 237.5 um,       centred at x = 37.5 + 50i, y = 37.5 + 50j: 1
 ======  ==========================  =====================================================
 
 Sign-off feeds each rail only at the points under its pads, up to five
-points 4 um apart along the strap under each pad, 150 points in all, as the
-sign-off configuration sets them.
+points 4 um apart along the strap under each pad, as the sign-off
+configuration sets them: 90 points on VDD and 60 on VSS (signoff_fourth).
 Put your bumps there, or expect a different drop.
-The worst rail drops 1.36% (8.6 mV) against the 3% limit (signoff_second).
+The static drop, with ideal supplies at those points, is within the 3% limit
+on both rails (signoff_fourth):
+
+======  ================  ==============================
+Rail    Drop              Worst point
+======  ================  ==============================
+VDD     1.04% (6.55 mV)   (62.2, 136.4) um
+VSS     1.42% (8.95 mV)   (62.6, 136.1) um
+======  ================  ==============================
+
 The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
-Power at SS (0.63 V, 100 C) for the bench's three workloads:
+Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
+comes from two runs.
+Sign-off's power check takes each workload's own window (first tone offered
+to last grid beat, or the idle span) and each pin's time at each level from
+the run (power_windows).
+The project's check_power counts every net's toggles in the same windows,
+with every signal taken as high half the time.
 
-===================  ================  ==============  ============================
-Workload             Standard cells    Share of full   SRAMs
-                     (check_power)     load
-===================  ================  ==============  ============================
-Full load            9.50 mW           100%            32.1 mW, estimate
-                                                       (signoff_second)
-Quarter load         3.60 mW           37.8%           not measured
-Idle                 0.88 mW           9.3%            not measured
-===================  ================  ==============  ============================
+============  ===============  =============  ===========  =============  ===========  ==========
+Workload      Window, ns       Sign-off,      Share of     check_power,   Share of     Limit
+                               cells          full         cells          full
+============  ===============  =============  ===========  =============  ===========  ==========
+Full load     833 to 21,461    10.01 mW       100%         9.49 mW        100%         reference
+Quarter load  833 to 11,509    3.94 mW        39.4%        3.60 mW        37.9%        40%
+Idle          878 to 8,110     1.19 mW        11.9%        0.89 mW        9.3%         15%
+============  ===============  =============  ===========  =============  ===========  ==========
 
-The whole block takes 41.6 mW at full load: SRAMs 32.1 mW, clock tree
-2.4 mW, leakage 1.7 mW (signoff_second).
-The SRAM figures are estimates, because the SRAM has a typical view only, and
-the IR analysis counts 3 mW for each SRAM as the specification gives.
+The whole block, from sign-off's power check in the same windows
+(power_windows):
+
+==============================  ========  ========  ========
+Figure, mW                      Full      Quarter   Idle
+==============================  ========  ========  ========
+Whole block                     42.44     31.25     26.22
+SRAMs (estimate)                32.43     27.31     25.03
+Clock                           2.54      1.10      0.33
+Sequential                      3.08      1.25      0.37
+Combinational                   4.38      1.60      0.49
+Leakage, block, within these    1.70      1.74      1.84
+==============================  ========  ========  ========
+
+The SRAM figures are estimates, because the SRAM's Liberty view is typical
+only and the power check adds the 3 mW for each SRAM that the specification
+gives.
+The IR analysis counts the same 3 mW.
 Standard-cell leakage is 0.52 mW in every workload (check_power).
+Glitch power is left out of both runs.
+
+The block holds 139 pF of decoupling in its rows, the amount that the
+specification's decoupling section derives from the full-load edge charge
+against a 44.1 mV droop budget at SS (decap_first, on signoff_fourth's
+layout):
+
+=========================  ================================================
+Figure                     Value
+=========================  ================================================
+Decaps                     34,292 cells: 23,646 ``DECAPx10``, 6,048
+                           ``DECAPx6``, 4,598 ``DECAPx4``
+Capacitance, area          139.0 pF, 9,490 um2 (25.8% of the core)
+Utilization                54.1% without, 79.9% with the decaps
+Leakage at SS              under 2 uW, in no power figure above
+=========================  ================================================
+
+The decaps cover the standard cells' edge charge only.
+The SRAMs' current is left to their own decoupling, as the specification
+gives, so count it in your own supply noise analysis.
+No dynamic drop analysis was run, so the droop that the 139 pF holds is the
+specification's estimate.
 
 Scan
 ----
@@ -236,8 +377,11 @@ shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of th
                                  waveform                    period), every port
 =======  ======================  ==========================  ===========================
 
+Sign-off times ``shift`` with +1,694.2 ps of setup at SS and +8.9 ps of hold
+at FF (signoff_fourth).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The 16 chains hold 10,331 flops (check_scan).
+The 16 chains hold 10,331 flops, and a random pattern shifts through every
+chain with both resets inactive and with both asserted (check_scan).
 Each scan flop has an inverting output, so a chain with an odd number of
 flops inverts.
 A chain that passes from one clock to the other has one lockup latch
@@ -276,33 +420,90 @@ other bank is free, or in its output pass with at most 1,800 beats still to
 send, as the specification's throughput and latency section gives.
 With equal full-band antennas this never stalls: the bench's workload took an
 antenna every 3,273 cycles, and its worst latency was 1,557 cycles
-(signoff_second).
+(signoff_fourth).
 Keep ``grid_ready`` high if you rely on the 1,950-cycle latency limit.
 
 Known limits
 ------------
 
-=============================================  =====================================  ================
-Limit                                          Figure                                 Run
-=============================================  =====================================  ================
-Hold at FF is the smallest margin              +8.6 ps                                signoff_second
-Setup at SS                                    +23.7 ps, and +17.4 ps on the SPEF     signoff_second,
-                                               view with sign-off's constraints       views_first
-``aclk`` arrives ahead of ``clk``              45.6 ps at SS, 23.1 ps at FF (mean)    signoff_second
-SRAM clocks lead their input registers by      8.4 to 37.9 ps                         check_clocks
-less than the planned 50 ps
-SRAM view is typical only                      its delays derated 10%, its 32.1 mW    signoff_second
-                                               and the IR drop are estimates
-Workload power from toggle counts, each        9.50, 3.60, 0.88 mW                    check_power
-signal taken high half the time
-Liberty views model ``func`` only              scan ports carry no arcs, so time      views_first
-                                               shift flat from the netlist, SPEF
-                                               and ``shift`` SDC views
-Liberty views read the reset bound loosely     173 ps (SS), 107 ps (FF) looser than   views_first
-                                               the flat block
-Liberty views hold no power                    n/a                                    views_first
-SDC views' outputs more pessimistic            up to 27.8 ps (SS), 11.2 ps (FF)       views_first
-Scan capture not simulated                     shift passes on all 16 chains          check_scan
-Equivalence proved with ``scan_en`` at 0       the scan path is covered by the shift  signoff_second,
-only                                           simulation                             check_scan
-=============================================  =====================================  ================
++------------------------------------------+----------------------------------------------+-----------------+
+| Limit                                    | Figure                                       | Run             |
++==========================================+==============================================+=================+
+| The SPEF view is more pessimistic than   | 11.0 ps (+24.9 against +35.9 ps), against a  | views_second    |
+| sign-off on setup at SS, so ``make       | 10 ps tolerance                              |                 |
+| views-check`` fails there, a listed miss |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Hold at FF is the smallest margin, on    | +8.9 ps                                      | signoff_fourth  |
+| scan input links between neighbouring    |                                              |                 |
+| flops                                    |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Setup at SS                              | +35.9 ps, on the CORDIC's shift multiplexers | signoff_fourth  |
++------------------------------------------+----------------------------------------------+-----------------+
+| The SDC views alone, without driving     | setup at SS +20.5 ps, hold in ``shift`` at   | views_second    |
+| cells, give less margin on the netlist   | FF +3.9 ps                                   |                 |
+| and SPEF views than sign-off's           |                                              |                 |
+| constraints                              |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Quarter-load power is close to its limit | 39.4% of full against 40% in sign-off's      | power_windows   |
+|                                          | power check, 37.9% in check_power            |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Workload power in check_power comes from | 9.49, 3.60, 0.89 mW                          | check_power     |
+| toggle counts, each signal taken high    |                                              |                 |
+| half the time                            |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Glitch power is left out                 | in both power runs                           | power_windows   |
++------------------------------------------+----------------------------------------------+-----------------+
+| The SRAM view is typical only            | its delays derated 10%, its 32.43 mW and the | signoff_fourth  |
+|                                          | IR drop are estimates                        |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | signoff_fourth  |
++------------------------------------------+----------------------------------------------+-----------------+
+| The decaps' benefit is not measured      | static IR drop 1.42% with and without them,  | decap_first     |
+| dynamically                              | and the droop is the specification's         |                 |
+|                                          | estimate                                     |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The decaps' leakage is in no power       | under 2 uW                                   | decap_first     |
+| figure                                   |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The SRAM clocks lead their input         | 10.2 to 41.0 ps at SS, 2.5 to 19.9 ps at FF  | check_clocks    |
+| registers by less than the planned 50 ps |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The Liberty views model ``func`` only    | scan ports carry no arcs, so time ``shift``  | views_second    |
+|                                          | flat from the netlist, SPEF and ``shift``    |                 |
+|                                          | SDC views                                    |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The Liberty views read the reset bound   | 221.6 ps (SS) and 135.2 ps (FF) looser than  | views_second    |
+| loosely                                  | the flat block                               |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The Liberty views hold no power          | n/a                                          | views_second    |
++------------------------------------------+----------------------------------------------+-----------------+
+| The SDC views' outputs are more          | up to 34.9 ps (SS), 21.5 ps (FF)             | views_second    |
+| pessimistic than the block's own         |                                              |                 |
+| constraints                              |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Equivalence is proved with ``scan_en``   | 517 of 32,252 compare points against the RTL | signoff_fourth  |
+| at 0 only, and not in full against the   | rest on 20,000 random cycles (0 differences  |                 |
+| RTL                                      | in 64 runs), and ``scan_out`` is not         |                 |
+|                                          | compared                                     |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Scan capture is not simulated            | shift passes on all 16 chains                | check_scan      |
++------------------------------------------+----------------------------------------------+-----------------+
+| Mutant 111 (SRAM b0_0 enabled off its    | caught by the RTL assertions beside the SRAM | signoff_fourth, |
+| accesses) escapes sign-off's mutant      | enables and by sign-off's fault check        | function_second |
+| draw, which leaves assertions out        |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Mutants 17 and 31 survive                | 28 of 30 and 19 of 20 caught; no port shows  | signoff_fourth, |
+|                                          | 17, and no input reaches 31                  | function_second |
++------------------------------------------+----------------------------------------------+-----------------+
+| The DRC deck runs on part of the die     | 79 of 392 windows, and 49,451 markers in 15  | signoff_fourth  |
+|                                          | rules that stock blocks break too are not    |                 |
+|                                          | judged                                       |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | signoff_fourth  |
+|                                          | device extracted                             |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The kit has no antenna rules             | antenna check not applicable                 | signoff_fourth  |
++------------------------------------------+----------------------------------------------+-----------------+
+| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | signoff_fourth  |
+|                                          | and ``clk`` left to timing                   |                 |
++------------------------------------------+----------------------------------------------+-----------------+
