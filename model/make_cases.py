@@ -17,6 +17,9 @@ AMPLITUDE = 0.3
 NOISE_DB = -25.0
 QUARTER_INTERVAL = 3400
 
+# Each moves the angle when bit 1 of the imaginary sum, or of the CORDIC's x, is forced
+SMALL_PAIR_SUMS = [(23, 54), (-82, 34), (67, -38), (-44, -50)]
+
 
 @dataclass
 class Stimulus:
@@ -133,6 +136,18 @@ def constant_antenna(config, i, q):
     return Stimulus(0, 0, sequence(config, values))
 
 
+def pair_sum_antenna(config, real, imaginary):
+    # Symbol 0 at (8, 0) makes each product's eighth exact, so the pair sums are the sums of symbol 1
+    assert config.symbols == 2 and config.zc_phase == config.zc_step == config.zc_delta == 0
+    count = config.symbol_tones
+    second = []
+    for position in range(count):
+        i = real // count + (1 if position < real % count else 0)
+        q = imaginary // count + (1 if position < imaginary % count else 0)
+        second.append((i, q))
+    return Stimulus(0, 0, sequence(config, [[(8, 0)] * count, second]))
+
+
 def antenna(stimulus, config_index, gap=0):
     stimulus.config = config_index
     stimulus.gap = gap
@@ -199,6 +214,15 @@ def narrow(rng):
     for index, config in enumerate(case.configs):
         for _ in range(2):
             case.antennas.append(antenna(realistic_antenna(rng, config), index))
+
+    # Pair sums of tens, so that their low bits decide the angle
+    config = make_config(rng, 2, 4)
+    config.zc_phase = 0
+    config.zc_step = 0
+    config.zc_delta = 0
+    case.configs.append(config)
+    for real, imaginary in SMALL_PAIR_SUMS:
+        case.antennas.append(antenna(pair_sum_antenna(config, real, imaginary), len(case.configs) - 1))
     return case
 
 
