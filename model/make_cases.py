@@ -20,6 +20,12 @@ QUARTER_INTERVAL = 3400
 # Each moves the angle when bit 1 of the imaginary sum, or of the CORDIC's x, is forced
 SMALL_PAIR_SUMS = [(23, 54), (-82, 34), (67, -38), (-44, -50)]
 
+# Sums of symbols 1, 3, 5 and 7, whose imaginary parts and their negations all have bit 1 set
+WAITING_PAIR_SUMS = [
+    [(-38, -34), (60, -46), (-50, -14), (-17, -18)],
+    [(-41, -26), (47, 38), (40, -18), (44, -38)],
+]
+
 
 @dataclass
 class Stimulus:
@@ -136,16 +142,20 @@ def constant_antenna(config, i, q):
     return Stimulus(0, 0, sequence(config, values))
 
 
-def pair_sum_antenna(config, real, imaginary):
-    # Symbol 0 at (8, 0) makes each product's eighth exact, so the pair sums are the sums of symbol 1
-    assert config.symbols == 2 and config.zc_phase == config.zc_step == config.zc_delta == 0
+def pair_sum_antenna(config, sums):
+    # Even symbols at (8, 0) make each product's eighth exact, so pair s sums symbol s or its conjugate
+    assert config.symbols in (2, 8) and config.zc_phase == config.zc_step == config.zc_delta == 0
+    assert len(sums) == config.symbols // 2
     count = config.symbol_tones
-    second = []
-    for position in range(count):
-        i = real // count + (1 if position < real % count else 0)
-        q = imaginary // count + (1 if position < imaginary % count else 0)
-        second.append((i, q))
-    return Stimulus(0, 0, sequence(config, [[(8, 0)] * count, second]))
+    values = []
+    for real, imaginary in sums:
+        odd = []
+        for position in range(count):
+            i = real // count + (1 if position < real % count else 0)
+            q = imaginary // count + (1 if position < imaginary % count else 0)
+            odd.append((i, q))
+        values += [[(8, 0)] * count, odd]
+    return Stimulus(0, 0, sequence(config, values))
 
 
 def antenna(stimulus, config_index, gap=0):
@@ -221,8 +231,17 @@ def narrow(rng):
     config.zc_step = 0
     config.zc_delta = 0
     case.configs.append(config)
-    for real, imaginary in SMALL_PAIR_SUMS:
-        case.antennas.append(antenna(pair_sum_antenna(config, real, imaginary), len(case.configs) - 1))
+    for sums in SMALL_PAIR_SUMS:
+        case.antennas.append(antenna(pair_sum_antenna(config, [sums]), len(case.configs) - 1))
+
+    # At comb 8 the later pairs wait in the correlator's output register for the CORDIC
+    config = make_config(rng, 8, 4)
+    config.zc_phase = 0
+    config.zc_step = 0
+    config.zc_delta = 0
+    case.configs.append(config)
+    for sums in WAITING_PAIR_SUMS:
+        case.antennas.append(antenna(pair_sum_antenna(config, sums), len(case.configs) - 1))
     return case
 
 
