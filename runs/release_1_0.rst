@@ -49,7 +49,9 @@ seed 2, 17    an SRAM capture gate's test enable stuck at 0         changes the 
 seed 2, 26    bit 1 of the correlator's imaginary pair sum stuck    the bench's sums are large, so their low bits
               at 0                                                  never reach the CORDIC's output angle
 seed 2, 31    bit 1 of the CORDIC's x stuck at 1                    as 26: too small against the bench's magnitudes
-seed 2, 102   bank 1's offset bit 0 written in every cycle          the stray writes land when that bit is not read
+seed 2, 102   bank 1's offset bit 0 written in every cycle          the stray writes rewrite the bit just written
+                                                                    until bank 1's output has read it
+                                                                    (function_third)
 seed 3, 5     the core reset's opening of the clock gates stuck     every register behind a gate resets
               off                                                   asynchronously, so the bench sees no change
 seed 3, 15    the writer's fill_done pulse without its reset        the gates open during reset and the reset
@@ -62,8 +64,27 @@ seed 3, 112   the output pass's SRAM hit stuck at 1                 an SRAM enab
                                                                     enables catch it, and sign-off leaves them out
 ============  ====================================================  ==================================================
 
-These reasons are from reading the RTL and the bench; tests for 26, 31,
-102 and 30 came after the release (function_third).
+These reasons are from reading the RTL and the bench.
+
+After the release
+-----------------
+
+New antennas in the bench's ``narrow`` run, with pair sums of tens
+(function_third, commits 3c154ae and 786e6c3; the design is unchanged),
+catch seed 2's 26 and 31 and seed 3's 30:
+
+==============  ====================  ==========================
+Draw            Release 1.0           Bench of 786e6c3
+==============  ====================  ==========================
+Default         28 of 30, 19 of 20    28 of 30, 19 of 20
+``--seed 2``    27 of 30, 19 of 20    29 of 30, 19 of 20
+``--seed 3``    27 of 30, 19 of 20    28 of 30, 19 of 20
+==============  ====================  ==========================
+
+The seed 3 figure on the new bench is from ``signoff run --only
+lock,design,bench,coverage,mutants --seed 3`` on commit 2b131da.
+Survivors 17, 102 (seed 2), and 5, 15 and 112 (seed 3) remain, for the
+reasons above.
 
 Views
 -----
