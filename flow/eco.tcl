@@ -36,6 +36,17 @@ proc report_figures {label} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [limit_misses]]
 }
 
+# Route the changed nets, fill the rows anew and extract again
+proc route_changes {} {
+  global route_bottom_layer route_top_layer pin_access_layer report fill_cells platform
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
+    -output_drc $report.drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
 read_parasitics
 report_figures "routed"
 
@@ -62,12 +73,7 @@ for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr rou
   }
   global_route -start_incremental
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-    -output_drc $report.drc.rpt
-  filler_placement $fill_cells
-  global_connect
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  route_changes
   set lag [clock_lag]
   puts [format "clock balance: %d buffers, aclk %.1f ps ahead of clk on the extracted wires" [llength [balance_buffers]] $lag]
   report_figures "balanced"
@@ -87,12 +93,7 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-    -output_drc $report.drc.rpt
-  filler_placement $fill_cells
-  global_connect
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  route_changes
   report_figures "round $rounds"
 }
 puts "eco: $rounds rounds"
