@@ -215,6 +215,15 @@ def fullscale(rng):
     return case
 
 
+def unit_reference_config(rng, comb, bandwidth):
+    """A configuration whose reference is 1 on every tone (all ZC registers zero)."""
+    config = make_config(rng, comb, bandwidth)
+    config.zc_phase = 0
+    config.zc_step = 0
+    config.zc_delta = 0
+    return config
+
+
 def narrow(rng):
     # Offset 5 matches no residue of comb 2, and comb 4 repeats offset 1
     case = Case("narrow")
@@ -226,19 +235,13 @@ def narrow(rng):
             case.antennas.append(antenna(realistic_antenna(rng, config), index))
 
     # Pair sums of tens, so that their low bits decide the angle
-    config = make_config(rng, 2, 4)
-    config.zc_phase = 0
-    config.zc_step = 0
-    config.zc_delta = 0
+    config = unit_reference_config(rng, 2, 4)
     case.configs.append(config)
     for sums in SMALL_PAIR_SUMS:
         case.antennas.append(antenna(pair_sum_antenna(config, [sums]), len(case.configs) - 1))
 
     # At comb 8 the later pairs wait in the correlator's output register for the CORDIC
-    config = make_config(rng, 8, 4)
-    config.zc_phase = 0
-    config.zc_step = 0
-    config.zc_delta = 0
+    config = unit_reference_config(rng, 8, 4)
     case.configs.append(config)
     for sums in WAITING_PAIR_SUMS:
         case.antennas.append(antenna(pair_sum_antenna(config, sums), len(case.configs) - 1))
