@@ -7,12 +7,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(INPUT)
-read_sdc $::env(SDC)
-set_wire_values
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+open_clocked_stage
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -2,13 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(INPUT)
-read_sdc $::env(SDC)
-set_wire_values
+open_clocked_stage
 set_dont_use $repair_dont_use
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set report [file rootname $::env(OUTPUT)]
 source [file join [file dirname [info script]] clock_balance.tcl]

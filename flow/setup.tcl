@@ -48,6 +48,20 @@ proc tool_hook {name} {
   }
 }
 
+# Open a stage after the clock tree: the last stage's database, the
+# constraints read again once the tree is built, so that the port budgets
+# count from its arrival, and the clocks propagated
+proc open_clocked_stage {} {
+  uplevel #0 {
+    read_db $::env(INPUT)
+    read_sdc $::env(SDC)
+    set_wire_values
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+  }
+}
+
 # Stop on a failed check
 proc fail {message} {
   puts "FAIL: $message"
