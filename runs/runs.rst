@@ -12,7 +12,7 @@ global router's. DRC counts the router's markers in routing runs, and
 sign-off's DRC and router markers together in sign-off runs. Cells are those of the
 netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
-place_chains, and cts_met in place_met.
+place_chains, cts_met in place_met, and signoff_third in signoff_fourth.
 
 ===================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                  Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
