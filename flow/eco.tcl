@@ -92,6 +92,11 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
   report_figures "round $rounds"
 }
 puts "eco: $rounds rounds"
+
+# Recover leakage where paths have slack to spare
+source [file join [file dirname [info script]] leakage.tcl]
+recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin
+report_figures "recovered"
 check_antennas
 
 write_db $::env(OUTPUT)

@@ -89,6 +89,13 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # Repair rounds on the routed design
 set eco_rounds 2
 
+# Leakage recovery on the routed design: cells whose worst slack clears each
+# threshold in turn, in ps, take the next threshold flavour up, so long as
+# setup keeps this margin on the extracted wires (the router's extraction reads
+# the worst paths about 11 ps slower than sign-off's) and hold its own
+set leakage_thresholds {150 100 70 50 35}
+set leakage_setup_margin 20
+
 # Clock tree: LVT buffers on M5, whose resistance the estimate takes
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -1,0 +1,97 @@
+# Leakage recovery on the routed design
+
+# The kit draws each cell alike in every threshold flavour, so a swap moves no
+# pin and needs no routing. Clock buffers, clock gates and lockups keep theirs,
+# so that the trees keep their balance.
+proc leakage_candidate {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_75t_(L|SL)$} $master]} { return 0 }
+  if {[regexp {^(ICG|DLL|DHL|TIE|FILLER|DECAP|TAPCELL)} $master]} { return 0 }
+  if {[regexp {^(clkbuf_|clkload|clock_balance_)} [$inst getName]]} { return 0 }
+  return 1
+}
+
+# The next flavour up: SLVT to LVT, LVT to RVT
+proc leakage_target {master} {
+  set db [ord::get_db]
+  if {[regsub {_75t_SL$} $master {_75t_L} name] || [regsub {_75t_L$} $master {_75t_R} name]} {
+    set target [$db findMaster $name]
+    if {$target ne "NULL"} { return $target }
+  }
+  return ""
+}
+
+proc instance_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc flavour_counts {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    if {[regexp {_75t_(L|R|SL)$} $master -> flavour]} { dict incr counts $flavour }
+  }
+  return [format "LVT %d, RVT %d, SLVT %d" [dict get $counts L] [dict get $counts R] [dict get $counts SL]]
+}
+
+# Swap cells whose worst slack clears each threshold in turn, then take back
+# the swaps that left a path under the floors, worst first
+proc recover_leakage {thresholds setup_margin hold_margin} {
+  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
+  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+  puts [format "leakage: floors setup %.1f ps, hold %.1f ps; %s" $setup_floor $hold_floor [flavour_counts]]
+  set block [ord::get_db_block]
+
+  foreach threshold $thresholds {
+    # Swap every candidate above the threshold
+    set swapped {}
+    foreach inst [$block getInsts] {
+      if {![leakage_candidate $inst]} continue
+      set target [leakage_target [[$inst getMaster] getName]]
+      if {$target eq "" || [instance_slack $inst] < $threshold} continue
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $target
+    }
+
+    # Take back those on paths under the floors
+    for {set round 0} {$round < 6} {incr round} {
+      set setup [sta::worst_slack -max]
+      set hold [sta::worst_slack -min]
+      if {$setup >= $setup_floor && $hold >= $hold_floor} break
+      set kept {}
+      foreach entry $swapped {
+        lassign $entry inst master
+        set cell [get_cells [$inst getName]]
+        set late 0
+        foreach pin [get_pins -quiet -of_objects $cell] {
+          set slack [get_property $pin slack_max]
+          set early [get_property $pin slack_min]
+          if {($slack ne "" && $slack < $setup_floor) || ($early ne "" && $early < $hold_floor)} { set late 1 }
+        }
+        if {$late} {
+          $inst swapMaster $master
+        } else {
+          lappend kept $entry
+        }
+      }
+      set swapped $kept
+    }
+
+    # Take the whole step back if the floors still miss
+    if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
+      foreach entry $swapped {
+        lassign $entry inst master
+        $inst swapMaster $master
+      }
+      set swapped {}
+    }
+    puts [format "leakage: above %s ps, %d cells swapped; setup %.1f ps, hold %.1f ps; %s" $threshold \
+      [llength $swapped] [sta::worst_slack -max] [sta::worst_slack -min] [flavour_counts]]
+  }
+}
