@@ -102,13 +102,13 @@ $(ROUTE_DEF) $(ROUTE_NETLIST): $(ROUTE_DB)
 
 # Repair rounds on the routed design, on sign-off's parasitics where
 # SIGNOFF_SPEF names its folder; the result is the final database
-$(FLOW_DIR)/final/inputs.sha: $(ROUTE_DB) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
+$(FLOW_DIR)/final/inputs.sha: $(ROUTE_DB) flow/eco.tcl flow/clock_balance.tcl flow/leakage.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION) $(SIGNOFF_SPEF) $(if $(SIGNOFF_SPEF),$(shell cat $(SIGNOFF_SPEF)/*.spef 2>/dev/null | sha256sum)))
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	@echo "routed repair"
 	@INPUT=$(ROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -h "^parasitics:\|^routed:\|^round\|^eco:" $(@D)/eco.log
+	@grep -h "^parasitics:\|^routed:\|^round\|^eco:\|^leakage:\|^recovered:" $(@D)/eco.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
