@@ -1,13 +1,18 @@
 # Leakage recovery on the routed design
 
 # The kit draws each cell alike in every threshold flavour, so a swap moves no
-# pin and needs no routing. Clock buffers, clock gates and lockups keep theirs,
-# so that the trees keep their balance.
+# pin and needs no routing. Cells that drive a clock net, clock gates and
+# lockups keep theirs, so that the trees keep their balance, and so do the
+# reset synchronizers, whose settling time a slower flop would shorten.
 proc leakage_candidate {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {_75t_(L|SL)$} $master]} { return 0 }
   if {[regexp {^(ICG|DLL|DHL|TIE|FILLER|DECAP|TAPCELL)} $master]} { return 0 }
-  if {[regexp {^(clkbuf_|clkload|clock_balance_)} [$inst getName]]} { return 0 }
+  if {[regexp {^(clkbuf_|clkload|clock_balance_)|_sync\.} [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
   return 1
 }
 
@@ -45,6 +50,7 @@ proc flavour_counts {} {
 proc recover_leakage {thresholds setup_margin hold_margin} {
   set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
   set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+  set limit_floor [limit_misses]
   puts [format "leakage: floors setup %.1f ps, hold %.1f ps; %s" $setup_floor $hold_floor [flavour_counts]]
   set block [ord::get_db_block]
 
@@ -83,8 +89,10 @@ proc recover_leakage {thresholds setup_margin hold_margin} {
       set swapped $kept
     }
 
-    # Take the whole step back if the floors still miss
-    if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
+    # Take the whole step back if the floors still miss, or a slew,
+    # capacitance or fanout limit newly misses
+    if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor
+        || [limit_misses] > $limit_floor} {
       foreach entry $swapped {
         lassign $entry inst master
         $inst swapMaster $master
