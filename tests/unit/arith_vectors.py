@@ -47,6 +47,14 @@ def conjugate_vectors(rng, count):
         q = 1024 + 2048 * rng.randint(-16, 15)
         cosine, sine = rng.choice([(1, 0), (0, 1), (-1, 0), (0, -1)])
         cases.append((i, q, cosine, sine))
+    # Small tones that change sign from one vector to the next, and the magnitude limits
+    small = [0, 1, 2, 3, 1023, 1024, 2047, 2048, 2049, 32767]
+    for magnitude in small:
+        for cosine, sine in [(-2048, 2047), (2047, -2048), (-1, 1), (1448, -1448), (-2048, -2048)]:
+            cases.append((magnitude, -magnitude, cosine, sine))
+            cases.append((-magnitude, magnitude, cosine, sine))
+            cases.append((-magnitude - 1, magnitude, sine, cosine))
+            cases.append((magnitude, -magnitude - 1, sine, cosine))
     for i, q, cosine, sine in cases:
         real, imaginary = model.conjugate_product(i, q, cosine, sine)
         word = (model.wrap(i, 16) << 80) | (model.wrap(q, 16) << 64)
