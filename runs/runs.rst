@@ -14,42 +14,43 @@ netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
 place_chains, cts_met in place_met, and signoff_third in signoff_fourth.
 
-===================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
-Run                  Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
-===================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
-synth_lanes          synthesis    1      n/a          n/a         n/a        n/a   n/a       6,299     n/a    41,113  LANES = 2
-                                  2      n/a          n/a         n/a        n/a   n/a       6,718     n/a    44,055
-synth_late_path      synthesis    2      -905 (est.)  n/a         n/a        n/a   n/a       6,417     n/a    41,197  Register file read path untimed in synthesis
-place_first          placement    2      -1,760.4     -74,162.6   n/a        n/a   0.099     7,957     n/a    48,633  Timing repair after placement
-place_chains         placement    2      -1,673.5     -28,079.9   n/a        n/a   0.099     8,006     n/a    48,645  Repair keeps logic and pins
-place_skip_swap      placement    2      -1,759.5     -29,824.3   +806.3     +1.1  n/a       n/a       n/a    48,343  Floorplan check passes
-equivalence_first    equivalence  2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Gates as enables, open values free
-early_first          early        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Scan inputs held in functional sign-off
-check_floorplan      check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     The check fails on a turned SRAM
-synth_timed_read     placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       n/a    48,868  Read path stays untimed in synthesis
-place_read_untimed   placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     n/a    49,928  Register file read path the one miss
-cts_first            clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a    n/a     Hold repaired at SS and FF
-signoff_structure    sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Scan nets named apart from their cells
-place_met            placement    2      +19.1        0           +814.1     -3.9  0.099     8,189     n/a    49,231  Every path timed in synthesis; met
-cts_met              clock tree   2      +13.7        0           n/a        +9.9  n/a       n/a       n/a    n/a     Hold met at SS and FF
-cts_sram_clock       clock tree   2      +9.3         0           n/a        +10   n/a       n/a       n/a    n/a     SRAM clocks ahead of their registers
-route_first          routing      2      +18.9        0           n/a        +7.4  0         n/a       0      49,231  A buffer on every port
-signoff_first        sign-off     2      +24.8        0           +1,734.6   +7.7  0         8,517     0      53,611  SIGNOFF PASS
-scan_gates_open      routing      2      +23.7        0           n/a        +8.6  0         n/a       0      49,112  Inferred clock gates opened by scan_en
-signoff_second       sign-off     2      +23.7        0           +1,739.3   +8.6  0         8,450     0      52,808  SIGNOFF PASS, figures recorded
-check_scan           check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     16 chains shift every bit
-check_reset_x        check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     No unknown control output
-check_power          check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,808  Idle 9.3%, quarter 37.8%
-check_clocks         check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     aclk 46.5 ps ahead of clk
-function_second      sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     SRAM pins asserted; sign-off still misses 111
-views_first          views        2      +17.4        0           +1,741.8   +8.2  n/a       n/a       n/a    52,808  Views read back; abstract not grown
-route_clock_balance  routing      2      +8.4         0           n/a        +6.3  0         n/a       0      52,534  Trees balanced: aclk 2.1 ps ahead at SS
-decap_first          routing      2      +24.9        0           n/a        +8.0  0         n/a       0      52,531  139 pF of decaps before detailed routing
-route_setup_margin   routing      2      +24.9        0           n/a        +8.0  0         n/a       0      52,531  15 ps setup margin at global routing
-signoff_third        sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Crossings fail: related clocks lost
-signoff_fourth       sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  SIGNOFF PASS, figures recorded
-power_windows        sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,523  Cells 10.01 mW; quarter 39.4%, idle 11.9%
-views_second         views        2      +24.9        0           +1,694.8   +8.4  n/a       n/a       n/a    52,523  SPEF view 11.0 ps under sign-off: a miss
-release_1_0          sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Release bars pass; seeds 2, 3 pass, 7 survivors
-function_third       sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Seed 2: 26, 31 caught; 102 not at ports
-===================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
+====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
+Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
+====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
+synth_lanes           synthesis    1      n/a          n/a         n/a        n/a   n/a       6,299     n/a    41,113  LANES = 2
+                                   2      n/a          n/a         n/a        n/a   n/a       6,718     n/a    44,055
+synth_late_path       synthesis    2      -905 (est.)  n/a         n/a        n/a   n/a       6,417     n/a    41,197  Register file read path untimed in synthesis
+place_first           placement    2      -1,760.4     -74,162.6   n/a        n/a   0.099     7,957     n/a    48,633  Timing repair after placement
+place_chains          placement    2      -1,673.5     -28,079.9   n/a        n/a   0.099     8,006     n/a    48,645  Repair keeps logic and pins
+place_skip_swap       placement    2      -1,759.5     -29,824.3   +806.3     +1.1  n/a       n/a       n/a    48,343  Floorplan check passes
+equivalence_first     equivalence  2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Gates as enables, open values free
+early_first           early        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Scan inputs held in functional sign-off
+check_floorplan       check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     The check fails on a turned SRAM
+synth_timed_read      placement    2      -816.3       -149,455.1  +826.9     +0.3  n/a       n/a       n/a    48,868  Read path stays untimed in synthesis
+place_read_untimed    placement    2      -2,134.1     -29,424.8   +793.7     -0.0  0.099     8,148     n/a    49,928  Register file read path the one miss
+cts_first             clock tree   2      -2,053       n/a         n/a        +7.6  n/a       n/a       n/a    n/a     Hold repaired at SS and FF
+signoff_structure     sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Scan nets named apart from their cells
+place_met             placement    2      +19.1        0           +814.1     -3.9  0.099     8,189     n/a    49,231  Every path timed in synthesis; met
+cts_met               clock tree   2      +13.7        0           n/a        +9.9  n/a       n/a       n/a    n/a     Hold met at SS and FF
+cts_sram_clock        clock tree   2      +9.3         0           n/a        +10   n/a       n/a       n/a    n/a     SRAM clocks ahead of their registers
+route_first           routing      2      +18.9        0           n/a        +7.4  0         n/a       0      49,231  A buffer on every port
+signoff_first         sign-off     2      +24.8        0           +1,734.6   +7.7  0         8,517     0      53,611  SIGNOFF PASS
+scan_gates_open       routing      2      +23.7        0           n/a        +8.6  0         n/a       0      49,112  Inferred clock gates opened by scan_en
+signoff_second        sign-off     2      +23.7        0           +1,739.3   +8.6  0         8,450     0      52,808  SIGNOFF PASS, figures recorded
+check_scan            check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     16 chains shift every bit
+check_reset_x         check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     No unknown control output
+check_power           check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,808  Idle 9.3%, quarter 37.8%
+check_clocks          check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     aclk 46.5 ps ahead of clk
+function_second       sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     SRAM pins asserted; sign-off still misses 111
+views_first           views        2      +17.4        0           +1,741.8   +8.2  n/a       n/a       n/a    52,808  Views read back; abstract not grown
+route_clock_balance   routing      2      +8.4         0           n/a        +6.3  0         n/a       0      52,534  Trees balanced: aclk 2.1 ps ahead at SS
+decap_first           routing      2      +24.9        0           n/a        +8.0  0         n/a       0      52,531  139 pF of decaps before detailed routing
+route_setup_margin    routing      2      +24.9        0           n/a        +8.0  0         n/a       0      52,531  15 ps setup margin at global routing
+signoff_third         sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Crossings fail: related clocks lost
+signoff_fourth        sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  SIGNOFF PASS, figures recorded
+power_windows         sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,523  Cells 10.01 mW; quarter 39.4%, idle 11.9%
+views_second          views        2      +24.9        0           +1,694.8   +8.4  n/a       n/a       n/a    52,523  SPEF view 11.0 ps under sign-off: a miss
+release_1_0           sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Release bars pass; seeds 2, 3 pass, 7 survivors
+function_third        sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Seed 2: 26, 31 caught; 102 not at ports
+place_sign_magnitude  placement    2      +16.5        0           +783.8     +29   0.099     8,407     n/a    50,026  Sign-magnitude tones +0.27 mW, taken back
+====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
