@@ -13,6 +13,8 @@ sign-off's DRC and router markers together in sign-off runs. Cells are those of 
 netlist in synthesis runs and the placed cells, without taps, after placement.
 Each run has its record beside this table; place_skip_swap is recorded in
 place_chains, cts_met in place_met, and signoff_third in signoff_fourth.
+route_leakage gives the router's extraction, which reads setup about 11 ps
+below sign-off's.
 
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
@@ -53,4 +55,6 @@ views_second          views        2      +24.9        0           +1,694.8   +8
 release_1_0           sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Release bars pass; seeds 2, 3 pass, 7 survivors
 function_third        sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Seed 2: 26, 31 caught; 102 not at ports
 place_sign_magnitude  placement    2      +16.5        0           +783.8     +29   0.099     8,407     n/a    50,026  Sign-magnitude tones +0.27 mW, taken back
+power_breakdown       analysis     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,523  Fixed part first: leakage, free flops
+route_leakage         routing      2      +20.0        0           n/a        +10   0         8,437     n/a    52,523  Leakage recovery: quarter 37.2%
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
