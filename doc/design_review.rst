@@ -6,6 +6,9 @@ by readers who had no part in it.
 Each fault below was shown with a worked case, the plan was corrected, and
 the last column names the test or run that covers the fix.
 Rows R11 to R13 come from a second reading of the plan and the requirements.
+Rows R14 to R23 come from the review of release 1.1's power recovery, which
+was given only the requirements and the change (the leakage recovery, the
+AXI front end's clock gates and the sign-magnitude conjugate product).
 Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``).
 
 .. list-table::
@@ -126,3 +129,93 @@ Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``).
        ``tone_last`` or the configured count, whichever comes first. A
        broken antenna is sent as a full grid with ``grid_error``.
      - Runs ``malformed`` and ``resets`` against the model
+   * - R14
+     - A tone of -32768 held as a 15-bit magnitude wraps to 0, so the
+       conjugate product of -32768 and 2047 gives 0 where the model gives
+       -32752, and a negated zero product read as -1 shifts a rounding.
+     - medium
+     - The sign-magnitude trial kept 16-bit unsigned magnitudes, 28-bit
+       products and a 29-bit signed sum, with each negation's +1 added in the
+       sum.
+     - Every tone against every entry in the simulator, and the unit vectors
+       with -32768, 32767, -2048, 2047, 0 and +-1 (place_sign_magnitude); the
+       change was not kept
+   * - R15
+     - The sign-magnitude conversion adds 130 to 240 ps in front of the
+       derotator's multipliers, which hold the worst setup paths.
+     - medium
+     - The conversion was placed in the multiply cycle behind the operand
+       registers and judged by placed timing; it cost 0.27 mW and was taken
+       back.
+     - Run place_sign_magnitude (placed setup and power, before and after)
+   * - R16
+     - A buffer that takes RVT in the leakage recovery can pass the 320 ps
+       slew limit while its path keeps 20 ps of setup, and untimed nets have
+       no slack to stop it.
+     - medium
+     - A recovery step that adds a slew, capacitance or fanout miss goes back
+       whole.
+     - The step's log (limit misses after the step) and sign-off
+       ``electrical``
+   * - R17
+     - A cell of the clock network that is not a clock buffer or gate (a
+       divider, a clock inverter) would take a slower flavour, moving every
+       aclk leaf by about 26 ps against the 10 ps balance limit, which no
+       slack shows.
+     - medium
+     - Cells that drive a net of the clock network keep their flavour, beside
+       clock buffers, gates and lockups. The block has no clock divider: aclk
+       is a port.
+     - The clock report at SS and FF (``make check-clocks``) and sign-off
+       ``clocks`` on the recovered layout
+   * - R18
+     - The recovery's 20 ps floor is the router's reading, and a wall of
+       paths at 20 to 35 ps can lose more than that on sign-off's extraction
+       and derates; the step does not time shift mode or recovery by name.
+     - medium
+     - The step times the func constraints with their uncertainty and derates
+       at both corners, recovery and removal included; sign-off times both
+       modes on its own extraction.
+     - Sign-off ``slack`` in func and shift at SS and FF on the recovered
+       layout (release_1_1)
+   * - R19
+     - The reset synchronizers have no logic between their flops, so the
+       first step swaps them to RVT and shortens their settling time; SRAM
+       paths rest on a typical-only view.
+     - low
+     - The synchronizer flops keep their flavour. SRAM path slack stays an
+       estimate in the documents.
+     - The step's list of kept cells (route_leakage); SRAM figures marked as
+       estimates
+   * - R20
+     - Judged on full-load power alone, a change that lowers the loaded part
+       raises the quarter ratio, and activity from release 1.0 does not
+       annotate the new netlist.
+     - medium
+     - Every kept change is judged by sign-off's power check of all three
+       workloads on its own routed netlist, and the quarter ratio is read
+       beside the full load.
+     - Runs route_leakage and release_1_1 (all three workloads)
+   * - R21
+     - Changes to the RTL make a new layout, so the recovery's figures from
+       release 1.0's layout do not carry over, and an ECO would need patches
+       and a frozen table.
+     - medium
+     - Release 1.1 is a rebuild from the changed RTL, not an ECO; the
+       recovery runs last on the routed database of that build.
+     - The specification's RTL freeze section; release_1_1 quotes the
+       recovery from its own run
+   * - R22
+     - The AXI gates' enables come from the ports; with a minimum input delay
+       of 0 a hold miss at a gate's enable could clip a gated clock.
+     - low
+     - Every enable term (the ports, the holding flags, ``perform``,
+       ``axi_clear``) is in aclk; the ports' minimum input delay is 0 and
+       hold is repaired and signed off at FF.
+     - Sign-off ``slack`` hold at FF, and bench run ``axi``
+   * - R23
+     - The conversion logic of the sign-magnitude product adds area against
+       utilization within a point of 53%.
+     - low
+     - The trial's area is recorded; the change was not kept.
+     - Run place_sign_magnitude (+914 cells, +135 um2)
