@@ -38,6 +38,9 @@ asynchronous assertion), ``bit_sync`` (two plain stages), ``sram_256x128``
 Every unit has a ``clock_gate`` at its clock root, open while the unit holds
 work or its input is valid, with ``scan_en`` on the gate's test enable.
 Registers with enables are left for synthesis to gate.
+``u_axi`` has no root gate: its handshake flags run on ``aclk``, and its
+address, write data, request and read data registers each sit behind a
+gate opened by their load enable, with ``scan_en`` on the test enable.
 
 Resets and the phase flag
 -------------------------

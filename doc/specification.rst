@@ -385,8 +385,10 @@ Every power target is judged at SS, 0.63 V, 100 C, where leakage is about
 Clock gating is in two levels: a gate at each unit's clock root that closes
 whenever the unit has no work, and gates that synthesis infers from register
 enables.
-Only the sequencer's state, the reset synchronizers and the phase flag run
-ungated.
+Only the sequencer's state, the reset synchronizers, the phase flag and the
+AXI front end's handshake flags run ungated.
+The front end's address, write data, request and read data registers sit
+behind four gates in ``aclk``, each opened by its registers' load enable.
 Each multiplier's input registers hold their value while the lane is idle, so
 no gate sits in the path from an SRAM to a multiplier.
 Each SRAM's ``ce_in`` is high only for an access.
@@ -402,6 +404,64 @@ Full load      Six antennas, 272 RB, comb 8, ``grid_ready``   Reference
 Quarter load   68 RB, comb 4, one antenna every 3,400 cycles  40% of full
 Idle           Clocks running after configuration, no tones   15% of full
 =============  =============================================  ===============
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Almost all of the loaded power scales with the tone rate, and the bench's
+quarter window has 0.322 of full load's tone rate, so the quarter ratio is
+the fixed part plus 0.322 of the rest.
+Lower power per tone therefore raises the ratio, and the fixed part (leakage,
+the clock trunk and flops clocked while idle) is where the quarter load is
+won.
+Release 1.1 takes these measures, each judged by sign-off's power check of
+the three workloads on its routed layout:
+
+=============================  ============================================  ==========
+Measure                        Where and why                                 Kept
+=============================  ============================================  ==========
+Leakage recovery               Routed cells with slack to spare take a       yes
+                               slower threshold flavour; leakage was 0.81
+                               of the 1.19 mW at idle
+AXI data registers gated       137 flops ran on the free ``aclk`` tree at    yes
+                               idle
+Sign-magnitude tones in the    Tones of a median magnitude of 5,505 leave    no, +0.27
+conjugate product              two or three sign bits to save, less than     mW
+                               the negations cost
+=============================  ============================================  ==========
+
+The techniques of the reference documents were judged against this design's
+figures:
+
+* Multiplies skipped on a trivial operand ("Power Efficient Sequential
+  Multiplication Using Pre-computation"; "A Combined Coefficient Segmentation
+  and Block Processing Algorithm for Low Power Implementation of FIR Digital
+  Filters"). The three workloads have no padding word (M is 408 or 204, both
+  multiples of 4) and no unused comb position, so the correlator and
+  derotator would skip nothing. The fitter's zero weights would save at most
+  its loaded power, 0.007 mW.
+* Sign-extension switching in multipliers ("Sign Bit Reduction Encoding for
+  Low Power Applications"; "A Low Power FIR Filter Design Technique Using
+  Dynamic Reduced Signal Representation"). Sign-magnitude tones in the
+  conjugate product gave the same outputs for every tone and entry, because
+  the magnitudes are 16 bits unsigned, the products keep 28 bits and the
+  29-bit sums add each negation's one; the rounding and saturation are
+  unchanged. It raised full load by 0.27 mW at placement, because the
+  full-load tones have a median magnitude of 5,505 and reach 17,115, so only
+  two or three bits a part are sign copies, and it was not kept.
+* A sign-reduced code on the SRAM words and the read buses that cross the
+  block. Its decode would sit behind the operand registers of the correlator
+  and derotator, whose multipliers hold the worst setup paths, and the same
+  two or three sign bits a part are all it could save, so it was not built.
+* Reduced operand widths while values are small. The full-load tones need
+  15 bits of magnitude at their largest and 13 at their median, so a
+  narrower multiplier would rarely serve.
+* Per-antenna work. The quarter load spends 0.09 mW less than its tone rate
+  gives, so no unit does full-band work for a narrow antenna.
+
+None of the measures kept changes a value: the gates open on exactly the
+enables of their registers, and a cell's threshold flavour changes only its
+timing, so the reference model and the bit-exact outputs are unchanged.
 
 Decoupling
 ~~~~~~~~~~
@@ -496,6 +556,14 @@ The RTL is frozen at commit 76093bf.
 Since then rtl/ has changed only by the assertions beside the tone buffer's
 SRAM enables (commit 8817aa3), which synthesis drops: its elaborated design is
 the same as at the freeze.
-From there on, a change to the design is made as an ECO: a script on the
+Release 1.0 was signed off on that RTL.
+Release 1.1 changes the RTL again, for two reasons: the quarter load stood
+0.6 points inside its 40% limit by sign-off's power check, too thin a margin
+while the SRAM views are typical only, and the reference documents'
+techniques had not been judged against this design.
+Its one RTL change gates the AXI front end's data registers (Power
+recovery); the layout is built anew from it, not patched, and the outline
+stays as frozen.
+After release 1.1, a change to the design is made as an ECO: a script on the
 routed database, with any RTL or test change as a patch that make applies to
 a copy.
