@@ -57,4 +57,5 @@ function_third        sign-off     2      n/a          n/a         n/a        n/
 place_sign_magnitude  placement    2      +16.5        0           +783.8     +29   0.099     8,407     n/a    50,026  Sign-magnitude tones +0.27 mW, taken back
 power_breakdown       analysis     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,523  Fixed part first: leakage, free flops
 route_leakage         routing      2      +20.0        0           n/a        +10   0         8,437     n/a    52,523  Leakage recovery: quarter 37.2%
+place_axi_gates       placement    2      +17.8        0           n/a        n/a   n/a       n/a       n/a    48,692  AXI data registers gated: kept
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
