@@ -95,7 +95,7 @@ puts "eco: $rounds rounds"
 
 # Recover leakage where paths have slack to spare
 source [file join [file dirname [info script]] leakage.tcl]
-recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin
+recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling
 report_figures "recovered"
 check_antennas
 

@@ -35,6 +35,15 @@ proc instance_slack {inst} {
   return $worst
 }
 
+proc output_slew {inst} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 proc flavour_counts {} {
   set counts [dict create L 0 R 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,8 +55,10 @@ proc flavour_counts {} {
 }
 
 # Swap cells whose worst slack clears each threshold in turn, then take back
-# the swaps that left a path under the floors, worst first
-proc recover_leakage {thresholds setup_margin hold_margin} {
+# the swaps that left a path under the floors, worst first. A slower flavour
+# drives about a quarter slower edges, so cells whose output edge is already
+# near the slew limit keep theirs.
+proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
   set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
   set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
   set limit_floor [limit_misses]
@@ -60,7 +71,7 @@ proc recover_leakage {thresholds setup_margin hold_margin} {
     foreach inst [$block getInsts] {
       if {![leakage_candidate $inst]} continue
       set target [leakage_target [[$inst getMaster] getName]]
-      if {$target eq "" || [instance_slack $inst] < $threshold} continue
+      if {$target eq "" || [instance_slack $inst] < $threshold || [output_slew $inst] > $slew_ceiling} continue
       lappend swapped [list $inst [$inst getMaster]]
       $inst swapMaster $target
     }

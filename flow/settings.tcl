@@ -96,6 +96,11 @@ set eco_rounds 2
 set leakage_thresholds {150 100 70 50 35}
 set leakage_setup_margin 20
 
+# Slowest output edge, in ps, of a cell that may take a slower flavour: RVT
+# drives edges up to a quarter slower than LVT, and sign-off's extraction read
+# one edge 3 ps over the 320 ps limit that the router's put under it
+set leakage_slew_ceiling 240
+
 # Clock tree: LVT buffers on M5, whose resistance the estimate takes
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
