@@ -36,6 +36,7 @@ FINAL_GDS = $(FLOW_DIR)/final/final.gds
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CHECK = $(VIEWS_DIR)/check
 view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
@@ -75,7 +76,7 @@ gds: $(FINAL_GDS)
 lef: $(VIEWS_DIR)/$(TOP).lef
 liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
-spef: $(VIEWS_DIR)/$(TOP).spef
+spef: $(VIEW_SPEFS)
 netlist: $(VIEWS_DIR)/$(TOP).v
 views: gds lef liberty sdc spef netlist
 .PHONY: views-check
@@ -83,6 +84,14 @@ $(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "view: netlist"
+
+# Parasitics of each corner in OpenROAD, whose extraction sign-off runs: the
+# router's own extraction read the worst setup path at SS 11 ps slower
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@echo "view: SPEF at $*"
+	@VIEW=spef CORNER=$* LIBS="$(call view_libs,$*)" INPUT=$(FINAL_DEF) OUTPUT=$@ \
+	  $(PIN) openroad -exit -no_splash -threads $(THREADS) flow/views.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/spef_$*.log; exit 1; }
 
 # GDS: the final DEF with the cells' layouts
 $(FLOW_DIR)/final/gds.sha: $(FINAL_DEF) flow/gds.py FORCE

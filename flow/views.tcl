@@ -9,7 +9,19 @@ set output $::env(OUTPUT)
 foreach library $::env(LIBS) {
   read_liberty $library
 }
-read_db $::env(INPUT)
+
+# Read the layout: the final database, or for the parasitics the kit's LEFs
+# and the final DEF
+if {$view eq "spef"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_def $::env(INPUT)
+} else {
+  read_db $::env(INPUT)
+}
 
 switch $view {
   lef {
@@ -66,6 +78,11 @@ switch $view {
     write_timing_model -library_name ${design_top}_$::env(CORNER) $output
   }
   spef {
+    # The technology LEF has no via resistance, so take the kit's from its
+    # RC settings, as sign-off does. The rules hold one corner (model 0), so
+    # every corner's view comes from it.
+    source $platform/setRC.tcl
+    define_process_corner -ext_model_index 0 $::env(CORNER)
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $output
   }

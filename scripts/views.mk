@@ -16,11 +16,11 @@ VIEWS_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 
 # Flat timing of the netlist and SPEF views with an SDC view in sta, a timer
 # other than the one that wrote them, as the Liberty view's reference
-$(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
+$(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
 	@mkdir -p $(@D)
 	@echo "views check: netlist and SPEF, $(subst _, at ,$*)"
 	@LIBS="$(call view_libs,$(view_corner))" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) \
-	  SPEF=$(VIEWS_DIR)/$(TOP).spef SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
+	  SPEF=$(VIEWS_DIR)/$(TOP)_$(view_corner).spef SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
 	  $(STA_RUN) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 # The block as one cell of its Liberty view in a wrapper with the same ports;
