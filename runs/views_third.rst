@@ -1,0 +1,94 @@
+SPEF views as sign-off extracts
+===============================
+
+``make gds`` rebuilt the layout from the sources in this worktree, with a
+final DEF equal to release 1.0's (SHA-256 35121987).
+``signoff run signoff/focsani.toml --only slack`` on it gave the same slack as
+that release (45 of 45 items, setup +35.9 ps at SS, hold +8.9 ps at FF), and
+its report is the reference of the read-back.
+``make views views-check`` then failed as in views_second:
+
+.. code-block:: text
+
+   FAIL  netlist and SPEF func SS, setup: +24.9 ps, sign-off +35.9 ps
+   pass  netlist and SPEF func SS, hold: +20.3 ps, sign-off +21.8 ps
+   views check: FAIL, 1 failed
+
+Cause
+-----
+
+The SPEF view was the router's own extraction of the final database.
+Sign-off extracts in OpenROAD from the final DEF with the kit's rules, one
+corner (model 0, the only one that the rules hold), and the via resistances
+of the kit's RC settings, which the technology LEF lacks.
+Both extract the same 55,956 nets, but with different models: the router's
+puts 86.6 pF on them (409,557 coupling capacitors), OpenROAD's 80.3 pF
+(776,303), so nearly every path is slower in the view.
+Sign-off's via resistances and corner changed nothing in the router's
+extraction, because the final database already holds the kit's via
+resistances and the rules hold one corner.
+
+Each extraction was timed with the project's constraints as sign-off reads
+them, on the final netlist at SS, in the router's timer (as the read-back
+does) and in OpenSTA, the timer that sign-off runs.
+Setup of ``func`` at SS:
+
+=================================================  ============  ===========
+Parasitics                                         Router's      OpenSTA
+                                                   timer
+=================================================  ============  ===========
+The router's extraction (the view until now)       +24.9 ps      +28.1 ps
+OpenROAD, no via resistance                        +35.3 ps      +38.0 ps
+OpenROAD, the kit's via resistances (sign-off's)   +34.2 ps      +35.9 ps
+=================================================  ============  ===========
+
+So the extractor accounts for about 9 ps of the 11.0, and the via
+resistances for 1 to 2 ps either way.
+The last 1.7 ps is the timer's own: OpenSTA gives sign-off's +35.9 ps
+exactly on sign-off's SPEF.
+
+Fix
+---
+
+``make spef`` now extracts each corner's view in OpenROAD from the final DEF,
+in a session of its own with that corner's libraries, the kit's via
+resistances from its RC settings and the rules' one model, and writes
+build/views/focsani_SS.spef and focsani_FF.spef.
+Both equal sign-off's parasitics byte for byte below the date line, and are
+the same file, because the kit has one set of rules.
+The SDC and Liberty views and every read-back session now take the SPEF of
+their own corner.
+
+Netlist and SPEF views against sign-off, before and after, each in the
+router's timer:
+
+==========  =========  ============  ===========  ==========
+Mode        Corner     Before        After        Sign-off
+==========  =========  ============  ===========  ==========
+func        SS setup   +24.9 ps      +34.2 ps     +35.9 ps
+func        SS hold    +20.3 ps      +21.8 ps     +21.8 ps
+func        FF setup   +244.7 ps     +245.6 ps    +248.5 ps
+func        FF hold    +8.4 ps       +8.9 ps      +8.9 ps
+shift       SS setup   +1,694.8 ps   +1,694.7 ps  +1,694.2 ps
+shift       SS hold    +20.3 ps      +21.8 ps     +21.8 ps
+shift       FF setup   +1,820.1 ps   +1,819.8 ps  +1,819.7 ps
+shift       FF hold    +8.4 ps       +8.9 ps      +8.9 ps
+==========  =========  ============  ===========  ==========
+
+Every item is now within 2.9 ps of sign-off, against the 10 ps tolerance,
+and the read-back passes.
+The SDC and Liberty views follow the new parasitics, and their read-back
+still passes: the SDC views' outputs are up to 34.6 ps (SS) and 19.2 ps (FF)
+worse than the project's constraints, the Liberty views within 4.5 ps of the
+flat block, and clock insertion within 0.1 ps (``clk`` at SS now 188.3 to
+269.7 ps).
+
+Not checked
+-----------
+
+* No TT view is shipped, so none was read back.
+* The read-back loads the kit's sequential libraries, and sign-off a copy
+  whose clock gate arcs hold in shift as well; the figures above match
+  without it.
+* The 1.7 ps (SS) and 2.9 ps (FF) of setup between the router's timer and
+  sign-off were not traced path by path.
