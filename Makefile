@@ -31,12 +31,15 @@ FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
-# Hand-off views: Liberty at each corner, SDC for each mode and corner, the
-# stem of a pattern rule naming the mode and corner (func_SS)
+# Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
+# corner (Liberty of func without the mode's name), the stem of a pattern rule
+# naming the mode and corner (func_SS)
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+view_liberty = $(VIEWS_DIR)/$(TOP)_$(if $(filter shift,$(1)),shift_)$(2).lib
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,$(mode),$(corner))))
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CHECK = $(VIEWS_DIR)/check
 view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
@@ -74,7 +77,7 @@ gds: $(FINAL_GDS)
 
 # Hand-off views and their read-back (scripts/views.mk)
 lef: $(VIEWS_DIR)/$(TOP).lef
-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+liberty: $(VIEW_LIBERTY)
 sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 spef: $(VIEW_SPEFS)
 netlist: $(VIEWS_DIR)/$(TOP).v

@@ -71,11 +71,12 @@ switch $view {
     puts "view: [llength $pins] reference pins"
   }
   liberty {
-    # Parasitics of the SPEF view, and the SDC view, which has no driving
-    # cells: those would count into every arc
+    # Parasitics of the SPEF view, and the SDC view of one mode, which has no
+    # driving cells: those would count into every arc. The library takes the
+    # file's name (focsani_SS, focsani_shift_SS).
     read_spef $::env(SPEF)
     read_sdc $::env(SDC)
-    write_timing_model -library_name ${design_top}_$::env(CORNER) $output
+    write_timing_model -library_name [file rootname [file tail $output]] $output
   }
   spef {
     # The technology LEF has no via resistance, so take the kit's from its

@@ -9,30 +9,36 @@ STA_RUN = $(PIN) sta -no_splash -threads 1 -exit scripts/views_timing.tcl
 VIEWS_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_source.txt $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_view.txt \
   $(VIEWS_CHECK)/signoff_$(mode)_$(corner).txt)) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat_func_$(corner).txt $(VIEWS_CHECK)/top_$(corner).txt) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat_$(mode)_$(corner).txt \
+  $(VIEWS_CHECK)/top_$(mode)_$(corner).txt)) \
   $(VIEWS_CHECK)/route.def
 
 .PHONY: views-timing
 
-# Flat timing of the netlist and SPEF views with an SDC view in sta, a timer
-# other than the one that wrote them, as the Liberty view's reference
+# Flat timing of the netlist and SPEF views with an SDC view, as the Liberty
+# view's reference. The timer is sta, other than the one that wrote the views,
+# except in shift: sta passes no clock edge through a clock gate whose test
+# enable is held at 1, so it leaves the gated registers untimed there, and both
+# sides of the shift check run in the timer that wrote the views.
+liberty_run = $(if $(filter shift,$(view_mode)),$(CHECK_RUN),$(STA_RUN))
 $(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
 	@mkdir -p $(@D)
 	@echo "views check: netlist and SPEF, $(subst _, at ,$*)"
 	@LIBS="$(call view_libs,$(view_corner))" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) \
 	  SPEF=$(VIEWS_DIR)/$(TOP)_$(view_corner).spef SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
-	  $(STA_RUN) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	  $(liberty_run) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
-# The block as one cell of its Liberty view in a wrapper with the same ports;
-# the view's units (ps, fF) hold, since it is read first
+# The block as one cell of a mode's Liberty view in a wrapper with the same
+# ports, timed with that mode's SDC view; the view's units (ps, fF) hold, since
+# it is read first
 $(VIEWS_CHECK)/wrapper.v: $(VIEWS_DIR)/$(TOP).v scripts/views_check.py
 	@mkdir -p $(@D)
 	@python3 scripts/views_check.py --netlist $< --wrapper $@
-$(VIEWS_CHECK)/top_%.txt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_CHECK)/wrapper.v $(VIEWS_DIR)/$(TOP)_func_%.sdc scripts/views_timing.tcl
-	@echo "views check: Liberty at $* as a cell"
-	@LIBS="$< $(LIB_DIR)/fakeram_256x128.lib" NETLIST=$(VIEWS_CHECK)/wrapper.v TOP=$(TOP)_top \
-	  SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc OUTPUT=$@ \
-	  $(STA_RUN) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+$(VIEWS_CHECK)/top_%.txt: $(VIEW_LIBERTY) $(VIEWS_CHECK)/wrapper.v $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
+	@echo "views check: Liberty of $(subst _, at ,$*) as a cell"
+	@LIBS="$(call view_liberty,$(view_mode),$(view_corner)) $(LIB_DIR)/fakeram_256x128.lib" NETLIST=$(VIEWS_CHECK)/wrapper.v \
+	  TOP=$(TOP)_top SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
+	  $(liberty_run) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 views-timing: $(VIEWS_CHECKS)
 

@@ -386,6 +386,10 @@ def group_slacks(figures):
                 raise CheckError(f"port {port} is in no group")
     return worst
 
+# Port groups that a mode's Liberty view must time: the scan ports carry
+# arcs in shift alone
+MODE_GROUPS = {"shift": ("scan inputs", "scan outputs")}
+
 
 def fmt(value):
     return "untimed" if value is None else f"{value:+.1f}"
@@ -484,14 +488,15 @@ def objects_of(text):
             for name in body.split()]
 
 
-def check_liberty(check_dir, views_dir, top, corner):
-    """The Liberty view as a cell in a wrapper against the block's flat
-    timing, both in the same timer with the same SDC view. Ports held by
+def check_liberty(check_dir, views_dir, top, mode, corner):
+    """A mode's Liberty view as a cell in a wrapper against the block's flat
+    timing, both in the same timer with the mode's SDC view. Ports held by
     case analysis are left out, and the resets are shown but not judged: their
-    bound ignores the clock latency, which the cell's setup arc holds."""
-    flat = read_figures(f"{check_dir}/flat_func_{corner}.txt")
-    cell = read_figures(f"{check_dir}/top_{corner}.txt")
-    held = held_ports(f"{views_dir}/{top}_func_{corner}.sdc")
+    bound ignores the clock latency, which the cell's setup arc holds. The
+    mode's own ports must be timed on both sides."""
+    flat = read_figures(f"{check_dir}/flat_{mode}_{corner}.txt")
+    cell = read_figures(f"{check_dir}/top_{mode}_{corner}.txt")
+    held = held_ports(f"{views_dir}/{top}_{mode}_{corner}.sdc")
     for figures in (flat, cell):
         figures["ports"] = {key: value for key, value in figures["ports"].items() if key[1] not in held}
     flat_worst = group_slacks(flat)
@@ -501,9 +506,9 @@ def check_liberty(check_dir, views_dir, top, corner):
             key = (name, side)
             before = flat_worst.get(key)
             after = cell_worst.get(key)
-            if before is None and after is None:
+            if before is None and after is None and name not in MODE_GROUPS.get(mode, ()):
                 continue
-            text = f"Liberty {corner}, {name} {side}: flat {fmt(before)} ps, as a cell {fmt(after)} ps"
+            text = f"Liberty {mode} {corner}, {name} {side}: flat {fmt(before)} ps, as a cell {fmt(after)} ps"
             if name == "resets":
                 note(text + ", not comparable: the bound ignores clock latency, the cell's arc holds it")
             else:
@@ -511,17 +516,17 @@ def check_liberty(check_dir, views_dir, top, corner):
 
     # Clock insertion: the cell's clock tree paths at a sharp edge against
     # the nominal arrivals at every flop, latch and SRAM of the flat block
-    insertion = liberty_insertion(f"{views_dir}/{top}_{corner}.lib")
+    insertion = liberty_insertion(f"{views_dir}/{top}_{'shift_' if mode == 'shift' else ''}{corner}.lib")
     for clock in ("clk", "aclk"):
         sinks = [value for (label, name, _), value in flat["insertion"].items() if label == "nominal" and name == clock]
         if not sinks:
-            judge(False, f"Liberty {corner}, {clock}: no nominal insertion in the flat run")
+            judge(False, f"Liberty {mode} {corner}, {clock}: no nominal insertion in the flat run")
             continue
         measured = {"min": min(value[0] for value in sinks), "max": max(value[1] for value in sinks)}
         for kind in ("min", "max"):
             modelled = insertion.get((clock, kind))
             ok = modelled is not None and abs(modelled - measured[kind]) <= CLOCK_TOLERANCE_PS
-            judge(ok, f"Liberty {corner}, {clock} insertion {kind}: flat {measured[kind]:.1f} ps, "
+            judge(ok, f"Liberty {mode} {corner}, {clock} insertion {kind}: flat {measured[kind]:.1f} ps, "
                   f"in the cell {fmt(modelled)} ps")
 
 
@@ -603,8 +608,9 @@ def main():
                     print(f"views check: {mode} at {corner}")
                     check_sdc(arguments.check, arguments.views, mode, corner)
                     check_signoff(arguments.check, arguments.signoff, arguments.layout, mode, corner)
-            for corner in arguments.corners.split():
-                check_liberty(arguments.check, arguments.views, arguments.top, corner)
+            for mode in arguments.modes.split():
+                for corner in arguments.corners.split():
+                    check_liberty(arguments.check, arguments.views, arguments.top, mode, corner)
     except CheckError as error:
         judge(False, str(error))
     if failures:
