@@ -171,7 +171,7 @@ simulate = $(PIN) $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps $(3)
 
 # Hand-off views from the final database, each in a session of its own and at
 # one corner: the abstract, the SDC of each mode and corner on the corner's
-# parasitics, and Liberty at SS and FF from the SDC view of func
+# parasitics, and Liberty at SS and FF from the SDC view of each mode
 VIEW_RUN = $(PIN) $(PNR) -threads $(THREADS) -exit flow/views.tcl
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl $(HOOKS)/abstract.tcl
@@ -196,6 +196,11 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl
 	@VIEW=liberty CORNER=$* LIBS="$(call view_libs,$*)" SDC=$(VIEWS_DIR)/$(TOP)_func_$*.sdc SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
 	  INPUT=$(FINAL_DB) OUTPUT=$@ \
 	  $(VIEW_RUN) > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_shift_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(TOP)_%.spef flow/views.tcl $(VIEWS_DIR)/$(TOP)_shift_%.sdc
+	@echo "view: Liberty of shift at $*"
+	@VIEW=liberty CORNER=$* LIBS="$(call view_libs,$*)" SDC=$(VIEWS_DIR)/$(TOP)_shift_$*.sdc SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
+	  INPUT=$(FINAL_DB) OUTPUT=$@ \
+	  $(VIEW_RUN) > $(VIEWS_WORK)/liberty_shift_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_shift_$*.log; exit 1; }
 
 # Read-back in the timer that wrote the views, from the netlist and SPEF views:
 # each SDC view against the project's constraints without their driving cells,
