@@ -52,5 +52,5 @@ power_windows        sign-off     2      n/a          n/a         n/a        n/a
 views_second         views        2      +24.9        0           +1,694.8   +8.4  n/a       n/a       n/a    52,523  SPEF view 11.0 ps under sign-off: a miss
 release_1_0          sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Release bars pass; seeds 2, 3 pass, 7 survivors
 function_third       sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Seed 2: 26, 31 caught; 102 not at ports
-views_third          views        2      +34.2        0           +1,694.7   +8.9  n/a       n/a       n/a    52,523  SPEF extracted as sign-off does; views pass
+views_third          views        2      +34.2        0           +1,694.7   +8.9  n/a       n/a       n/a    52,523  SPEF as sign-off extracts; shift Liberty added
 ===================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================

@@ -76,12 +76,62 @@ shift       FF hold    +8.4 ps       +8.9 ps      +8.9 ps
 ==========  =========  ============  ===========  ==========
 
 Every item is now within 2.9 ps of sign-off, against the 10 ps tolerance,
-and the read-back passes.
+and the read-back passed.
 The SDC and Liberty views follow the new parasitics, and their read-back
 still passes: the SDC views' outputs are up to 34.6 ps (SS) and 19.2 ps (FF)
 worse than the project's constraints, the Liberty views within 4.5 ps of the
 flat block, and clock insertion within 0.1 ps (``clk`` at SS now 188.3 to
 269.7 ps).
+
+Liberty views of shift
+----------------------
+
+``make liberty`` now also writes build/views/focsani_shift_SS.lib and
+focsani_shift_FF.lib, each in a session of its own with one corner's
+libraries and SPEF, from the SDC view of ``shift`` (``scan_mode`` and
+``scan_en`` held at 1, no driving cells).
+They carry setup and hold arcs on ``scan_in`` and clock-to-output arcs on
+``scan_out``, which the views of ``func`` leave out.
+``make views-check`` times each as one cell in a wrapper with the shift SDC
+view, against the flat block (netlist and SPEF views) with the same SDC view,
+and requires the scan inputs and outputs to be timed on both sides.
+
+The first try timed the flat block in sta, as for ``func``, and failed 24
+items: sta passes no clock edge through a clock gate whose test enable is
+held at 1, so the gated registers were untimed in ``shift`` (every ``clk``
+output untimed, insertion 224.1 to 235.4 ps at SS against 188.3 to 269.6 ps
+in the view).
+The view's own side read the same in sta as in the timer that wrote it, so
+both sides of the shift check now run in that timer, which times through the
+gates as sign-off does (its flat ``shift`` slack is within 0.5 ps of
+sign-off's).
+
+==========================  ======================  ======================
+Port group (``shift``)      SS, flat and cell       FF, flat and cell
+==========================  ======================  ======================
+Scan inputs, setup          +2,705.6, +2,705.6 ps   +2,845.7, +2,845.7 ps
+Scan inputs, hold           +15.3, +15.3 ps         +4.9, +4.9 ps
+Scan outputs, setup         +2,586.2, +2,585.7 ps   +2,784.3, +2,783.8 ps
+Scan outputs, hold          +92.5, +92.5 ps         +40.2, +40.1 ps
+Every group                 within 0.5 ps           within 0.5 ps
+``clk`` insertion           188.3 to 269.6 ps       110.8 to 167.9 ps
+==========================  ======================  ======================
+
+The check was run once on a bad input, in a copy of the views folder: the
+FF view of ``shift`` in place of the SS one failed 20 items (scan inputs'
+hold +89.3 ps as a cell against +15.3 flat, scan outputs' hold -64.0 against
++92.5, insertion 110.8 ps against 188.3), and the SS view of ``func`` in its
+place failed 7, among them the scan ports, untimed as a cell.
+
+.. code-block:: text
+
+   FAIL  Liberty shift SS, scan inputs hold: flat +15.3 ps, as a cell +89.3 ps
+   FAIL  Liberty shift SS, scan outputs hold: flat +92.5 ps, as a cell -64.0 ps
+   FAIL  Liberty shift SS, clk insertion min: flat 188.3 ps, in the cell +110.8 ps
+   views check: FAIL, 20 failed
+
+``make views views-check`` then passed 111 items with four notes (the reset
+bounds, as before) in 2.5 minutes on four cores.
 
 Not checked
 -----------
@@ -92,3 +142,5 @@ Not checked
   without it.
 * The 1.7 ps (SS) and 2.9 ps (FF) of setup between the router's timer and
   sign-off were not traced path by path.
+* The shift views were not read in sta against a flat block in sta, for the
+  reason above, and not against sign-off's ``shift`` slack as a cell.
