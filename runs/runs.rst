@@ -55,6 +55,7 @@ views_second          views        2      +24.9        0           +1,694.8   +8
 release_1_0           sign-off     2      +35.9        0           +1,694.2   +8.9  0         8,437     0      52,523  Release bars pass; seeds 2, 3 pass, 7 survivors
 function_third        sign-off     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Seed 2: 26, 31 caught; 102 not at ports
 place_sign_magnitude  placement    2      +16.5        0           +783.8     +29   0.099     8,407     n/a    50,026  Sign-magnitude tones +0.27 mW, taken back
+views_third           views        2      +34.2        0           +1,694.7   +8.9  n/a       n/a       n/a    52,523  SPEF as sign-off extracts; shift Liberty added
 power_breakdown       analysis     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    52,523  Fixed part first: leakage, free flops
 route_leakage         routing      2      +20.0        0           n/a        +10   0         8,437     n/a    52,523  Leakage recovery: quarter 37.2%
 place_axi_gates       placement    2      +17.8        0           n/a        n/a   n/a       n/a       n/a    48,692  AXI data registers gated: kept
