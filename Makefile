@@ -132,9 +132,10 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
 # Sign-off of the final layout: every check of the sign-off command, then the
-# project's own checks. Run it in a fresh clone, so that every stage is built
-# from the sources; SIGNOFF_ARGS=--record writes new figures to
-# runs/signoff.csv after a change that moves them.
+# project's own checks, then the hand-off views read back against that run.
+# Run it in a fresh clone, so that every stage is built from the sources;
+# SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
+# that moves them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
@@ -144,6 +145,7 @@ signoff: gds
 	@status=0; \
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
+	$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
 # The bench, then the flow through placement with its checks
