@@ -7,16 +7,16 @@ focsani,bench_quarter_end_ns,11509
 focsani,bench_quarter_start_ns,833
 focsani,bench_workload_end_ns,21461
 focsani,bench_workload_start_ns,833
-focsani,cell_area_um2,8437.45
+focsani,cell_area_um2,8435.99
 focsani,core_area_um2,36739.9
 focsani,die_area_um2,38519.8
 focsani,excepted_endpoints,16
 focsani,exceptions,9
-focsani,hold_slack_ns,0.00888
+focsani,hold_slack_ns,0.00882
 focsani,max_delays_ns,2.904
 focsani,period_ns,0.904
-focsani,power_mw,42.4395
-focsani,setup_slack_ns,0.035885
-focsani,synth_cells,43436
-focsani,timed_endpoints,45102
-focsani,wire_length_um,508446
+focsani,power_mw,41.654
+focsani,setup_slack_ns,0.023964
+focsani,synth_cells,43358
+focsani,timed_endpoints,45109
+focsani,wire_length_um,496372
