@@ -8,12 +8,14 @@ Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-The layout behind them is the one that signoff_fourth signed off (SIGNOFF
-PASS, 29 checks) in a fresh clone of commit cba7495, and views_second built
-and read back the views in that clone.
-The project's own checks (check_scan, check_reset_x, check_power and
-check_clocks) ran with ``make checks`` after that sign-off, on a clone whose
-final DEF is the same byte for byte, and their figures name the check.
+Power, timing, IR and the limits below come from release 1.1's layout,
+which release_1_1 signed off (SIGNOFF PASS, 29 checks) in a fresh clone, with
+the project's own checks run by ``make checks`` and the views read back in
+that clone.
+Tables that name signoff_fourth, views_second or check_clocks come from
+release 1.0's layout (commit cba7495): the pins, supplies and scan chains,
+which release 1.1's change did not move, and that layout's clock insertion,
+port budgets and view figures.
 When the layout changes, ``make views-check`` prints the views' figures
 again, and each table below holds one topic, so that its figures can be
 replaced together.
@@ -288,23 +290,23 @@ points 4 um apart along the strap under each pad, as the sign-off
 configuration sets them: 90 points on VDD and 60 on VSS (signoff_fourth).
 Put your bumps there, or expect a different drop.
 The static drop, with ideal supplies at those points, is within the 3% limit
-on both rails (signoff_fourth):
+on both rails (release_1_1):
 
 ======  ================  ==============================
 Rail    Drop              Worst point
 ======  ================  ==============================
-VDD     1.04% (6.55 mV)   (62.2, 136.4) um
-VSS     1.42% (8.95 mV)   (62.6, 136.1) um
+VDD     1.06% (6.69 mV)   (62.9, 79.7) um
+VSS     1.47% (9.26 mV)   (9.9, 133.4) um
 ======  ================  ==============================
 
 The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
 Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
-comes from two runs.
+comes from two runs on release 1.1's layout (release_1_1).
 Sign-off's power check takes each workload's own window (first tone offered
 to last grid beat, or the idle span) and each pin's time at each level from
-the run (power_windows).
+the run.
 The project's check_power counts every net's toggles in the same windows,
 with every signal taken as high half the time.
 
@@ -312,30 +314,32 @@ with every signal taken as high half the time.
 Workload      Window, ns       Sign-off,      Share of     check_power,   Share of     Limit
                                cells          full         cells          full
 ============  ===============  =============  ===========  =============  ===========  ==========
-Full load     833 to 21,461    10.01 mW       100%         9.49 mW        100%         reference
-Quarter load  833 to 11,509    3.94 mW        39.4%        3.60 mW        37.9%        40%
-Idle          878 to 8,110     1.19 mW        11.9%        0.89 mW        9.3%         15%
+Full load     833 to 21,461    9.22 mW        100%         8.79 mW        100%         reference
+Quarter load  833 to 11,509    3.37 mW        36.6%        3.11 mW        35.4%        40%
+Idle          878 to 8,110     0.70 mW        7.6%         0.50 mW        5.6%         15%
 ============  ===============  =============  ===========  =============  ===========  ==========
 
 The whole block, from sign-off's power check in the same windows
-(power_windows):
+(release_1_1):
 
 ==============================  ========  ========  ========
 Figure, mW                      Full      Quarter   Idle
 ==============================  ========  ========  ========
-Whole block                     42.44     31.25     26.22
+Whole block                     41.65     30.68     25.73
 SRAMs (estimate)                32.43     27.31     25.03
-Clock                           2.54      1.10      0.33
-Sequential                      3.08      1.25      0.37
-Combinational                   4.38      1.60      0.49
-Leakage, block, within these    1.70      1.74      1.84
+Clock                           2.50      1.05      0.28
+Sequential                      2.66      0.91      0.10
+Combinational                   4.07      1.41      0.32
+Leakage, block, within these    1.36      1.39      1.47
 ==============================  ========  ========  ========
 
 The SRAM figures are estimates, because the SRAM's Liberty view is typical
 only and the power check adds the 3 mW for each SRAM that the specification
 gives.
 The IR analysis counts the same 3 mW.
-Standard-cell leakage is 0.52 mW in every workload (check_power).
+Standard-cell leakage is 0.24 mW in every workload (check_power), since
+the routed cells with slack to spare take a less leaky threshold flavour
+(route_leakage).
 Glitch power is left out of both runs.
 
 The block holds 139 pF of decoupling in its rows, the amount that the
@@ -429,25 +433,21 @@ Known limits
 +------------------------------------------+----------------------------------------------+-----------------+
 | Limit                                    | Figure                                       | Run             |
 +==========================================+==============================================+=================+
-| The SPEF view is more pessimistic than   | 11.0 ps (+24.9 against +35.9 ps), against a  | views_second    |
-| sign-off on setup at SS, so ``make       | 10 ps tolerance                              |                 |
-| views-check`` fails there, a listed miss |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Hold at FF is the smallest margin, on    | +8.9 ps                                      | signoff_fourth  |
+| Hold at FF is the smallest margin, on    | +8.8 ps                                      | release_1_1     |
 | scan input links between neighbouring    |                                              |                 |
 | flops                                    |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Setup at SS                              | +35.9 ps, on the CORDIC's shift multiplexers | signoff_fourth  |
+| Setup at SS                              | +24.0 ps, on the derotator's multiplier      | release_1_1     |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The SDC views alone, without driving     | setup at SS +20.5 ps, hold in ``shift`` at   | views_second    |
 | cells, give less margin on the netlist   | FF +3.9 ps                                   |                 |
 | and SPEF views than sign-off's           |                                              |                 |
 | constraints                              |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Quarter-load power is close to its limit | 39.4% of full against 40% in sign-off's      | power_windows   |
-|                                          | power check, 37.9% in check_power            |                 |
+| Quarter-load power is 0.4 points inside  | 36.6% of full in sign-off's power check,     | release_1_1     |
+| release 1.1's 37% target                 | 35.4% in check_power (limit 40%)             |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Workload power in check_power comes from | 9.49, 3.60, 0.89 mW                          | check_power     |
+| Workload power in check_power comes from | 8.79, 3.11, 0.50 mW                          | release_1_1     |
 | toggle counts, each signal taken high    |                                              |                 |
 | half the time                            |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
@@ -465,8 +465,9 @@ Known limits
 | The decaps' leakage is in no power       | under 2 uW                                   | decap_first     |
 | figure                                   |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM clocks lead their input         | 10.2 to 41.0 ps at SS, 2.5 to 19.9 ps at FF  | check_clocks    |
+| The SRAM clocks lead their input         | 53.9 to 80.9 ps at SS, 27.9 to 50.3 ps at FF | release_1_1     |
 | registers by less than the planned 50 ps |                                              |                 |
+| at FF                                    |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The Liberty views model ``func`` only    | scan ports carry no arcs, so time ``shift``  | views_second    |
 |                                          | flat from the netlist, SPEF and ``shift``    |                 |
@@ -492,8 +493,8 @@ Known limits
 | accesses) escapes sign-off's mutant      | enables and by sign-off's fault check        | function_second |
 | draw, which leaves assertions out        |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Mutants 17 and 31 survive                | 28 of 30 and 19 of 20 caught; no port shows  | signoff_fourth, |
-|                                          | 17, and no input reaches 31                  | function_second |
+| Mutants 31 and 111 survive the default   | 29 of 30 and 19 of 20 caught; no input       | release_1_1     |
+| draw                                     | reaches 31                                   |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The DRC deck runs on part of the die     | 79 of 392 windows, and 49,451 markers in 15  | signoff_fourth  |
 |                                          | rules that stock blocks break too are not    |                 |
