@@ -33,49 +33,32 @@ View             Target       File                                    Corners   
 GDS              make gds     build/flow/final/final.gds              n/a                  sign-off's DRC and LVS
 LEF abstract     make lef     build/views/focsani.lef                 n/a                  the final DEF, a routed top
 Liberty          make         build/views/focsani_SS.lib,             SS (0.63 V, 100 C),  the flat block, port by port
-                 liberty      focsani_FF.lib                          FF (0.77 V, 0 C)
+                 liberty      focsani_FF.lib (func),                  FF (0.77 V, 0 C)
+                              focsani_shift_SS.lib,
+                              focsani_shift_FF.lib (shift)
 Netlist          make         build/views/focsani.v                   n/a                  sign-off's slack, with the
                  netlist                                                                   SPEF
-SPEF             make spef    build/views/focsani.spef                both                 sign-off's slack
+SPEF             make spef    build/views/focsani_SS.spef,            one file a corner    sign-off's slack
+                              focsani_FF.spef
 SDC              make sdc     build/views/focsani_func_SS.sdc,        one file a mode and  the project's constraints
                               _func_FF, _shift_SS, _shift_FF          corner
 ===============  ===========  ======================================  ===================  ==============================
 
-Every view built, and the read-back passed 70 items and failed one
-(views_second):
-
-+----------------------------+--------------------------------------------+----------------------+---------+
-| Read-back                  | Result                                     | Tolerance            | Verdict |
-+============================+============================================+======================+=========+
-| LEF against the final DEF  | die, 279 pins with edges and layers, 6 VDD | exact                | pass    |
-|                            | and 5 VSS M9 pins, every wire under an     |                      |         |
-|                            | obstruction                                |                      |         |
-+----------------------------+--------------------------------------------+----------------------+---------+
-| A top routed to the LEF    | 279 of 279 pins, 0 DRC markers             | 0                    | pass    |
-+----------------------------+--------------------------------------------+----------------------+---------+
-| SDC views against the      | inputs within 0.001 ps, outputs up to 34.9 | the reference pin's  | pass    |
-| project's constraints      | ps (SS) and 21.5 ps (FF) worse             | early to late spread |         |
-+----------------------------+--------------------------------------------+----------------------+---------+
-| Netlist and SPEF against   | setup at SS +24.9 ps against sign-off's    | 10 ps                | fail    |
-| sign-off                   | +35.9 ps, the rest within 3.8 ps           |                      |         |
-+----------------------------+--------------------------------------------+----------------------+---------+
-| Liberty as a cell against  | within 4.5 ps on every port group          | 5 ps                 | pass    |
-| the flat block, SS and FF  |                                            |                      |         |
-+----------------------------+--------------------------------------------+----------------------+---------+
-| Clock insertion, Liberty   | within 0.1 ps                              | 2 ps                 | pass    |
-| against flat               |                                            |                      |         |
-+----------------------------+--------------------------------------------+----------------------+---------+
-
-The failing item stays in as a listed miss.
-The SPEF view is the router's own extraction of the final layout, which
-reads the worst setup path at SS (the CORDIC's shift multiplexers) 11.0 ps
-slower than sign-off's extraction does.
-It errs on the safe side, so a top that times the block from these views
-sees 11 ps less setup at SS than sign-off does.
+Every view built, and the read-back passed all 111 items in release 1.1's
+``make signoff`` (release_1_1).
+The netlist and SPEF views read setup at SS +23.4 ps against sign-off's
++24.0 ps, and every other item within its tolerance.
+The SPEF views are extracted as sign-off extracts, in OpenROAD from the
+final DEF with the kit's rules and the via resistances of its RC settings
+(views_third); the router's own extraction, which the views used before,
+read the worst path 11.0 ps slower.
+The Liberty views of ``shift`` carry the scan ports' arcs, and read back
+within 0.5 ps of the flat block in ``shift`` at SS and FF.
 
 Each view was written in a session with one corner's libraries, so no view
 mixes two corners' delays.
-The kit has one set of RC rules, so one SPEF serves both corners.
+The kit has one set of RC rules, so the SPEF views of SS and FF are the same
+parasitics, one file for each corner.
 The netlist is the final one, with scan.
 Fillers, taps and decaps appear in it as cells without pins.
 
@@ -468,10 +451,6 @@ Known limits
 | The SRAM clocks lead their input         | 53.9 to 80.9 ps at SS, 27.9 to 50.3 ps at FF | release_1_1     |
 | registers by less than the planned 50 ps |                                              |                 |
 | at FF                                    |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The Liberty views model ``func`` only    | scan ports carry no arcs, so time ``shift``  | views_second    |
-|                                          | flat from the netlist, SPEF and ``shift``    |                 |
-|                                          | SDC views                                    |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The Liberty views read the reset bound   | 221.6 ps (SS) and 135.2 ps (FF) looser than  | views_second    |
 | loosely                                  | the flat block                               |                 |
