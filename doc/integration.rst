@@ -13,9 +13,9 @@ which release_1_1 signed off (SIGNOFF PASS, 29 checks) in a fresh clone, with
 the project's own checks run by ``make checks`` and the views read back in
 that clone.
 Tables that name signoff_fourth, views_second or check_clocks come from
-release 1.0's layout (commit cba7495): the pins, supplies and scan chains,
-which release 1.1's change did not move, and that layout's clock insertion,
-port budgets and view figures.
+release 1.0's layout (commit cba7495) and were not drawn again for release
+1.1: the pins and supplies, which the floorplan script fixes, and that
+layout's clock insertion and port budgets.
 When the layout changes, ``make views-check`` prints the views' figures
 again, and each table below holds one topic, so that its figures can be
 replaced together.
@@ -368,7 +368,7 @@ Sign-off times ``shift`` with +1,694.2 ps of setup at SS and +8.9 ps of hold
 at FF (signoff_fourth).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 16 chains hold 10,331 flops, and a random pattern shifts through every
-chain with both resets inactive and with both asserted (check_scan).
+chain with both resets inactive and with both asserted (release_1_1).
 Each scan flop has an inverting output, so a chain with an odd number of
 flops inverts.
 A chain that passes from one clock to the other has one lockup latch
@@ -378,14 +378,15 @@ A chain that passes from one clock to the other has one lockup latch
 Chains                             Flops   Lockup         Inverts
                                            latches
 =================================  ======  =============  =========
-0, 2, 3, 5, 6, 8, 9, 11, 12        646     0              no
+0, 3, 5, 6, 8, 9, 11, 12           646     0              no
 4, 7, 10                           645     0              yes
 1, 13                              645     1              yes
-14, 15                             646     1              no
+2, 14, 15                          646     1              no
 =================================  ======  =============  =========
 
-Chains 1, 13, 14 and 15 hold the AXI front end's ``aclk`` registers as well
-as ``clk`` registers, and the others hold ``clk`` registers only.
+Chains 1, 2, 13, 14 and 15 hold the AXI front end's ``aclk`` registers as
+well as ``clk`` registers, and the others hold ``clk`` registers only
+(release_1_1's scan check).
 The reset synchronizers' flops are on no chain.
 
 Configuration
