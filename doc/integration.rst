@@ -120,52 +120,54 @@ Balance your tree to the two pins, since the block's own trees are balanced
 against each other from there.
 
 The insertion delay from each clock pin to its sinks, nominal and with a
-sharp edge at the pin, comes from the flat block (views_second).
+sharp edge at the pin, comes from the flat block (release_1_1).
 The Liberty views' clock tree paths give the same figures within 0.1 ps.
 
 =====  ======  ==========  ==========
 Clock  Corner  Min         Max
 =====  ======  ==========  ==========
-clk    SS      188.4 ps    268.0 ps
-clk    FF      110.6 ps    165.5 ps
-aclk   SS      228.5 ps    246.2 ps
-aclk   FF      139.1 ps    148.2 ps
+clk    SS      188.7 ps    314.1 ps
+clk    FF      110.3 ps    189.3 ps
+aclk   SS      244.6 ps    267.8 ps
+aclk   FF      145.8 ps    159.3 ps
 =====  ======  ==========  ==========
 
 With the block's 5% derates the early figure is 0.95 times the minimum and
 the late one 1.05 times the maximum.
 The minimum of ``clk`` is an SRAM clock pin, which the flow taps early, and
-``aclk`` drives no SRAM, so its minimum lies 40.1 ps above that of ``clk``
+``aclk`` drives no SRAM, so its minimum lies 55.9 ps above that of ``clk``
 at SS.
 
 The specification's clock section asks for the two trees' mean insertion
 delays at the registers to lie within 10 ps at SS.
 The tree builder balances each clock alone, so the flow delays ``aclk``'s
-173-register tree with two ``BUFx4`` buffers at its root, beside its pin
-(``clock_balance_0`` and ``clock_balance_1``).
-Global routing placed them, adding 21.0 and 24.3 ps on the router's
-estimate at SS, and the routed repair read ``aclk`` 1.2 ps ahead on the
-extracted wires and changed nothing (signoff_fourth, the flow's logs).
+174-register tree with ``BUFx4`` buffers at its root, beside its pin.
+In release 1.1, whose ``aclk`` tree is shallower since most of the AXI front
+end's registers sit behind gates, global routing placed four
+(``clock_balance_0`` to ``clock_balance_3``), adding 21.0 to 24.4 ps each on
+the router's estimate at SS, and the routed repair read ``aclk`` 4.8 ps
+ahead on the extracted wires and changed nothing (release_1_1, the flow's
+logs).
 
 +--------------------------------------+------------------+------------------+----------------+
 | Figure, nominal at the registers     | SS               | FF               | Run            |
 +======================================+==================+==================+================+
-| Mean insertion, ``clk`` (10,168      | 246.3 ps         | 141.3 ps         | check_clocks   |
+| Mean insertion, ``clk`` (10,168      | 267.9 ps         | 155.3 ps         | release_1_1    |
 | registers)                           |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Mean insertion, ``aclk`` (173        | 245.2 ps         | 145.4 ps         | check_clocks   |
+| Mean insertion, ``aclk`` (174        | 264.8 ps         | 154.5 ps         | release_1_1    |
 | registers)                           |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| ``aclk`` mean against that of        | 1.0 ps ahead     | 4.0 ps behind    | check_clocks   |
+| ``aclk`` mean against that of        | 3.1 ps ahead     | 0.8 ps ahead     | release_1_1    |
 | ``clk``                              |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
 | Means of ``clk`` and ``aclk`` with a | 244.0, 244.2 ps  | 143.7, 147.2 ps  | signoff_fourth |
 | ``BUFx2`` driving each pin           |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``clk``  | 15.1 ps          | 9.3 ps           | signoff_fourth |
+| Skew at the port registers, ``clk``  | 10.8 ps          | 6.1 ps           | release_1_1    |
 | (193 registers, limit 45.2 ps)       |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``aclk`` | 1.7 ps           | 0.8 ps           | signoff_fourth |
+| Skew at the port registers, ``aclk`` | 4.2 ps           | 2.3 ps           | release_1_1    |
 | (107 registers, limit 90.4 ps)       |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
 
