@@ -15,7 +15,7 @@ that clone.
 Tables that name signoff_fourth, views_second or check_clocks come from
 release 1.0's layout (commit cba7495) and were not drawn again for release
 1.1: the pins and supplies, which the floorplan script fixes, and that
-layout's clock insertion and port budgets.
+layout's port budgets.
 When the layout changes, ``make views-check`` prints the views' figures
 again, and each table below holds one topic, so that its figures can be
 replaced together.
