@@ -1,8 +1,8 @@
 SPEF views as sign-off extracts
 ===============================
 
-``make gds`` rebuilt the layout from the sources in this worktree, with a
-final DEF equal to release 1.0's (SHA-256 35121987).
+``make gds`` rebuilt the layout from the sources at commit 6a54c21, four
+threads, with a final DEF equal to release 1.0's (SHA-256 35121987).
 ``signoff run signoff/focsani.toml --only slack`` on it gave the same slack as
 that release (45 of 45 items, setup +35.9 ps at SS, hold +8.9 ps at FF), and
 its report is the reference of the read-back.
@@ -42,8 +42,9 @@ OpenROAD, no via resistance                        +35.3 ps      +38.0 ps
 OpenROAD, the kit's via resistances (sign-off's)   +34.2 ps      +35.9 ps
 =================================================  ============  ===========
 
-So the extractor accounts for about 9 ps of the 11.0, and the via
-resistances for 1 to 2 ps either way.
+So the extractor accounts for 9.3 ps of the 11.0 in the router's timer.
+Without the via resistances the view would read 1.1 to 2.1 ps more setup
+than sign-off's parasitics give.
 The last 1.7 ps is the timer's own: OpenSTA gives sign-off's +35.9 ps
 exactly on sign-off's SPEF.
 
@@ -130,8 +131,32 @@ place failed 7, among them the scan ports, untimed as a cell.
    FAIL  Liberty shift SS, clk insertion min: flat 188.3 ps, in the cell +110.8 ps
    views check: FAIL, 20 failed
 
-``make views views-check`` then passed 111 items with four notes (the reset
-bounds, as before) in 2.5 minutes on four cores.
+Sign-off with the read-back
+---------------------------
+
+``make signoff`` now runs ``make views-check`` after the sign-off run and the
+project's checks, against that run's report, and fails when it fails.
+It was run once on the bad input above (with ``SIGNOFF_ARGS="--only slack"``
+and an output folder of its own): the slack check and the project's checks
+passed, the read-back failed 20 items, and make stopped with an error
+(23 minutes on four cores, most of it in the project's checks).
+A whole sign-off run of the same layout, without ``--only`` and with nothing
+pending, gave SIGNOFF PASS (30 checks passed, 4 not applicable), with the
+same slack as above.
+
+Last run
+--------
+
+From an empty views folder, ``make views views-check CPUS=11-14 THREADS=4
+VIEWS_JOBS=4`` built every view and passed all 111 items, with four notes on
+the reset bounds (two in each mode), in 2.4 minutes:
+
+.. code-block:: text
+
+   pass  netlist and SPEF func SS, setup: +34.2 ps, sign-off +35.9 ps
+   pass  Liberty shift SS, scan inputs hold: flat +15.3 ps, as a cell +15.3 ps
+   pass  Liberty shift FF, scan outputs setup: flat +2784.3 ps, as a cell +2783.8 ps
+   views check: PASS
 
 Not checked
 -----------
