@@ -51,10 +51,6 @@ def read_netlist(path):
 def attribute(cells, drives, reads):
     """Give every cell the unit of the named cells that its output reaches."""
     owner = {name: unit_of(name) for name in cells}
-    driver = {}
-    for name, nets in drives.items():
-        for net in nets:
-            driver[net] = name
 
     # Walk forward through unnamed cells to the first named ones
     for name in cells:
@@ -95,7 +91,7 @@ def group_of(name, master):
 def read_table(path):
     table = {}
     with open(path) as lines:
-        header = next(lines).rstrip("\n").split("\t")
+        header = next(lines, "").rstrip("\n").split("\t")
         if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
             sys.exit(f"power breakdown: FAIL, {path} has an unknown header")
         for line in lines:
