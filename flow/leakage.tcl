@@ -55,7 +55,7 @@ proc flavour_counts {} {
 }
 
 # Swap cells whose worst slack clears each threshold in turn, then take back
-# the swaps that left a path under the floors, worst first. A slower flavour
+# every swap that a path under the floors passes through. A slower flavour
 # drives about a quarter slower edges, so cells whose output edge is already
 # near the slew limit keep theirs.
 proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
