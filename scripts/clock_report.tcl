@@ -12,6 +12,9 @@ set_propagated_clock [all_clocks]
 # flow's estimate from placement
 set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {$parasitics eq "extract"} {
+  # Take the kit's via resistances from its RC settings, as sign-off and the
+  # SPEF views do: the technology LEF has none
+  source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
