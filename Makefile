@@ -31,6 +31,14 @@ FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
+# EVENTS.CLIPPED, the ECO on the final database (eco/); its layout is release
+# 1.2, from which the hand-off views and the project's checks come
+include eco/eco.mk
+HANDOFF_DB = $(ECO_DB)
+HANDOFF_DEF = $(ECO_DEF)
+HANDOFF_NETLIST = $(ECO_NETLIST)
+HANDOFF_GDS = $(ECO_GDS)
+
 # Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
 # corner (Liberty of func without the mode's name), the stem of a pattern rule
 # naming the mode and corner (func_SS)
@@ -60,6 +68,7 @@ define input_hash
 endef
 
 include tools/tools.mk
+include tools/eco.mk
 -include tests/tests.mk
 
 synth: $(SYNTH_NETLIST)
@@ -81,19 +90,19 @@ liberty: $(VIEW_LIBERTY)
 sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 spef: $(VIEW_SPEFS)
 netlist: $(VIEWS_DIR)/$(TOP).v
-views: gds lef liberty sdc spef netlist
+views: $(HANDOFF_GDS) lef liberty sdc spef netlist
 .PHONY: views-check
-$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(VIEWS_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	@cp $< $@
 	@echo "view: netlist"
 
 # Parasitics of each corner in OpenROAD, whose extraction sign-off runs: the
 # router's own extraction read the worst setup path at SS 11 ps slower
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DEF) flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS_WORK)
 	@echo "view: SPEF at $*"
-	@VIEW=spef CORNER=$* LIBS="$(call view_libs,$*)" INPUT=$(FINAL_DEF) OUTPUT=$@ \
+	@VIEW=spef CORNER=$* LIBS="$(call view_libs,$*)" INPUT=$(HANDOFF_DEF) OUTPUT=$@ \
 	  $(PIN) openroad -exit -no_splash -threads $(THREADS) flow/views.tcl > $(VIEWS_WORK)/spef_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/spef_$*.log; exit 1; }
 
 # GDS: the final DEF with the cells' layouts
@@ -141,11 +150,11 @@ SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
 signoff: gds
-	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
+	@echo "sign-off of the frozen design: every check, in $(SIGNOFF_OUT)"
 	@status=0; \
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
-	$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
 # The bench, then the flow through placement with its checks
@@ -153,7 +162,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check timing equivalence early check-floorplan
+ci: tools-check unit function-check eco-function timing equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

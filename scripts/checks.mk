@@ -25,7 +25,11 @@ PYTHON ?= python3
 
 CHECK_MODELS = $(CHECK_DIR)/models/cells.sv
 CHECK_COPY = $(CHECK_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
-CHECK_RTL = $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/focsani.f)
+# Sources of the RTL and bench runs: the project's, or a patched copy of them
+CHECK_SOURCE ?= .
+CHECK_RTL = $(addprefix $(CHECK_SOURCE)/,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(CHECK_SOURCE)/rtl/focsani.f))
+CHECK_BENCH = $(CHECK_SOURCE)/tb/focsani_tb.sv
+CHECK_CASES = +cases=$(CHECK_SOURCE)/tests/cases
 VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
 
 .PHONY: checks check-scan check-reset-x check-power check-clocks check-always
@@ -80,7 +84,7 @@ check-reset-x: CPUS = $(CHECK_CPUS)
 check-reset-x: $(CHECK_COPY) $(CHECK_MODELS) scripts/reset_x_tb.sv
 	@if [ -z '$(value simulate)' ]; then echo "reset X check: FAIL, no simulator command (simulate)"; exit 1; fi
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' $(CHECK_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv scripts/reset_x_tb.sv > $(RESET_DIR)/rtl.f
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_SOURCE)/tb/kit_cells.sv tb/fakeram_256x128.sv scripts/reset_x_tb.sv > $(RESET_DIR)/rtl.f
 	@printf '%s\n' $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) scripts/reset_x_tb.sv > $(RESET_DIR)/netlist.f
 	@failed=""; for design in rtl netlist; do \
 	  echo "reset X check: $$design"; \
@@ -98,12 +102,12 @@ POWER_DIR = $(CHECK_DIR)/power
 POWER_BENCH = $(POWER_DIR)/verilator/power_bench
 POWER_WORKLOADS = workload quarter idle
 
-$(POWER_BENCH): $(CHECK_COPY) $(CHECK_MODELS) tb/focsani_tb.sv tb/fakeram_256x128.sv scripts/power_trace.cpp scripts/power_trace.vlt
+$(POWER_BENCH): $(CHECK_COPY) $(CHECK_MODELS) $(CHECK_BENCH) tb/fakeram_256x128.sv scripts/power_trace.cpp scripts/power_trace.vlt
 	@echo "power: building the netlist and the bench in Verilator"
 	@mkdir -p $(POWER_DIR)
 	@$(VERILATE) --cc --exe --build --coverage-toggle --coverage-underscore --top-module focsani_tb \
 	  -Mdir $(POWER_DIR)/verilator -o power_bench scripts/power_trace.vlt \
-	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) tb/focsani_tb.sv scripts/power_trace.cpp > $(POWER_DIR)/build.log 2>&1 \
+	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) $(CHECK_BENCH) scripts/power_trace.cpp > $(POWER_DIR)/build.log 2>&1 \
 	  || { grep -m5 -A3 '%Error' $(POWER_DIR)/build.log; echo "power: FAIL, the simulation did not build"; exit 1; }
 
 check-power: $(POWER_BENCH)
@@ -111,7 +115,7 @@ check-power: $(POWER_BENCH)
 	@cp $(CHECK_DEF) $(POWER_DIR)/layout.def
 	@echo "power: bench runs on $(CHECK_NETLIST) for the windows"
 	@for run in $(POWER_WORKLOADS); do \
-	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run +period_ns=$(CHECK_PERIOD_NS) > $(POWER_DIR)/$$run.run.log 2>&1 & \
+	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run $(CHECK_CASES) +period_ns=$(CHECK_PERIOD_NS) > $(POWER_DIR)/$$run.run.log 2>&1 & \
 	done; wait; \
 	for run in $(POWER_WORKLOADS); do \
 	  grep -q '^BENCH PASS' $(POWER_DIR)/$$run.run.log || { echo "power check: FAIL, $$run does not pass on the netlist"; exit 1; }; \
@@ -124,7 +128,7 @@ check-power: $(POWER_BENCH)
 	@echo "power: counting toggles in the windows"
 	@for run in $(POWER_WORKLOADS); do \
 	  read start end < $(POWER_DIR)/$$run.window; \
-	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run +period_ns=$(CHECK_PERIOD_NS) +toggles=$(POWER_DIR)/$$run.toggles \
+	  $(CHECK_PIN) $(POWER_BENCH) +test=$$run $(CHECK_CASES) +period_ns=$(CHECK_PERIOD_NS) +toggles=$(POWER_DIR)/$$run.toggles \
 	    +window_start_ns=$$start +window_end_ns=$$end > $(POWER_DIR)/$$run.count.log 2>&1 & \
 	done; wait; \
 	for run in $(POWER_WORKLOADS); do \

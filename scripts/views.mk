@@ -46,6 +46,6 @@ views-timing: $(VIEWS_CHECKS)
 views-check: views
 	@test -f $(VIEWS_SIGNOFF) || { echo "views check: FAIL, no sign-off report $(VIEWS_SIGNOFF)"; exit 1; }
 	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-timing
-	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(FINAL_DEF) --views $(VIEWS_DIR) \
+	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --views $(VIEWS_DIR) \
 	  --route $(VIEWS_CHECK)/route.def --route-drc $(VIEWS_CHECK)/route.drc \
 	  --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
