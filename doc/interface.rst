@@ -160,6 +160,19 @@ Offset      Register           Access  Reset        Use
   Bit 1 ``ERROR``: a broken antenna's last beat was sent.
   Bit 2 ``DISCARD``: a tone was discarded while waiting for an antenna start.
   Bit 3 ``REJECTED``: a write to a set in use was refused.
+  Bit 4 ``CLIPPED``: the last beat was sent of an antenna that had a tone
+  part at full scale (+32,767 or -32,768) at the descrambler's output, or in
+  a tone that it sent.
+
+  ``CLIPPED`` is set in the same cycle as ``DONE`` and belongs to the antenna
+  whose last beat sets ``DONE``, as ``ERROR`` does.
+  Every saturation gives full scale, and tones sent as zero (a broken
+  antenna's, an empty residue's) never count.
+  The next antenna's tones never count either, although at full load about
+  97% of them have passed the descrambler when ``DONE`` is set.
+  To learn the bit of every antenna, read ``EVENTS`` at each ``DONE`` and
+  write 1 to ``CLIPPED`` before the next antenna's last beat.
+  The specification's clipping section gives the rule in full.
 
 ``ANTENNA_COUNT``
   Counts last beats sent, modulo 2^32.
@@ -212,6 +225,14 @@ Read and write accepted in one cycle         The write takes effect first
 Read of a register while its value changes   The value at the cycle the read takes
                                              effect
 Event and clearing write in one cycle        The bit stays set
+Clipped antenna's last beat and a clearing   ``CLIPPED`` stays set, and so does
+write of ``CLIPPED`` in one cycle            ``DONE`` if the write clears it too
+Last beats of two antennas before            ``CLIPPED`` is set if either antenna
+``CLIPPED`` is read                          clipped, and does not say which
+``rst_n`` while ``CLIPPED`` is set           ``CLIPPED`` reads 0 once the core is
+                                             out of reset, and a clip of an
+                                             antenna in flight is lost with it
+``aresetn`` alone while ``CLIPPED`` is set   ``CLIPPED`` stays set
 ``COMMIT`` and a start tone taken in one     The antenna takes the set that was
 cycle                                        committed before the write
 Write to a set as it becomes free            Refused if the set is in use in the
