@@ -96,6 +96,10 @@ for a tone ``x = a + j b`` and a table entry (c, s):
 * ``re = a c + b s`` and ``im = b c - a s``, exact (29 bits).
 * Each part is rounded by 11 bits and saturated to 16 bits.
 
+A part of +32,767 or -32,768 is at full scale, so every saturation gives
+full scale, and both units flag a product with a part at full scale
+(Clipping).
+
 Reference generator
 -------------------
 
@@ -244,6 +248,46 @@ A broken antenna is still sent as a full grid of T/2 beats, with
 ``grid_error`` set on every beat, ``grid_data`` zero and ``grid_cfo`` zero.
 The next antenna starts at the next tone with symbol 0 and index 0, so the
 block realigns to the FFT after a dropped tone or a reset in mid-antenna.
+
+Clipping
+--------
+
+A saturated tone leaves no mark in the grid, so the block reports it in
+``EVENTS.CLIPPED``.
+An antenna is clipped when any part of its tones is at full scale at the
+descrambler's output, or at the derotator's output for a tone that is sent.
+Its last beat then sets ``CLIPPED`` in the same cycle as ``DONE``, and the bit
+belongs to that antenna as ``ERROR`` does.
+Tones sent as zero, a broken antenna's and an empty residue's, never count.
+
+At full load the descrambler fills one bank while the derotator sends the
+other, and when an antenna's ``DONE`` is set, about 97% of the next antenna's
+tones have passed the descrambler.
+So each bank has its own clip flag, which the two sides set and the fill
+clears:
+
+=====================================  ====================================
+Event                                  Effect
+=====================================  ====================================
+Descrambled tone at full scale         Sets the flag of the bank being
+                                       filled
+Derotated tone at full scale, sent     Sets the flag of the bank being sent
+Start of a bank's fill                 Clears that bank's flag
+Last beat of the bank being sent       Sets ``CLIPPED`` with ``DONE`` if
+                                       that bank's flag is set
+``rst_n``                              Clears both flags
+=====================================  ====================================
+
+A set wins over a clear of the same flag, though no input brings them
+together, because a bank starts its fill only once its output pass is over.
+
+The derotator's flag is taken from a lane only when the lane's zero tag is
+clear as well as its valid set.
+A broken antenna's beats recompute the operands of the last beat before them
+with valid high, and the operands are not reset, so the first antenna after a
+reset recomputes what was left before it.
+A lane of an empty residue derotates a tone of symbol 0 that is never sent.
+Any of these can reach full scale, and the zero tag keeps them out of the flag.
 
 Throughput and latency
 ----------------------
@@ -567,3 +611,11 @@ stays as frozen.
 After release 1.1, a change to the design is made as an ECO: a script on the
 routed database, with any RTL or test change as a patch that make applies to
 a copy.
+
+The ECO ``EVENTS.CLIPPED`` is made this way on release 1.1's routed database.
+Firmware could not see that a narrowing saturated, and a clipped tone biases
+the symbol phases and the first-path search downstream.
+It adds ``EVENTS`` bit 4, the full-scale flag of the conjugate products and
+a clip flag for each bank (Clipping).
+Every output tone, every other register bit and every port stay as in
+release 1.1.
