@@ -9,7 +9,11 @@ Rows R11 to R13 come from a second reading of the plan and the requirements.
 Rows R14 to R23 come from the review of release 1.1's power recovery, which
 was given only the requirements and the change (the leakage recovery, the
 AXI front end's clock gates and the sign-magnitude conjugate product).
-Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``).
+Rows R24 to R28 come from the review of the ECO ``EVENTS.CLIPPED`` against
+the requirements before it was planned in detail, and row R29 from a review
+that was given only the requirements and the change's RTL.
+Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``); run
+``clipped`` is in the ECO's patched bench.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +223,66 @@ Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``).
      - low
      - The trial's area is recorded; the change was not kept.
      - Run place_sign_magnitude (+914 cells, +135 um2)
+   * - R24
+     - One clip bit set from both units names the wrong antenna at full load.
+       When antenna n's ``DONE`` is set, about 97% of antenna n+1's tones
+       have passed the descrambler, so a clean n reads clipped, the clearing
+       write erases n+1's event, and n+1 reads clean.
+     - high
+     - One clip flag per bank: the fill side sets the flag of the bank being
+       filled, the output side that of the bank being sent, and a bank's
+       next fill clears it.
+     - Bench run ``clipped``: the full-band antennas alternate clipped and
+       clean at full rate in both orders, each read at its ``DONE``; a
+       shared flag planted in a copy of the RTL fails it
+   * - R25
+     - The register file's clock gate opens only on an access, ``DONE``,
+       ``ERROR`` or a discard, so a lone event pulse is never clocked in, and
+       copying only register cones leaves a gate's old enable.
+     - medium
+     - The bit arrives with ``event_done``, so no gate enable changes; the
+       ECO would rebuild a changed enable with the gate's name kept.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO's netlist (eco_clip), and
+       the clearing sweep of run ``clipped``
+   * - R26
+     - A broken antenna's beats recompute the previous antenna's last
+       operands with valid high, and the first antenna after reset has
+       operands that no reset set, so a flag qualified by valid alone is set
+       falsely or unknown.
+     - medium
+     - The derotator's flag is qualified by each lane's zero tag as well as
+       its valid.
+     - Run ``clipped`` (a broken antenna after a clipping one, and a broken
+       one first after a reset), the reset X check on the ECO's netlist
+   * - R27
+     - A multiplexer in front of a plain new flop fails the scan trace, and
+       two new flops on one 646-register chain break the spread of two.
+     - medium
+     - New flops get scan as the scan stage gives it (only the three flops
+       with an asynchronous clear get a multiplexer), one to a chain at most
+       one register longer than the shortest, and the ECO writes its own
+       chain list.
+     - Scan shift check on the ECO's netlist with its chain list (chains of
+       645 to 647 registers)
+   * - R28
+     - A flag taken from the saturation select copies both rounding adders of
+       each multiplier and loads 336 product register bits, and replacing
+       the read cone of ``EVENTS`` bit 4 leaves start gates dead.
+     - medium
+     - The full-scale compare reads the output registers of the conjugate
+       product, and the swept gate is named under the frozen exceptions.
+     - The ECO's cell counts against the synthesized difference, and
+       sign-off ``frozen`` and ``goals`` (eco_clip)
+   * - R29
+     - The read data register of ``EVENTS`` bit 4 changes too: its fan-in
+       cone is the whole bit-4 slice of the read multiplexer (126 weights,
+       their loaded flags, the configuration words and the request error),
+       433 gates in the synthesized copy, each adding a load to a routed net.
+       Copied, it left the read paths of every bit up to 179 ps short.
+     - low
+     - Copy no cone for it: the existing input reads 0 at ``0x010`` and a
+       read there never fails, so a decode of that read with ``events[4]``
+       is ORed in, folded into the input's last AND-OR gate.
+     - Sign-off ``equiv`` against the synthesized copy and ``rtl`` against
+       its RTL, and ``gatesim`` of the patched bench on the ECO's netlist
+       (eco_clip)
