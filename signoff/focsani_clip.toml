@@ -114,7 +114,7 @@ reason = "scan flops, multiplexers, lockup latches and chains are added after sy
 # x = 37.5 + 50i, y = 37.5 + 50j); each pad feeds the strap under it at five
 # points 4 um apart
 [power]
-workload = "test=$power_run"
+workload = "test=$power_run,cases=cases"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
 sources.VDD = [
