@@ -5,6 +5,7 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import re
 import sys
 
@@ -538,7 +539,9 @@ def check_signoff(check_dir, report_path, def_path, mode, corner):
     with open(def_path, "rb") as layout:
         for block in iter(lambda: layout.read(1 << 20), b""):
             digest.update(block)
-    signed = [value for name, value in report.get("inputs", {}).items() if name.endswith("final.def")]
+    # The run's own layout: an ECO's run also names its start layout
+    signed = [value for name, value in report.get("inputs", {}).items()
+              if os.path.normpath(name) == os.path.normpath(def_path)]
     if signed != [digest.hexdigest()]:
         raise CheckError(f"{report_path} is the sign-off of another layout than {def_path}")
     flat = read_figures(f"{check_dir}/signoff_{mode}_{corner}.txt")
