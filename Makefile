@@ -133,12 +133,14 @@ $(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.py FORCE
 $(FLOW_DIR)/place/placed.png: $(FLOW_DIR)/place/image.sha
 	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
+# The README's picture is release 1.2's layout, the ECO's cells marked
 layout-picture: doc/layout.png
-$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.py FORCE
+$(ECO_DIR)/final/image.sha: $(HANDOFF_DEF) $(ECO_DIR)/final/eco.txt flow/image.py FORCE
 	$(call input_hash,klayout)
-doc/layout.png: $(FLOW_DIR)/final/image.sha
+doc/layout.png: $(ECO_DIR)/final/image.sha
 	@echo "picture: doc/layout.png"
-	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
+	@DEF=$(HANDOFF_DEF) MARKS=$(ECO_DIR)/final/eco.txt IMAGE=$@ $(PICTURE) > $(ECO_DIR)/final/image.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/final/image.log; exit 1; }
 
 # Sign-off of the final layout: every check of the sign-off command, then the
 # project's own checks, then the hand-off views read back against that run.

@@ -15,6 +15,7 @@ platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF"]
 image_file = os.environ["IMAGE"]
 width = int(os.environ.get("WIDTH", "1200"))
+marks_file = os.environ.get("MARKS")
 print(f"picture: {def_file} to {image_file}")
 
 # Stop with an error: the application exits 0 on sys.exit
@@ -165,6 +166,7 @@ if unknown:
     fail(f"no colour for {' '.join(unknown)}")
 sram_colour = "#505050"
 channel_colour = "#fbe3b4"
+eco_colour = "#ff00ff"
 
 # Build the layers from the bottom up
 layout = pya.Layout()
@@ -217,6 +219,22 @@ for name, (master, x, y, orientation) in cells.items():
 for unit, colour in colours.items():
     if unit in boxes:
         add_layer(boxes[unit].merged(), colour)
+
+# Mark the cells that an ECO added, as squares large enough to see
+marked = set()
+if marks_file:
+    with open(marks_file) as handle:
+        marked = {line.split()[1] for line in handle if line.startswith("added ")}
+    missing = [name for name in marked if name not in cells]
+    if missing:
+        fail(f"{len(missing)} marked cells are not in the layout, such as {missing[0]}")
+    squares = pya.Region()
+    for name in marked:
+        master, x, y, orientation = cells[name]
+        centre = placed_box(master, x, y, orientation).center()
+        squares.insert(to_box(pya.DBox(centre.x - 0.9, centre.y - 0.9, centre.x + 0.9, centre.y + 0.9)))
+    add_layer(squares.merged(), eco_colour, "#000000")
+    print(f"picture: {len(marked)} cells of the ECO marked")
 
 # Draw the SRAMs, their pin edges and the die
 add_layer(pya.Region([to_box(body) for title, body, edge in srams]), sram_colour, "#000000")
@@ -298,6 +316,8 @@ for interface, box in extents.items():
 
 entries = [(unit, colour) for unit, colour in colours.items() if unit and unit in boxes]
 entries += [("clock tree, buffers", colours[""]), ("SRAM, pin edge", sram_colour), ("SRAM channel", channel_colour)]
+if marked:
+    entries.append(("cells of the ECO", eco_colour))
 columns = [entries[start:start + legend_rows] for start in range(0, len(entries), legend_rows)]
 swatch = 0.7 * row_pitch
 widths = [swatch * 1.5 + max(metrics.horizontalAdvance(unit) for unit, colour in column) for column in columns]
