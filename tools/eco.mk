@@ -20,5 +20,5 @@ $(ECO_DB): $(ECO_DIR)/final/inputs.sha
 	@INPUT=$(FINAL_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" CHANGES=$(ECO_CHANGES) \
 	  SIGNOFF_SPEF=$(ECO_PARASITICS) CHAINS=$(ECO_CHAINS) \
 	  $(PNR_RUN) eco/clip.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -h "^start:\|^routed:\|^repaired:\|^eco:\|^antennas:" $(@D)/eco.log
+	@grep -h "^start:\|^routed:\|^repaired:\|^eco: [^ ]\|^antennas:" $(@D)/eco.log
 $(ECO_DEF) $(ECO_NETLIST) $(ECO_CHAINS) $(ECO_DIR)/final/eco.txt: $(ECO_DB)
