@@ -23,15 +23,16 @@ replaced together.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database, and ``make
-views-check`` reads each one back.
+``make views`` builds every view from release 1.2's database, the ECO
+``EVENTS.CLIPPED`` on release 1.1's routed layout, and ``make views-check``
+reads each one back.
 None is committed.
 
 ===============  ===========  ======================================  ===================  ==============================
 View             Target       File                                    Corners              Read back against
 ===============  ===========  ======================================  ===================  ==============================
-GDS              make gds     build/flow/final/final.gds              n/a                  sign-off's DRC and LVS
-LEF abstract     make lef     build/views/focsani.lef                 n/a                  the final DEF, a routed top
+GDS              make eco     build/eco/final/eco.gds                 n/a                  sign-off's DRC and LVS
+LEF abstract     make lef     build/views/focsani.lef                 n/a                  the ECO's DEF, a routed top
 Liberty          make         build/views/focsani_SS.lib,             SS (0.63 V, 100 C),  the flat block, port by port
                  liberty      focsani_FF.lib (func),                  FF (0.77 V, 0 C)
                               focsani_shift_SS.lib,
@@ -49,7 +50,7 @@ Every view built, and the read-back passed all 111 items in release 1.1's
 The netlist and SPEF views read setup at SS +23.4 ps against sign-off's
 +24.0 ps, and every other item within its tolerance.
 The SPEF views are extracted as sign-off extracts, in OpenROAD from the
-final DEF with the kit's rules and the via resistances of its RC settings
+layout's DEF with the kit's rules and the via resistances of its RC settings
 (views_third); the router's own extraction, which the views used before,
 read the worst path 11.0 ps slower.
 The Liberty views of ``shift`` carry the scan ports' arcs, and read back
@@ -59,7 +60,7 @@ Each view was written in a session with one corner's libraries, so no view
 mixes two corners' delays.
 The kit has one set of RC rules, so the SPEF views of SS and FF are the same
 parasitics, one file for each corner.
-The netlist is the final one, with scan.
+The netlist is the ECO's, with scan.
 Fillers, taps and decaps appear in it as cells without pins.
 
 The SDC views are the constraints that sign-off reads, with every port budget
@@ -178,15 +179,19 @@ Each budget counts from the clock arrival at one register near the mean
 arrival of its clock, in both directions.
 The SDC views resolve it against the clock edge at the pin, taking that
 register's arrival early for the minimum input delays and the maximum
-output delays, and late otherwise (views_second):
+output delays, and late otherwise.
+The tables come from release 1.2's SDC views (release_1_2), whose clock
+arrivals are extracted with the kit's via resistances; release 1.0's, which
+this table gave before, read them 14 to 26 ps earlier.
 
 ======  ====================================  ====================================
 Corner  ``clk`` reference, early and late     ``aclk`` reference, early and late
 ======  ====================================  ====================================
-SS      ``u_csr.weights[152]``, 211.1 and     ``u_axi.s_axi_bvalid``, 221.4 and
-        248.8 ps                              256.4 ps
-FF      ``u_correlator.real_low[0][17]``,     ``u_axi.w_held``, 134.8 and
-        125.3 and 146.8 ps                    154.4 ps
+SS      ``u_derotator.g_lane[0].u_multiply``  ``u_axi.req_wdata[17]``, 240.2 and
+        ``.imag_out[11]``, 232.5 and          276.4 ps
+        275.2 ps
+FF      ``u_interleaver.staging[986]``,       ``u_axi.req_addr[1]``, 143.2 and
+        139.7 and 165.3 ps                    163.5 ps
 ======  ====================================  ====================================
 
 In ``func`` the port delays are:
@@ -194,12 +199,12 @@ In ``func`` the port delays are:
 =========================  ========  ======  ==================  ==================
 Ports                      Budget    Clock   SS, max and min     FF, max and min
 =========================  ========  ======  ==================  ==================
-Tone inputs                400 ps    clk     648.8, 211.1 ps     546.8, 125.3 ps
-``grid_ready``             360 ps    clk     608.8, 211.1 ps     506.8, 125.3 ps
-AXI4-Lite inputs           900 ps    aclk    1,156.4, 221.4 ps   1,054.4, 134.8 ps
-``tone_ready`` (output)    400 ps    clk     188.9, -248.8 ps    274.7, -146.8 ps
-Grid outputs               360 ps    clk     148.9, -248.8 ps    234.7, -146.8 ps
-AXI4-Lite outputs          900 ps    aclk    678.6, -256.4 ps    765.2, -154.4 ps
+Tone inputs                400 ps    clk     675.2, 232.5 ps     565.3, 139.7 ps
+``grid_ready``             360 ps    clk     635.2, 232.5 ps     525.3, 139.7 ps
+AXI4-Lite inputs           900 ps    aclk    1,176.4, 240.2 ps   1,063.5, 143.2 ps
+``tone_ready`` (output)    400 ps    clk     167.5, -275.2 ps    260.3, -165.3 ps
+Grid outputs               360 ps    clk     127.5, -275.2 ps    220.3, -165.3 ps
+AXI4-Lite outputs          900 ps    aclk    659.8, -276.4 ps    756.8, -163.5 ps
 =========================  ========  ======  ==================  ==================
 
 In ``shift`` every port has 2,000 ps (40% of the 5,000 ps period), and the
@@ -208,17 +213,17 @@ scan ports join the ``clk`` groups:
 ======================================  ======  ==================  ==================
 Ports                                   Clock   SS, max and min     FF, max and min
 ======================================  ======  ==================  ==================
-Tone, ``grid_ready`` and scan inputs    clk     2,248.8, 211.1 ps   2,146.8, 125.3 ps
-AXI4-Lite inputs                        aclk    2,256.4, 221.4 ps   2,154.4, 134.8 ps
-Tone, grid and scan outputs             clk     1,788.9, -248.8 ps  1,874.7, -146.8 ps
-AXI4-Lite outputs                       aclk    1,778.6, -256.4 ps  1,865.2, -154.4 ps
+Tone, ``grid_ready`` and scan inputs    clk     2,275.2, 232.5 ps   2,165.3, 139.7 ps
+AXI4-Lite inputs                        aclk    2,276.4, 240.2 ps   2,163.5, 143.2 ps
+Tone, grid and scan outputs             clk     1,767.5, -275.2 ps  1,860.3, -165.3 ps
+AXI4-Lite outputs                       aclk    1,759.8, -276.4 ps  1,856.8, -163.5 ps
 ======================================  ======  ==================  ==================
 
 Inputs are given as input delays and outputs as output delays.
-An output's slack in the view is up to 34.9 ps (SS) and 19.4 ps (FF) worse
-in ``func``, and 21.5 ps at FF in ``shift``, than with the block's own
-constraints, which give back the clock path that the output's register
-shares with the budget's reference register (views_second).
+An output's slack in the view is up to 22.6 ps (SS) and 12.7 ps (FF) worse
+in ``func``, and 28.4 ps (SS) and 12.7 ps (FF) in ``shift``, than with the
+block's own constraints, which give back the clock path that the output's
+register shares with the budget's reference register (release_1_2).
 The resets are bounded at 904 ps (2,000 ps in ``shift``) from the ``aclk``
 arrival, with no hold check.
 
@@ -412,6 +417,21 @@ With equal full-band antennas this never stalls: the bench's workload took an
 antenna every 3,273 cycles, and its worst latency was 1,557 cycles
 (signoff_fourth).
 Keep ``grid_ready`` high if you rely on the 1,950-cycle latency limit.
+
+Changes after layout
+--------------------
+
+The block has no spare cells: every cell serves the function, and free sites
+hold fill and decaps.
+So a change of function needs new cells in the base layers, as the ECO
+``EVENTS.CLIPPED`` of release 1.2 did: it added 351 cells in free sites,
+took out 139 decaps (0.5 pF of 139.0 pF) where new cells needed their sites,
+and moved no cell of release 1.1 (eco_clip).
+A metal-only change would need spare gates and flops placed before routing,
+with their inputs tied and on the chains' clocks, and then only their
+connections are rerouted; the block would have to be laid out again with
+them, and the cells would add leakage, area and decaps' sites that the
+specification does not budget for.
 
 Known limits
 ------------

@@ -60,4 +60,5 @@ power_breakdown       analysis     2      n/a          n/a         n/a        n/
 route_leakage         routing      2      +20.0        0           n/a        +10   0         8,437     n/a    52,523  Leakage recovery: quarter 37.2%
 place_axi_gates       placement    2      +17.8        0           n/a        n/a   n/a       n/a       n/a    48,692  AXI data registers gated: kept
 release_1_1           sign-off     2      +24.0        0           +1,657.8   +8.8  0         8,436     0      52,108  Release bars pass; quarter 36.6%, idle 7.6%
+eco_clip              ECO          2      +18.0        0           +1,657.8   +8.9  n/a       8,468     0      52,458  CLIPPED by ECO: 351 cells added, 0 moved
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
