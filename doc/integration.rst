@@ -8,14 +8,18 @@ Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-Power, timing, IR and the limits below come from release 1.1's layout,
-which release_1_1 signed off (SIGNOFF PASS, 29 checks) in a fresh clone, with
-the project's own checks run by ``make checks`` and the views read back in
-that clone.
+The hand-off views, the port budgets and the section on changes after layout
+come from release 1.2's layout, the ECO ``EVENTS.CLIPPED`` on release 1.1's
+routed database, which release_1_2 signed off in a fresh clone (SIGNOFF PASS
+of both configurations) with the views read back there.
+Power, timing, IR, clocks and scan below come from release 1.1's layout
+(release_1_1); on release 1.2's the ECO moved them as release_1_2 gives:
+setup at SS +18.0 ps (+24.0), hold at FF +8.9 ps (+8.8), standard cells at
+full load 9.27 mW (9.22), quarter load 36.7% (36.6%), idle 7.7% (7.6%), IR
+drop 1.47% (1.47%), chains of 645 to 647 flops (645 to 646).
 Tables that name signoff_fourth, views_second or check_clocks come from
-release 1.0's layout (commit cba7495) and were not drawn again for release
-1.1: the pins and supplies, which the floorplan script fixes, and that
-layout's port budgets.
+release 1.0's layout (commit cba7495): the pins and supplies, which the
+floorplan script fixes, and some of the views' limits.
 When the layout changes, ``make views-check`` prints the views' figures
 again, and each table below holds one topic, so that its figures can be
 replaced together.
@@ -480,7 +484,7 @@ Known limits
 +------------------------------------------+----------------------------------------------+-----------------+
 | The Liberty views hold no power          | n/a                                          | views_second    |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SDC views' outputs are more          | up to 34.9 ps (SS), 21.5 ps (FF)             | views_second    |
+| The SDC views' outputs are more          | up to 28.4 ps (SS), 12.7 ps (FF)             | release_1_2     |
 | pessimistic than the block's own         |                                              |                 |
 | constraints                              |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+

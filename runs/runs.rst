@@ -61,4 +61,5 @@ route_leakage         routing      2      +20.0        0           n/a        +1
 place_axi_gates       placement    2      +17.8        0           n/a        n/a   n/a       n/a       n/a    48,692  AXI data registers gated: kept
 release_1_1           sign-off     2      +24.0        0           +1,657.8   +8.8  0         8,436     0      52,108  Release bars pass; quarter 36.6%, idle 7.6%
 eco_clip              ECO          2      +18.0        0           +1,657.8   +8.9  n/a       8,468     0      52,458  CLIPPED by ECO: 351 cells added, 0 moved
+release_1_2           sign-off     2      +18.0        0           +1,657.8   +8.9  n/a       8,468     0      52,458  Both configurations pass; quarter 36.7%
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
