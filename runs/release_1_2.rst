@@ -24,7 +24,7 @@ In a fresh clone of a2acea3, on eight threads:
    The views' read-back then failed on its first sign-off item: it paired
    the sign-off report with the layout by a file name ending in
    ``final.def``, which in the ECO's report is the start layout.
-   The whole run took 76.4 minutes.
+   The whole run took 76.5 minutes.
 #. The read-back now pairs the report with the layout by that layout's own
    name (0780cf8).
    The clone moved to 643b5ec, whose runs/signoff.csv is the one that the run
