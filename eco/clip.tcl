@@ -882,7 +882,6 @@ puts "eco: $repairs cells from the repair"
 # Count what changed against the start
 set moved 0
 set removed 0
-set kept 0
 dict for {name place} $start_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
