@@ -65,7 +65,7 @@
       "+test=quarter",
       "+test=idle",
       "+test=mixed",
-      "+test=fullscale",
+      "+test=clipped",
       "+test=narrow",
       "+test=axi",
       "+test=resets",

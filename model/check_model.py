@@ -79,6 +79,11 @@ def check_products():
     wrong = [args for args, expected in cases if model.conjugate_product(*args) != expected]
     check("conjugate product", not wrong, "saturation and ties away from zero")
 
+    # Full scale is either limit, in either part
+    flags = [model.at_full_scale(tone) for tone in
+             ((32767, 0), (0, -32768), (-32768, 5), (5, 32767), (32766, -32767), (-32767, 32766), (0, 0))]
+    check("full scale", flags == [True] * 4 + [False] * 3, "+32767 and -32768 only")
+
 
 def check_cordic(rng):
     worst = 0.0
@@ -165,6 +170,33 @@ def check_malformed():
           and len(beats) == 5 * tones // 2, f"{len(beats)} beats with error")
 
 
+def check_clipping():
+    # Each antenna clips where its case means it to, and the three workloads never clip
+    plans = {"fullscale": [(True, False), (False, False), (True, False), (False, False)],
+             "clipped": make_cases.CLIPPED_SOURCES}
+    for maker in make_cases.CASES:
+        case = make_cases.build(maker)
+        block = make_cases.simulate(case)
+        sources = [(antenna.clipped_descrambler, antenna.clipped_derotator) for antenna in block.antennas]
+        expected = plans.get(case.name, [(False, False)] * len(block.antennas))
+        flagged = [beat.clipped for beat in block.beats]
+        last = [antenna.clipped for antenna in block.antennas]
+        on_last = [beat.clipped for beat in block.beats if beat.last] == last and sum(flagged) == sum(last)
+        if case.name in plans or case.name in ("workload", "quarter", "idle"):
+            check(f"{case.name} clipping", sources == expected and on_last,
+                  f"{sum(last)} of {len(last)} antennas clipped, on their last beats")
+        elif any(last):
+            check(f"{case.name} clipping", False, f"{sum(last)} antennas clipped")
+
+    # The hazard of empty residues in case clipped: what they derotate would be at full scale
+    case = make_cases.build(make_cases.clipped)
+    antenna = make_cases.simulate(case).antennas[3]
+    computed = [model.derotate(tone, antenna.phases[0]) for tone in antenna.symbols[0][:antenna.config.symbol_tones]]
+    full = sum(model.at_full_scale(tone) for tone in computed)
+    check("clipped empty residues", full > 0 and model.residue_symbols(antenna.config)[:2] == [None, None],
+          f"{full} tones of symbol 0 reach full scale but are never sent")
+
+
 def check_cases():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     with tempfile.TemporaryDirectory() as scratch:
@@ -203,7 +235,8 @@ def check_formats():
                                 (tone >> 44) & 7, (tone >> 32) & 0xFFF, tone >> 47))
         place += count
     decoded = [model.Beat(word & ((1 << 64) - 1), bool(word >> 81 & 1), bool(word >> 80 & 1),
-                          bool(word >> 82 & 1), model.to_signed(word >> 64, 16)) for word in beats[:-1]]
+                          bool(word >> 82 & 1), model.to_signed(word >> 64, 16), bool(word >> 83 & 1))
+               for word in beats[:-1]]
     sentinels = tones[place] == (1 << 48) - 1 and beats[-1] == (1 << 84) - 1
     check("file formats", decoded == block.beats and sentinels, f"malformed read back, {len(decoded)} beats")
 
@@ -218,6 +251,7 @@ def main():
     check_phase_wrap()
     check_fullscale()
     check_malformed()
+    check_clipping()
     check_cases()
     check_formats()
     print(f"{len(failures)} failed" if failures else "all checks passed")

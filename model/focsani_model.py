@@ -31,6 +31,10 @@ def round_shift(value, bits):
     return -((-value + half) >> bits)
 
 
+def at_full_scale(tone):
+    return any(part in (32767, -32768) for part in tone)
+
+
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
@@ -246,6 +250,7 @@ class Beat:
     last: bool
     error: bool
     cfo: int
+    clipped: bool = False
 
 
 def pack_beat(low, high):
@@ -267,6 +272,12 @@ class Antenna:
     derotated: list = field(default_factory=list)
     tones: list = field(default_factory=list)
     beats: list = field(default_factory=list)
+    clipped_descrambler: bool = False
+    clipped_derotator: bool = False
+
+    @property
+    def clipped(self):
+        return self.clipped_descrambler or self.clipped_derotator
 
 
 def process(config, received, broken=False):
@@ -306,6 +317,11 @@ def process(config, received, broken=False):
             antenna.tones.append((0, 0))
         else:
             antenna.tones.append(antenna.derotated[symbol][tone // count])
+
+    # Flag full scale at the descrambler and in the tones sent
+    # Padding and zeroed tones are 0, so they never count.
+    antenna.clipped_descrambler = any(at_full_scale(tone) for stored in antenna.symbols for tone in stored)
+    antenna.clipped_derotator = any(at_full_scale(tone) for tone in antenna.tones)
     beat_count = config.antenna_tones // 2
     for beat in range(beat_count):
         antenna.beats.append(Beat(
@@ -314,6 +330,7 @@ def process(config, received, broken=False):
             last=beat == beat_count - 1,
             error=broken,
             cfo=0 if broken else antenna.cfo,
+            clipped=antenna.clipped and beat == beat_count - 1,
         ))
     return antenna
 

@@ -20,6 +20,15 @@ QUARTER_INTERVAL = 3400
 # Each moves the angle when bit 1 of the imaginary sum, or of the CORDIC's x, is forced
 SMALL_PAIR_SUMS = [(23, 54), (-82, 34), (67, -38), (-44, -50)]
 
+# Reference phase of three quarters of a turn, at which the descrambler gives (-q, i) exactly
+QUARTER_BACK = 3 << 38
+
+# Magnitude of a diagonal tone that reaches full scale once turned onto an axis
+DIAGONAL = 33900
+
+# Antennas that hold their last beat for the sweep of clearing writes in run clipped
+SWEEP_ANTENNAS = 16
+
 # Sums of symbols 1, 3, 5 and 7, whose imaginary parts and their negations all have bit 1 set
 WAITING_PAIR_SUMS = [
     [(-38, -34), (60, -46), (-50, -14), (-17, -18)],
@@ -334,7 +343,110 @@ def phase_wrap(rng):
     return case
 
 
-CASES = [workload, quarter, idle, mixed, fullscale, narrow, axi, resets, backpressure, malformed, phase_wrap]
+# Clipping
+
+def clip_config(rng, comb, bandwidth, offsets):
+    config = make_config(rng, comb, bandwidth, offsets)
+    config.zc_phase = QUARTER_BACK
+    config.zc_step = 0
+    config.zc_delta = 0
+    return config
+
+
+def descrambled_antenna(config, values):
+    # Input tones whose descrambled values are the given ones; a part of 32768 saturates
+    inputs = []
+    for symbol_values in values:
+        inputs.append([to_tone(complex(value.imag, -value.real)) for value in symbol_values])
+    return Stimulus(0, 0, sequence(config, inputs))
+
+
+def moderate_values(rng, config, turns):
+    # Symbol s is symbol 0 turned by turns[s]
+    count = config.symbol_tones
+    magnitudes = rng.uniform(6000, 14000, count)
+    angles = rng.uniform(0, 2 * np.pi, count)
+    base = magnitudes * np.exp(1j * angles)
+    return [list(base * np.exp(2j * np.pi * turn)) for turn in turns]
+
+
+def descrambler_clip_antenna(rng, config):
+    # Full scale early in symbol 0, which is derotated by phase 0, and on the last tone
+    values = moderate_values(rng, config, [0, 1 / 12])
+    count = config.symbol_tones
+    values[0][2] = complex(32768, 3000)
+    values[0][count // 3] = complex(1000, 32767)
+    values[0][count // 2] = complex(-2000, -32768)
+    values[1][count - 1] = complex(5000, -32768)
+    return descrambled_antenna(config, values)
+
+
+def derotator_clip_antenna(rng, config, last_full_scale=False):
+    # Symbols 1 to 3 lie an eighth of a turn from symbol 0, so their phases are an eighth of a turn,
+    # and a diagonal tone above full scale in magnitude lands on an axis
+    values = moderate_values(rng, config, [0, 1 / 8, 1 / 8, 1 / 8])
+    count = config.symbol_tones
+    diagonal = DIAGONAL * np.exp(1j * np.pi / 4)
+    for position in (1, count - 1):
+        values[0][position] = 20000
+        for symbol in range(1, 4):
+            values[symbol][position] = diagonal
+    if last_full_scale:
+        values[3][count - 1] = complex(32768, 32767)
+    return descrambled_antenna(config, values)
+
+
+def empty_residue_antenna(rng, config):
+    # Symbols 0 and 1 are never sent, but the empty residues derotate symbol 0 by phase(0), an eighth
+    # of a turn, which puts its diagonal tones past full scale
+    values = moderate_values(rng, config, [0, 1 / 8, 1 / 8, 1 / 8])
+    diagonal = DIAGONAL * np.exp(1j * np.pi / 4)
+    for position in range(0, config.symbol_tones, 3):
+        values[0][position] = diagonal
+        values[1][position] = 0.6 * diagonal * np.exp(1j * np.pi / 4)
+    return descrambled_antenna(config, values)
+
+
+def broken_antenna(rng, config):
+    tones = realistic_antenna(rng, config).tones
+    i, q, symbol, index, last = tones[5]
+    tones[5] = (i, q, (symbol + 1) % config.symbols, index, last)
+    return Stimulus(0, 0, tones)
+
+
+def clipped(rng):
+    # The bench runs this case after fullscale, whose antennas clip at the descrambler and alternate
+    # with clean ones at full rate
+    case = Case("clipped")
+    case.configs.append(clip_config(rng, 2, 16, [0, 1]))
+    case.configs.append(clip_config(rng, 4, 16, [1, 0, 2, 3]))
+    case.configs.append(clip_config(rng, 4, 16, [5, 6, 2, 3]))
+    case.configs.append(clip_config(rng, 4, 4, [1, 0, 2, 3]))
+    case.configs[2].weights[0] = 4096
+    plan = [
+        (descrambler_clip_antenna(rng, case.configs[0]), 0),
+        (realistic_antenna(rng, case.configs[0]), 0),
+        (derotator_clip_antenna(rng, case.configs[1]), 1),
+        (empty_residue_antenna(rng, case.configs[2]), 2),
+        (realistic_antenna(rng, case.configs[0]), 0),
+        (derotator_clip_antenna(rng, case.configs[1], True), 1),
+        (broken_antenna(rng, case.configs[1]), 1),
+    ]
+    for _ in range(SWEEP_ANTENNAS):
+        plan.append((derotator_clip_antenna(rng, case.configs[3], True), 3))
+    plan.append((broken_antenna(rng, case.configs[3]), 3))
+    plan.append((realistic_antenna(rng, case.configs[3]), 3))
+    for stimulus, index in plan:
+        case.antennas.append(antenna(stimulus, index))
+    return case
+
+
+# Where each antenna of case clipped is at full scale: descrambler, derotator
+CLIPPED_SOURCES = ([(True, False), (False, False), (False, True), (False, False), (False, False), (True, True),
+                    (False, False)] + [(True, True)] * SWEEP_ANTENNAS + [(False, False), (False, False)])
+
+
+CASES = [workload, quarter, idle, mixed, fullscale, narrow, axi, resets, backpressure, malformed, phase_wrap, clipped]
 
 
 def build(maker):
@@ -357,7 +469,7 @@ def tone_word(tone):
 
 
 def beat_word(beat):
-    flags = (int(beat.error) << 2) | (int(beat.first) << 1) | int(beat.last)
+    flags = (int(beat.clipped) << 3) | (int(beat.error) << 2) | (int(beat.first) << 1) | int(beat.last)
     return (flags << 80) | (model.wrap(beat.cfo, 16) << 64) | beat.data
 
 

@@ -2,7 +2,7 @@
 
 BENCH_BUILD := build/bench
 BENCH_TOP := focsani_tb
-BENCH_RUNS := workload quarter idle mixed fullscale narrow axi resets backpressure malformed phase_wrap early_commit
+BENCH_RUNS := workload quarter idle mixed clipped narrow axi resets backpressure malformed phase_wrap early_commit
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.904
 BENCH_THREADS ?= 4
@@ -110,7 +110,7 @@ UNIT_BUILD := build/unit
 UNIT_THREADS := 4
 UNIT_VERILATE = verilator --binary --timing -j $(UNIT_THREADS) -Wno-fatal -Wno-lint -Wno-style
 UNIT_PARTS := arith control storage ingress smoke
-UNIT_ARITH := tb_conjugate_multiply tb_zc_descrambler tb_cordic tb_phase_fitter tb_derotator
+UNIT_ARITH := tb_conjugate_multiply tb_conjugate_full_scale tb_zc_descrambler tb_cordic tb_phase_fitter tb_derotator
 UNIT_CASES = $(sort $(patsubst %/tones.hex,%,$(wildcard tests/cases/*/tones.hex)))
 UNIT_SMOKE_SOURCES = $(BENCH_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv tests/unit/focsani_smoke_tb.sv
 

@@ -220,7 +220,7 @@ module focsani_smoke_tb;
         if (latency > worst_latency) worst_latency = latency;
       end
 
-      if ({grid_error, grid_first, grid_last, grid_cfo, grid_data} !== expected) begin
+      if ({grid_error, grid_first, grid_last, grid_cfo, grid_data} !== expected[82:0]) begin
         if (errors < 10) begin
           $display("FAIL beat %0d: error %b first %b last %b cfo %04h data %016h, want error %b first %b last %b cfo %04h data %016h",
                    beats_compared, grid_error, grid_first, grid_last, grid_cfo, grid_data,
