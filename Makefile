@@ -16,9 +16,10 @@ SYNTH_NETLIST = $(FLOW_DIR)/synth/$(TOP).v
 FLOORPLAN_DB = $(FLOW_DIR)/floorplan/floorplan.odb
 PDN_DB = $(FLOW_DIR)/pdn/pdn.odb
 SCAN_DB = $(FLOW_DIR)/scan/scan.odb
-PLACED_DB = $(FLOW_DIR)/place/placed.odb
-PLACED_DEF = $(FLOW_DIR)/place/placed.def
-PLACED_NETLIST = $(FLOW_DIR)/place/placed.v
+GLOBAL_DB = $(FLOW_DIR)/place/global.odb
+PLACED_DB = $(FLOW_DIR)/spare/placed.odb
+PLACED_DEF = $(FLOW_DIR)/spare/placed.def
+PLACED_NETLIST = $(FLOW_DIR)/spare/placed.v
 TIMING = $(FLOW_DIR)/place/func.txt $(FLOW_DIR)/place/shift.txt
 CTS_DB = $(FLOW_DIR)/cts/cts.odb
 GROUTE_DB = $(FLOW_DIR)/groute/groute.odb
@@ -54,7 +55,7 @@ view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
 
-.PHONY: all ci bench-check synth floorplan pdn scan place cts groute decap route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
+.PHONY: all ci bench-check synth floorplan pdn scan place spare cts groute decap route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -75,7 +76,8 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 scan: $(SCAN_DB)
-place: $(PLACED_DB)
+place: $(GLOBAL_DB)
+spare: $(PLACED_DB)
 timing: $(TIMING)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)

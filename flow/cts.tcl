@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Setup, then hold at both corners
+# Setup, then hold at both corners, the spares held
+hold_spares
 tool_hook repair
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
@@ -99,6 +100,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+free_spares
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v

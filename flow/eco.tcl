@@ -42,15 +42,25 @@ proc route_changes {} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
+# Take out the fill cells, never the decaps, before cells move
+proc remove_fill {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 read_parasitics
 report_figures "routed"
+hold_spares
 
 # Balance aclk's tree against clk's on the extracted wires: a buffer at aclk's
 # root added or taken off a round, the changed nets routed again
 set lag [clock_lag]
 puts [format "clock balance: aclk %.1f ps ahead of clk on the extracted wires" $lag]
 for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr round} {
-  remove_fillers
+  remove_fill
   if {$lag > 0} {
     set nets [add_balance_buffer]
   } elseif {[llength [balance_buffers]] > 0} {
@@ -79,7 +89,7 @@ for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr rou
 set rounds 0
 while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_misses] > 0)} {
   incr rounds
-  remove_fillers
+  remove_fill
   global_route -start_incremental
   tool_hook repair
   repair_design
@@ -99,6 +109,10 @@ recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_
 report_figures "recovered"
 check_antennas
 
+# Decaps of the final layout against the specification's sizing
+lassign [decap_capacitance] count capacitance
+puts [format "decaps: %d cells, %.1f pF of the sized %.1f pF" $count [expr {$capacitance / 1000}] [expr {$decap_target_ff / 1000.0}]]
+free_spares
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def
 write_verilog [file rootname $::env(OUTPUT)].v

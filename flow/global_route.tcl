@@ -29,6 +29,7 @@ report_tns
 # then route the changed nets
 global_route -start_incremental
 balance_clocks $clock_balance_estimate_lag
+hold_spares
 tool_hook repair
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
@@ -55,4 +56,5 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
+free_spares
 write_db $::env(OUTPUT)

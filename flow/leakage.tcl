@@ -3,12 +3,13 @@
 # The kit draws each cell alike in every threshold flavour, so a swap moves no
 # pin and needs no routing. Cells that drive a clock net, clock gates and
 # lockups keep theirs, so that the trees keep their balance, and so do the
-# reset synchronizers, whose settling time a slower flop would shorten.
+# reset synchronizers, whose settling time a slower flop would shorten. Spare
+# cells keep the masters that the spare stage gave them.
 proc leakage_candidate {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {_75t_(L|SL)$} $master]} { return 0 }
   if {[regexp {^(ICG|DLL|DHL|TIE|FILLER|DECAP|TAPCELL)} $master]} { return 0 }
-  if {[regexp {^(clkbuf_|clkload|clock_balance_)|_sync\.} [$inst getName]]} { return 0 }
+  if {[regexp {^(clkbuf_|clkload|clock_balance_|spare_)|_sync\.} [$inst getName]]} { return 0 }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { return 0 }

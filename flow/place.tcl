@@ -1,4 +1,4 @@
-# Placement
+# Placement: global, chains, global for timing, repair
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_folder stitch.tcl]
@@ -89,25 +89,7 @@ repair_design
 # Repair every path within reach, though some end misses by far
 tool_hook repair
 repair_timing -setup -skip_pin_swap
-detailed_placement
-check_placement -verbose
 
-# Figures
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set used 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
-    incr cells
-  }
-}
-puts [format "placed: %d cells, utilization %.1f%%" $cells [expr {100 * $used / $core_area}]]
+# Spares and detailed placement follow in the spare stage (flow/spare.tcl)
 report_worst_slack -max
-report_tns
-
 write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
-write_verilog [file rootname $::env(OUTPUT)].v

@@ -60,6 +60,32 @@ set repair_dont_use {
   ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 }
 
+# Spare cells (specification, Spare cells): a group on a grid of about this
+# pitch, in um, over each area that holds logic (a channel narrower than the
+# least width holds none), its centre kept this far inside the core's edges,
+# off the pin rows; free sites sought this far from the centre, and the masters
+# of the logic within reach counted
+set spare_pitch 25.0
+set spare_channel_width 4.0
+set spare_edge_margin 4.0
+set spare_half_width 3.0
+set spare_search 8.0
+set spare_reach 15.0
+
+# Gates of a group, a name and a function each, in the netlist's most used
+# forms; then the flops, the clear flop's scan multiplexer, the clock gate and
+# the ties, which take the design's own masters
+set spare_gates {
+  inverter INV inverter INV inverter INV buffer BUF buffer BUF
+  nand NAND2 nand NAND2 nor NOR2 nor NOR2
+  andor AO21 andor AO32 orand OA21 orand OA22 xor XOR2 xnor XNOR2
+}
+set spare_fixed {
+  flop SDFHx1_ASAP7_75t_L flop SDFHx1_ASAP7_75t_L
+  clearflop DFFASRHQNx1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L
+  clockgate ICGx1_ASAP7_75t_L tiehigh TIEHIx1_ASAP7_75t_L tielow TIELOx1_ASAP7_75t_L
+}
+
 # Global routing: a quarter of each layer's capacity held back for detailed
 # routing, less on M6, whose power straps already take a share of it, and on
 # M4, the SRAM pins' layer, where the channels' wires leave the pin edges

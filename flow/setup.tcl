@@ -67,3 +67,53 @@ proc fail {message} {
   puts "FAIL: $message"
   exit 1
 }
+
+# Spare cells (flow/spare.tcl) stay as the spare stage placed them. Their gates
+# are dont_touch in the database; their flops stay free there, since the tree
+# builder stops on a dont_touch flop, so a stage that changes cells holds every
+# spare cell and net by name while it works and frees the flops and nets after
+proc hold_spares {} {
+  set ::held_spares {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::held_spares $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::held_spares $net
+    }
+  }
+  puts "spares: [llength $::held_spares] flops and nets held for the stage"
+}
+
+proc free_spares {} {
+  foreach object $::held_spares {
+    $object setDoNotTouch 0
+  }
+  set ::held_spares {}
+}
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# Capacitance of the decaps in the layout, in fF, by the specification's
+# figure for each cell
+proc decap_capacitance {} {
+  global decap_cells
+  array set cell_capacitance $decap_cells
+  set count 0
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[info exists cell_capacitance($name)]} {
+      incr count
+      set total [expr {$total + $cell_capacitance($name)}]
+    }
+  }
+  return [list $count $total]
+}

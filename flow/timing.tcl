@@ -11,10 +11,39 @@ tool_hook timing
 set mode $::env(MODE)
 set report [file rootname $::env(OUTPUT)]
 
-# Every endpoint timed
+# Every endpoint timed. The tied clock pins of spare cells (flow/spare.tcl)
+# are the only gaps left out: a pin of a spare instance on a spare tie net
+proc tied_spare_pin {name} {
+  if {![regexp {^(spare_[^/]+)/([^/]+)$} $name -> instance pin]} { return 0 }
+  set inst [[ord::get_db_block] findInst $instance]
+  if {$inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  return [regexp {^spare_[0-9]+_[0-9]+_(low|high)$} [[$iterm getNet] getName]]
+}
 with_output_to_variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
-if {[string trim $gaps] ne ""} {
-  puts $gaps
+set left_out 0
+set kept {}
+set heading ""
+set shown ""
+foreach line [split $gaps "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s+(\S+)\s*$} $line -> name] && $heading ne "" && [tied_spare_pin $name]} {
+    incr left_out
+  } elseif {[regexp {^\s+\S+\s*$} $line] && $heading ne ""} {
+    if {$shown ne $heading} {
+      lappend kept $heading
+      set shown $heading
+    }
+    lappend kept $line
+  } else {
+    set heading $line
+    if {![regexp {^Warning: There (is|are) [0-9]+ } $line]} { lappend kept $line }
+  }
+}
+puts "gaps: $left_out tied pins of spare cells left out"
+if {[llength $kept]} {
+  puts [join $kept "\n"]
   fail "$mode: constraints leave gaps"
 }
 
