@@ -60,10 +60,18 @@ $(SCAN_DB): $(FLOW_DIR)/scan/inputs.sha
 
 $(FLOW_DIR)/place/inputs.sha: $(SCAN_DB) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
-$(PLACED_DB): $(FLOW_DIR)/place/inputs.sha
+$(GLOBAL_DB): $(FLOW_DIR)/place/inputs.sha
 	@echo "placement"
 	@INPUT=$(SCAN_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
-	@grep -h "^placed:" $(@D)/place.log
+	@grep -h "^worst slack" $(@D)/place.log | tail -1
+
+# Spare cells in free sites, then detailed placement
+$(FLOW_DIR)/spare/inputs.sha: $(GLOBAL_DB) flow/spare.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(PLACED_DB): $(FLOW_DIR)/spare/inputs.sha
+	@echo "spare cells"
+	@INPUT=$(GLOBAL_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/spare.tcl > $(@D)/spare.log 2>&1 || { tail -20 $(@D)/spare.log; exit 1; }
+	@grep -h "^spares:\|^placed:" $(@D)/spare.log
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 # Clock tree, with hold repaired at both corners
@@ -108,7 +116,7 @@ $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	@echo "routed repair"
 	@INPUT=$(ROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -h "^parasitics:\|^routed:\|^round\|^eco:\|^leakage:\|^recovered:" $(@D)/eco.log
+	@grep -h "^parasitics:\|^routed:\|^round\|^eco:\|^leakage:\|^recovered:\|^decaps:" $(@D)/eco.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
