@@ -32,13 +32,11 @@ FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
-# EVENTS.CLIPPED, the ECO on the final database (eco/); its layout is release
-# 1.2, from which the hand-off views and the project's checks come
-include eco/eco.mk
-HANDOFF_DB = $(ECO_DB)
-HANDOFF_DEF = $(ECO_DEF)
-HANDOFF_NETLIST = $(ECO_NETLIST)
-HANDOFF_GDS = $(ECO_GDS)
+# The hand-off views and the project's checks come from the final layout
+HANDOFF_DB = $(FINAL_DB)
+HANDOFF_DEF = $(FINAL_DEF)
+HANDOFF_NETLIST = $(FINAL_NETLIST)
+HANDOFF_GDS = $(FINAL_GDS)
 
 # Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
 # corner (Liberty of func without the mode's name), the stem of a pattern rule
@@ -69,7 +67,6 @@ define input_hash
 endef
 
 include tools/tools.mk
-include tools/eco.mk
 -include tests/tests.mk
 
 synth: $(SYNTH_NETLIST)
@@ -127,22 +124,23 @@ check-floorplan: $(PLACED_DEF)
 	@DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check.log 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/place/check.log; exit $$status
 
-# Pictures of the placed and routed design: cells by unit, SRAMs and pins
+# Pictures of the placed and routed design: cells by unit, SRAMs, pins and
+# the spare groups
 PICTURE = QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/image.py
-images: $(FLOW_DIR)/place/placed.png
-$(FLOW_DIR)/place/image.sha: $(PLACED_DEF) flow/image.py FORCE
+images: $(FLOW_DIR)/spare/placed.png
+$(FLOW_DIR)/spare/image.sha: $(PLACED_DEF) flow/image.py FORCE
 	$(call input_hash,klayout)
-$(FLOW_DIR)/place/placed.png: $(FLOW_DIR)/place/image.sha
+$(FLOW_DIR)/spare/placed.png: $(FLOW_DIR)/spare/image.sha
 	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# The README's picture is release 1.2's layout, the ECO's cells marked
+# The README's picture is the final layout's
 layout-picture: doc/layout.png
-$(ECO_DIR)/final/image.sha: $(HANDOFF_DEF) $(ECO_DIR)/final/eco.txt flow/image.py FORCE
+$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.py FORCE
 	$(call input_hash,klayout)
-doc/layout.png: $(ECO_DIR)/final/image.sha
+doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@echo "picture: doc/layout.png"
-	@DEF=$(HANDOFF_DEF) MARKS=$(ECO_DIR)/final/eco.txt IMAGE=$@ $(PICTURE) > $(ECO_DIR)/final/image.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/final/image.log; exit 1; }
+	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
 # Sign-off of the final layout: every check of the sign-off command, then the
 # project's own checks, then the hand-off views read back against that run.
@@ -154,11 +152,11 @@ SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
 signoff: gds
-	@echo "sign-off of the frozen design: every check, in $(SIGNOFF_OUT)"
+	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
 	@status=0; \
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
 # The bench, then the flow through placement with its checks
@@ -166,7 +164,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check eco-function timing equivalence early check-floorplan
+ci: tools-check unit function-check timing equivalence early check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,8 +1,9 @@
 # Layout picture
 
 # doc/layout.png is generated: make layout-picture writes it from the final
-# DEF, and make images writes place/placed.png from the placed DEF. The script
-# runs in the KLayout application, whose Qt draws the text.
+# DEF, and make images writes spare/placed.png from the placed DEF, each with
+# the spare groups marked. The script runs in the KLayout application, whose Qt
+# draws the text.
 
 import collections
 import fnmatch
@@ -15,7 +16,6 @@ platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF"]
 image_file = os.environ["IMAGE"]
 width = int(os.environ.get("WIDTH", "1200"))
-marks_file = os.environ.get("MARKS")
 print(f"picture: {def_file} to {image_file}")
 
 # Stop with an error: the application exits 0 on sys.exit
@@ -166,7 +166,7 @@ if unknown:
     fail(f"no colour for {' '.join(unknown)}")
 sram_colour = "#505050"
 channel_colour = "#fbe3b4"
-eco_colour = "#ff00ff"
+spare_colour = "#ff00ff"
 
 # Build the layers from the bottom up
 layout = pya.Layout()
@@ -220,21 +220,20 @@ for unit, colour in colours.items():
     if unit in boxes:
         add_layer(boxes[unit].merged(), colour)
 
-# Mark the cells that an ECO added, as squares large enough to see
-marked = set()
-if marks_file:
-    with open(marks_file) as handle:
-        marked = {line.split()[1] for line in handle if line.startswith("added ")}
-    missing = [name for name in marked if name not in cells]
-    if missing:
-        fail(f"{len(missing)} marked cells are not in the layout, such as {missing[0]}")
+# Mark each spare group (spare_<column>_<row>_...) by the box round its cells
+spare_groups = collections.defaultdict(pya.DBox)
+for name, (master, x, y, orientation) in cells.items():
+    match = re.match(r"spare_(\d+_\d+)_", name)
+    if match:
+        spare_groups[match.group(1)] += placed_box(master, x, y, orientation)
+if spare_groups:
     squares = pya.Region()
-    for name in marked:
-        master, x, y, orientation = cells[name]
-        centre = placed_box(master, x, y, orientation).center()
-        squares.insert(to_box(pya.DBox(centre.x - 0.9, centre.y - 0.9, centre.x + 0.9, centre.y + 0.9)))
-    add_layer(squares.merged(), eco_colour, "#000000")
-    print(f"picture: {len(marked)} cells of the ECO marked")
+    for box in spare_groups.values():
+        centre = box.center()
+        half = max(box.width(), box.height(), 2.4) / 2
+        squares.insert(to_box(pya.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
+    add_layer(squares.merged(), spare_colour, "#000000")
+    print(f"picture: {len(spare_groups)} spare groups marked")
 
 # Draw the SRAMs, their pin edges and the die
 add_layer(pya.Region([to_box(body) for title, body, edge in srams]), sram_colour, "#000000")
@@ -316,8 +315,8 @@ for interface, box in extents.items():
 
 entries = [(unit, colour) for unit, colour in colours.items() if unit and unit in boxes]
 entries += [("clock tree, buffers", colours[""]), ("SRAM, pin edge", sram_colour), ("SRAM channel", channel_colour)]
-if marked:
-    entries.append(("cells of the ECO", eco_colour))
+if spare_groups:
+    entries.append(("spare cell group", spare_colour))
 columns = [entries[start:start + legend_rows] for start in range(0, len(entries), legend_rows)]
 swatch = 0.7 * row_pitch
 widths = [swatch * 1.5 + max(metrics.horizontalAdvance(unit) for unit, colour in column) for column in columns]
