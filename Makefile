@@ -67,6 +67,8 @@ define input_hash
 endef
 
 include tools/tools.mk
+include eco/eco.mk
+include tools/eco.mk
 -include tests/tests.mk
 
 synth: $(SYNTH_NETLIST)
@@ -118,11 +120,13 @@ early: $(PLACED_DEF)
 	@echo "early sign-off"
 	@signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED_DEF)
-	@echo "floorplan check"
-	@DEF=$(PLACED_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/place/check.log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(FLOW_DIR)/place/check.log; exit $$status
+# Floorplan and scan targets on the placed design, or on the layout that
+# FLOORPLAN_DEF names (make signoff gives the final layout)
+FLOORPLAN_DEF ?= $(PLACED_DEF)
+check-floorplan: $(FLOORPLAN_DEF)
+	@echo "floorplan check of $(FLOORPLAN_DEF)"
+	@DEF=$(FLOORPLAN_DEF) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(dir $(FLOORPLAN_DEF))check.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|floorplan check)' $(dir $(FLOORPLAN_DEF))check.log; exit $$status
 
 # Pictures of the placed and routed design: cells by unit, SRAMs, pins and
 # the spare groups
@@ -156,6 +160,7 @@ signoff: gds
 	@status=0; \
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
 	exit $$status
 
@@ -164,7 +169,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check timing equivalence early check-floorplan
+ci: tools-check unit function-check timing equivalence early check-floorplan eco-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
