@@ -8,7 +8,73 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(DEF)
+
+# Read the layout without its signal wires. A wire's shapes cannot be listed
+# from Tcl, so each routed path is counted by layer from the DEF's text and
+# left out of the copy that is read.
+proc route_layers {text} {
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|FIXED|COVER|NOSHIELD|NEW)\s+(\S+)} $text] {
+    dict incr ::wire_paths $layer
+  }
+}
+proc strip_routes {line} {
+  set kept ""
+  while {$line ne ""} {
+    if {$::in_route} {
+      if {[regexp -indices {[+;]} $line where]} {
+        set end [lindex $where 0]
+        route_layers [string range $line 0 [expr {$end - 1}]]
+        set line [string range $line $end end]
+        set ::in_route 0
+      } else {
+        route_layers $line
+        set line ""
+      }
+    } elseif {[regexp -indices {\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\M} $line where]} {
+      set start [lindex $where 0]
+      append kept [string range $line 0 [expr {$start - 1}]]
+      set line [string range $line [expr {$start + 1}] end]
+      set ::in_route 1
+    } else {
+      append kept $line
+      set line ""
+    }
+  }
+  return $kept
+}
+if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
+  puts "FAIL  no readable layout in DEF"
+  puts "floorplan check: 1 failed"
+  exit 1
+}
+set wire_paths {}
+set in_route 0
+set section before
+set source [open $::env(DEF) r]
+set copy [file tempfile copy_path /tmp/floorplan_check.def]
+while {[gets $source line] >= 0} {
+  if {$section eq "nets"} {
+    if {[regexp {^\s*END\s+NETS\M} $line]} {
+      set section after
+    } else {
+      set line [strip_routes $line]
+      if {[string trim $line] eq ""} continue
+    }
+  } elseif {$section eq "before" && [regexp {^\s*NETS\s+[0-9]+} $line]} {
+    set section nets
+  }
+  puts $copy $line
+}
+close $source
+close $copy
+if {$section ne "after"} {
+  file delete $copy_path
+  puts "FAIL  $::env(DEF) has no complete NETS section"
+  puts "floorplan check: 1 failed"
+  exit 1
+}
+read_def $copy_path
+file delete $copy_path
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -43,25 +109,47 @@ set core_margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [e
 judge [expr {[tcl::mathfunc::max {*}[lmap m $core_margins {expr {abs($m - $core_margin)}}]] < 0.001}] \
   "core margins $core_margins um, frozen at $core_margin um"
 
-# Utilization of the core by cells, taps and SRAMs
+# Utilization of the core by cells, taps and SRAMs, spares counted. The
+# target holds at placement, so a layout with fill, decaps or signal wires
+# only reports it.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
-set counts [dict create all 0 SLVT 0]
+set counts [dict create all 0 SLVT 0 spare 0 fill 0 decap 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match FILLER* $name]} {
+    dict incr counts fill
+    continue
+  }
+  if {[string match DECAP* $name]} {
+    dict incr counts decap
+    continue
+  }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+  if {![$master isBlock] && ![string match TAPCELL* $name]} {
     dict incr counts all
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    if {[string match *_ASAP7_75t_SL $name]} {
       dict incr counts SLVT
+    }
+    if {[string match spare_* [$inst getName]]} {
+      dict incr counts spare
     }
   }
 }
 set utilization [expr {100 * $used / $core_area}]
-judge [expr {abs($utilization - 100 * $utilization_target) <= 1.0}] \
-  [format "utilization %.1f%%, within a point of %.0f%%" $utilization [expr {100 * $utilization_target}]]
+set placed_only [expr {[dict get $counts fill] == 0 && [dict get $counts decap] == 0 && [dict size $wire_paths] == 0}]
+set utilization_text [format "utilization %.1f%% by cells, taps and SRAMs with %d spares" $utilization [dict get $counts spare]]
+if {$placed_only} {
+  judge [expr {abs($utilization - 100 * $utilization_target) <= 1.0}] \
+    [format "%s, within a point of %.0f%%" $utilization_text [expr {100 * $utilization_target}]]
+} else {
+  puts [format "floorplan check: %s, %d decaps and %d fill cells left out; judged at placement only" \
+    $utilization_text [dict get $counts decap] [dict get $counts fill]]
+}
 set slvt [expr {100.0 * [dict get $counts SLVT] / [dict get $counts all]}]
-judge [expr {$slvt <= 32.0}] [format "SLVT %.1f%% of %d cells, at most 32%%" $slvt [dict get $counts all]]
+judge [expr {$slvt <= 32.0}] [format "SLVT %.1f%% of %d cells with %d spares, fill and decaps left out" \
+  $slvt [dict get $counts all] [dict get $counts spare]]
 
 # SRAMs: one row against the north core edge, four facing pairs from west to east
 set srams {}
@@ -201,17 +289,23 @@ judge [expr {[llength $far] == 0}] "clocks and resets within 10 um of the south 
 judge [expr {[lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"}] \
   "signals and clocks route up to M7 ($signal_layers, clocks $clock_layers)"
 set wires_above 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-      incr wires_above
-    }
+set paths 0
+dict for {layer count} $wire_paths {
+  incr paths $count
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    judge 0 "$count signal wire paths on $layer, a layer the kit does not have"
+    continue
+  }
+  if {[$tech_layer getRoutingLevel] > 7} {
+    incr wires_above $count
   }
 }
-judge [expr {$wires_above == 0}] "$wires_above signal wire shapes above M7"
+if {$paths} {
+  judge [expr {$wires_above == 0}] "$wires_above of $paths signal wire paths above M7 ([lsort [dict keys $wire_paths]])"
+} else {
+  puts "floorplan check: no signal wires in this layout, wire layers not judged"
+}
 
 # Scan chains. Each scan input, lockup latch and output gate is traced back
 # through buffers and inverters to the register or port that feeds it; then each
@@ -314,6 +408,7 @@ foreach inst [$block getInsts] {
 
 set lengths {}
 set on_chains 0
+set chained {}
 set bad_links {}
 set synchronizers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -351,6 +446,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set domain $source
     set latched 0
+    dict set chained $current $chain
     incr length
     if {$length > 100000} break
   }
@@ -358,12 +454,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths $length
   incr on_chains $length
 }
-set scan_flops 0
+
+# Scan flops of the design: every scan twin and every flop behind a scan
+# multiplexer. Spare flops (spare_*) are left out of the chains on purpose and
+# counted apart, and none of them may be on a chain.
+set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* $name]} {
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend spare_flops $name
+    }
+  } elseif {[string match SDF* $master]} {
+    lappend scan_flops $name
+  } elseif {[string match scan_mux_* $name]} {
+    set flop [downstream [[$inst findITerm Y] getNet] D]
+    if {$flop ne "none"} {
+      lappend scan_flops $flop
+    }
   }
 }
+set scan_flops [lsort -unique $scan_flops]
+set off_chains [lmap name $scan_flops {if {[dict exists $chained $name]} continue; set name}]
+set spares_on_chains [lmap name $spare_flops {if {![dict exists $chained $name]} continue; set name}]
+set spare_twins [llength [lmap name $spare_flops {if {![string match SDF* [[[$block findInst $name] getMaster] getName]]} continue; set name}]]
 if {[llength $lengths]} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -371,7 +487,10 @@ if {[llength $lengths]} {
 }
 judge [expr {[llength $bad_links] == 0}] "every link a scan input, latches at clock changes [lrange $bad_links 0 3]"
 judge [expr {[llength $synchronizers] == 0}] "no synchronizer flop on a chain [lrange $synchronizers 0 3]"
-judge [expr {$on_chains >= $scan_flops}] "$on_chains registers on chains, $scan_flops scan flops"
+judge [expr {[llength $off_chains] == 0}] \
+  "$on_chains registers on chains, [llength $scan_flops] scan flops, [llength $off_chains] of them off the chains [lrange $off_chains 0 3]"
+judge [expr {[llength $spares_on_chains] == 0}] \
+  "[llength $spare_flops] spare flops set apart ($spare_twins scan, [expr {[llength $spare_flops] - $spare_twins}] with clear), [llength $spares_on_chains] of them on a chain [lrange $spares_on_chains 0 3]"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

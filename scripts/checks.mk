@@ -3,7 +3,7 @@
 # Inputs: the netlist, its chains and layout, and the layout with the clock
 # tree. SPEF names a parasitics file, or is "extract" for a routed layout, or
 # is empty for the placement estimate. For the placed design:
-#   make checks CHECK_NETLIST=$(FLOW_DIR)/place/placed.v CHECK_DEF=$(FLOW_DIR)/place/placed.def CHECK_SPEF=
+#   make checks CHECK_NETLIST=$(FLOW_DIR)/spare/placed.v CHECK_DEF=$(FLOW_DIR)/spare/placed.def CHECK_SPEF=
 #   CHECK_CLOCK_DEF=$(FLOW_DIR)/cts/cts.def CHECK_CLOCK_SPEF=
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
@@ -32,7 +32,7 @@ CHECK_BENCH = $(CHECK_SOURCE)/tb/focsani_tb.sv
 CHECK_CASES = +cases=$(CHECK_SOURCE)/tests/cases
 VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
 
-.PHONY: checks check-scan check-reset-x check-power check-clocks check-always
+.PHONY: checks check-scan check-reset-x check-power check-clocks check-spares check-always
 
 # Kit cell models from the slow Liberty files; the SRAM has its own model
 $(CHECK_MODELS): scripts/cell_models.py
@@ -162,9 +162,22 @@ check-clocks:
 	  [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
+# Spare groups against the placed logic of the layout: the farthest logic cell
+# from a group holding each function, and the groups and cells of each unit
+SPARE_DIR = $(CHECK_DIR)/spares
+
+check-spares:
+	@test -f $(CHECK_DEF) || { echo "spare map: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(SPARE_DIR)
+	@$(CHECK_PIN) $(PYTHON) scripts/spare_map.py --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	  --settings flow/settings.tcl > $(SPARE_DIR)/map.log 2>&1; status=$$?; \
+	cat $(SPARE_DIR)/map.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^spare map: FAIL' $(SPARE_DIR)/map.log; then echo "spare map: FAIL, the map did not finish"; fi; \
+	exit $$status
+
 # Every check, each to its end
 checks:
-	@failed=""; for check in check-scan check-reset-x check-power check-clocks; do \
+	@failed=""; for check in check-scan check-reset-x check-power check-clocks check-spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \

@@ -138,19 +138,27 @@ class Tracer:
         raise ValueError("%s: multiplexer %s has no input selected by scan_en" % (flop, name))
 
 
-# Scan flops: every scan twin, and every flop with a set or clear behind a multiplexer
-def flop_counts(tracer):
-    scan = 0
+# Scan flops: every scan twin, and every flop with a set or clear behind a
+# multiplexer. Spare flops (spare_*) stay off the chains and are counted apart.
+def is_spare_flop(name, master):
+    return name.startswith("spare_") and master.startswith(("SDF", "DFF"))
+
+
+def scan_flops_of(tracer):
+    scan = set()
+    spare = {}
     for name, (master, pins) in tracer.netlist.instances.items():
-        if master.startswith("SDF"):
-            scan += 1
+        if is_spare_flop(name, master):
+            spare[name] = master
+        elif master.startswith("SDF"):
+            scan.add(name)
         elif master.startswith("DFFASRHQN"):
             try:
                 tracer.mux_input(name, pins["D"])
-                scan += 1
+                scan.add(name)
             except ValueError:
                 pass
-    return scan
+    return scan, spare
 
 
 def listed_lengths(path):
@@ -183,6 +191,7 @@ def main():
     table = []
     order = []
     on_chains = 0
+    chained = set()
     for index in range(CHAINS):
         try:
             flops, latches, inverting = tracer.chain(index)
@@ -192,6 +201,7 @@ def main():
             table.append(0)
             continue
         on_chains += len(flops)
+        chained.update(flops)
         table.append(len(flops) | (int(inverting) << 15))
         order.append("chain %d: %s" % (index, " ".join(flops)))
         text = "chain %2d: %d flops, %d lockup latches, %s" % (
@@ -202,23 +212,38 @@ def main():
         else:
             print("pass  %s" % text)
 
-    scan_flops = flop_counts(tracer)
-    if on_chains != scan_flops:
-        print("FAIL  %d flops on chains, %d scan flops in the netlist" % (on_chains, scan_flops))
+    scan_flops, spare_flops = scan_flops_of(tracer)
+    off_chains = sorted(scan_flops - chained)
+    not_scan = sorted(chained - scan_flops - set(spare_flops))
+    if off_chains or not_scan:
+        print("FAIL  %d flops on chains, %d scan flops in the netlist, %d of them off the chains %s, %d others on chains %s" % (
+            on_chains, len(scan_flops), len(off_chains), " ".join(off_chains[:4]), len(not_scan), " ".join(not_scan[:4])))
         failures += 1
     else:
         print("pass  %d flops on chains, every scan flop of the netlist" % on_chains)
+    spares_on_chains = sorted(chained & set(spare_flops))
+    twins = sum(master.startswith("SDF") for master in spare_flops.values())
+    text = "%d spare flops set apart (%d scan, %d with clear), %d of them on a chain" % (
+        len(spare_flops), twins, len(spare_flops) - twins, len(spares_on_chains))
+    if spares_on_chains:
+        print("FAIL  %s %s" % (text, " ".join(spares_on_chains[:4])))
+        failures += 1
+    else:
+        print("pass  %s" % text)
 
     # Clock gates whose test enable is tied low pass no shift edge while closed
     gates = 0
     tied = 0
+    spare_gates = 0
     for name, (master, pins) in netlist.instances.items():
-        if master.startswith("ICG"):
+        if master.startswith("ICG") and name.startswith("spare_"):
+            spare_gates += 1
+        elif master.startswith("ICG"):
             gates += 1
             driver = netlist.driver(pins.get("SE", ""))
             if driver and netlist.instances[driver[0]][0].startswith("TIELO"):
                 tied += 1
-    print("note  %d of %d clock gates have their test enable tied low" % (tied, gates))
+    print("note  %d of %d clock gates have their test enable tied low, %d spare clock gates set apart" % (tied, gates, spare_gates))
 
     with open(arguments.table, "w") as handle:
         handle.write("".join("%04x\n" % entry for entry in table))
