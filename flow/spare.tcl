@@ -126,15 +126,15 @@ foreach inst [$block getInsts] {
 
 # Nearest free site run of a width to a point, in the rows within reach
 proc free_place {cx cy width} {
-  global spans row_list spare_search dbu core_left core_right spare_edge_margin
+  global spans row_list spare_search dbu core_left core_right spare_edge_margin first_row row_height
   set reach [expr {round($spare_search * $dbu)}]
   set edge_left [expr {round(($core_left + $spare_edge_margin) * $dbu)}]
   set edge_right [expr {round(($core_right - $spare_edge_margin) * $dbu)}]
   set best ""
   set best_cost 1e30
-  set index 0
   foreach row $row_list {
     lassign $row y0 y1 x0 x1 orient site
+    set index [expr {($y0 - $first_row) / $row_height}]
     set dy [expr {($y0 + $y1) / 2 - $cy}]
     if {abs($dy) <= $reach} {
       set taken [lsort -integer -index 0 [expr {[info exists spans($index)] ? $spans($index) : {}}]]
@@ -163,7 +163,6 @@ proc free_place {cx cy width} {
         set from [expr {max($from, $end)}]
       }
     }
-    incr index
   }
   return $best
 }
@@ -171,7 +170,7 @@ proc free_place {cx cy width} {
 # Masters by function: across the design, and around each group
 set everywhere {}
 set cells_by_tile {}
-set tile [expr {round($spare_search * $dbu)}]
+set tile [expr {round($spare_reach * $dbu)}]
 set logic_cells 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -223,6 +222,7 @@ set file [open $report.txt w]
 puts $file [format "%-10s %-8s %8s %8s %s" group area x_um y_um masters]
 set totals {}
 set spare_cells 0
+set spare_places {}
 set spare_area 0.0
 set farthest 0.0
 foreach group $groups {
@@ -271,6 +271,7 @@ foreach group $groups {
     if {$region_group ne ""} { $region_group addInst $inst }
     lappend spans($index) [list $px [expr {$px + [$master getWidth]}]]
     dict set made $function$n $inst
+    lappend spare_places $inst $px $py
     dict incr totals $master_name
     incr spare_cells
     set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -313,9 +314,16 @@ close $mix
 puts [format "spares: %d groups, %d cells, %.1f um2, %.1f%% of %d placed cells; farthest cell %.1f um from its grid point" \
   [llength $groups] $spare_cells $spare_area [expr {100.0 * $spare_cells / $logic_cells}] $logic_cells $farthest]
 
-# Legal sites for every cell
+# Legal sites for every cell; the spares should stay where they were put
 detailed_placement
 check_placement -verbose
+set moved 0.0
+foreach {inst px py} $spare_places {
+  set location [$inst getLocation]
+  set moved [expr {max($moved, abs([lindex $location 0] - $px) / double($dbu) + abs([lindex $location 1] - $py) / double($dbu))}]
+}
+puts [format "spares: largest move in detailed placement %.2f um" $moved]
+if {$moved > $spare_search} { fail "spares: detailed placement moved a spare cell $moved um" }
 
 # Figures, the spares counted
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
