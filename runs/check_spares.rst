@@ -169,3 +169,27 @@ The shift simulation of the final netlist was not run.
 The same spare flop put on chain 15 of a copy of the placed netlist made the
 trace fail with ``chain 15: 647 flops ... stitching reported 646`` and
 ``1 of them on a chain spare_0_0_flop0``.
+
+Spare masters kept to the end
+-----------------------------
+
+The spare map also compares each spare's master in the layout with the one
+that the spare stage placed (build/flow/spare/placed.def), for review row S1.
+On the final layout of the second flow run (spare masters counted over the
+whole 15 um reach):
+
+.. code-block:: text
+
+   spare map: 1078 of 1078 spare masters as the spare stage placed them
+   spare map: PASS, every logic cell within 20.0 um of a group holding each function, in build/flow/final/final.def
+
+On a copy of that DEF with ``spare_0_0_inverter0`` given the SLVT master:
+
+.. code-block:: text
+
+   spare map: 1077 of 1078 spare masters as the spare stage placed them
+   FAIL  spare_0_0_inverter0 is INVx1_ASAP7_75t_SL in the layout, INVx1_ASAP7_75t_R in build/flow/spare/placed.def
+   spare map: FAIL, 1 faults in /var/cache/focsani/plant/swapped.def
+
+The first-run figures above came from the layout before the reach fix; the
+release record gives the final layout's.

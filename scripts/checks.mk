@@ -163,14 +163,16 @@ check-clocks:
 	done; exit $$status
 
 # Spare groups against the placed logic of the layout: the farthest logic cell
-# from a group holding each function, and the groups and cells of each unit
+# from a group holding each function, the groups and cells of each unit, and
+# each spare's master against the spare stage's
 SPARE_DIR = $(CHECK_DIR)/spares
+CHECK_SPARE_PLACED ?= $(FLOW_DIR)/spare/placed.def
 
 check-spares:
 	@test -f $(CHECK_DEF) || { echo "spare map: FAIL, no layout $(CHECK_DEF)"; exit 1; }
 	@mkdir -p $(SPARE_DIR)
 	@$(CHECK_PIN) $(PYTHON) scripts/spare_map.py --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef \
-	  --settings flow/settings.tcl > $(SPARE_DIR)/map.log 2>&1; status=$$?; \
+	  --settings flow/settings.tcl --placed $(CHECK_SPARE_PLACED) > $(SPARE_DIR)/map.log 2>&1; status=$$?; \
 	cat $(SPARE_DIR)/map.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^spare map: FAIL' $(SPARE_DIR)/map.log; then echo "spare map: FAIL, the map did not finish"; fi; \
 	exit $$status

@@ -225,6 +225,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--settings", required=True, help="flow settings with the group's mix")
+    parser.add_argument("--placed", help="the spare stage's DEF, whose spare masters the layout must keep")
     arguments = parser.parse_args()
 
     print("spare map: reading %s" % arguments.layout)
@@ -237,6 +238,9 @@ def main():
             raise Unreadable("no spare cells")
         if not logic:
             raise Unreadable("no logic cells")
+        placed = None
+        if arguments.placed:
+            placed = Layout(arguments.placed, masters)
     except (OSError, ValueError, Unreadable) as error:
         print("spare map: FAIL, %s" % error)
         return 1
@@ -255,6 +259,17 @@ def main():
     print("spare map: units from names, ports and nets; %d cells reached no unit and count as other" % unreached)
 
     failures = []
+
+    # Masters that the spare stage gave each spare, kept to the end
+    if placed is not None:
+        placed_spares = {name: value[0] for name, value in placed.cells.items() if name.startswith("spare_")}
+        changed = sorted(name for name in set(placed_spares) | set(spares)
+                         if placed_spares.get(name) != layout.cells.get(name, (None,))[0])
+        for name in changed:
+            failures.append("%s is %s in the layout, %s in %s" % (
+                name, layout.cells.get(name, ("missing",))[0], placed_spares.get(name, "missing"), arguments.placed))
+        print("spare map: %d of %d spare masters as the spare stage placed them" % (
+            len(placed_spares) - len(changed), len(placed_spares)))
 
     # Groups missing part of the mix
     for group in sorted(groups):
