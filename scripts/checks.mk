@@ -164,7 +164,7 @@ check-clocks:
 
 # Spare groups against the placed logic of the layout: the farthest logic cell
 # from a group holding each function, the groups and cells of each unit, and
-# each spare's master against the spare stage's
+# each spare's master against the spare stage's; then the spares' leakage at SS
 SPARE_DIR = $(CHECK_DIR)/spares
 CHECK_SPARE_PLACED ?= $(FLOW_DIR)/spare/placed.def
 
@@ -175,6 +175,8 @@ check-spares:
 	  --settings flow/settings.tcl --placed $(CHECK_SPARE_PLACED) > $(SPARE_DIR)/map.log 2>&1; status=$$?; \
 	cat $(SPARE_DIR)/map.log; \
 	if [ $$status -ne 0 ] && ! grep -q '^spare map: FAIL' $(SPARE_DIR)/map.log; then echo "spare map: FAIL, the map did not finish"; fi; \
+	NETLIST=$(CHECK_NETLIST) $(CHECK_PIN) sta -no_init -exit scripts/spare_leakage.tcl > $(SPARE_DIR)/leakage.log 2>&1 \
+	  && grep '^spare leakage:' $(SPARE_DIR)/leakage.log || { grep '^FAIL' $(SPARE_DIR)/leakage.log || tail -3 $(SPARE_DIR)/leakage.log; status=1; }; \
 	exit $$status
 
 # Every check, each to its end
