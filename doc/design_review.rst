@@ -13,7 +13,8 @@ Rows R24 to R28 come from the review of the ECO ``EVENTS.CLIPPED`` against
 the requirements before it was planned in detail, and row R29 from a review
 that was given only the requirements and the change's RTL.
 Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``); run
-``clipped`` is in the ECO's patched bench.
+``clipped`` came with the ECO's patched bench and is in the bench itself from
+release 2.0 on.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +287,165 @@ Bench runs are those of ``tb/focsani_tb.sv`` (``+test=NAME``); run
      - Sign-off ``equiv`` against the synthesized copy and ``rtl`` against
        its RTL, and ``gatesim`` of the patched bench on the ECO's netlist
        (eco_clip)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 puts release 1.2's change into the sources and lays the block
+out again on the same floorplan with spare cells for metal-only changes.
+Rows S1 to S5 come from a review of it that was given the requirements, the
+plan and the design as it landed.
+Each fault was shown with a worked case, and the plan was corrected for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Leakage recovery takes every LVT or SLVT cell that is not a clock,
+       tie, fill or decap cell. A spare gate times no path, so its slack
+       reads infinite and it passes every threshold. Swapping the master of
+       a dont_touch spare stops the routed repair with no final database,
+       and the spare flops would take a flavour that the repair never uses.
+     - high
+     - Every stage that changes cells (the repair after the clock tree and
+       after global routing, the routed repair, leakage recovery) holds the
+       ``spare_*`` cells and nets by name while it works, and leakage
+       recovery skips them.
+     - The full flow to the routed database with the spares in, and the
+       spares' masters in its final netlist equal to those that the spare
+       stage placed
+   * - S2
+     - The timing step fails on any unconstrained endpoint or unclocked
+       register. The spare flops' clock pins are tied low, 147 of them at
+       the first placement, so both modes' reports fail, and CI with them.
+     - high
+     - The gap check leaves out only pins of spare cells on their group's
+       tie nets, prints how many, and fails on every other gap.
+     - The timing step in both modes on the placed design with the spares
+       (147 tied pins left out, no other gap). On a copy of it with one flop
+       planted that is not a spare, its clock on a spare's tie net, it
+       printed ``gaps: 147 tied pins of spare cells left out``, kept the one
+       other unclocked pin (``planted_flop/CLK``) and stopped with ``FAIL:
+       func: constraints leave gaps``
+   * - S3
+     - Spare scan flops meet the chain stitching and the scan checks.
+       Stitched in, a spare's clock traces to a tie cell, an unknown domain,
+       and the lockup latch is clocked by the tie net, so its chain cannot
+       shift. Added after stitching, 98 scan flops more than the chains hold
+       fail the floorplan check, and the chain trace the same way.
+     - high
+     - The spare stage runs after the chains are stitched and the
+       timing-driven global placement is done. The floorplan check and the
+       chain trace count spare flops apart and fail on any spare on a chain.
+       (Run on the first placement with the spares, the chain trace of
+       release 1.2 failed as this row says, 10,334 flops on chains against
+       10,432 scan flops; its floorplan check passed, because it compared
+       the counts with at least, not the names. Both now compare names.)
+     - Scan shift through all 16 chains, and the floorplan check on the
+       final layout with the spare count reported
+   * - S4
+     - The routed repair's rounds took out fill with a call that also
+       removes the decaps, and refilled with fill cells alone. A new
+       placement and tree can need a round (clock means more than the
+       balance limit apart, or a miss after routing), which would leave
+       none of the 139 pF, and nothing reported it.
+     - medium
+     - The rounds take out only fill cells, and the routed repair prints
+       the final layout's decap count and capacitance against the sized
+       139 pF.
+     - The decap total of the final layout in release 2.0's record
+   * - S5
+     - A metal-only change on the saved database edits a spare gate that is
+       dont_touch, and the database refuses its first connect or
+       disconnect.
+     - low
+     - The metal-only procedure clears dont_touch on exactly the spares that
+       it takes, and sets it again on the gates among them when it gives
+       them back. The flops stay free.
+     - The specification's metal-only procedure (Spare cells and metal-only
+       changes), and the first metal-only change. No change has used the
+       spares yet; ``make eco-test`` runs the procedure on the placed
+       database, with a spare gate taken, wired and given back
+       (check_spares)
+
+Review of the change against the requirements
+---------------------------------------------
+
+One reader, given only the requirements and the change (the plan of release
+2.0 and its flow scripts as they stood before the first layout), reviewed it
+once. Rows P1 to P6 are its findings, each with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The placement script now ends after global placement and repair and
+       writes only its database, so the checks that read the placed
+       netlist and DEF (equivalence, early sign-off, floorplan check) would
+       find no file, or an older one, and the 53% target could not be
+       judged with the spares.
+     - high
+     - The spare stage writes the placed database, DEF and netlist, and
+       every check of the placed design reads those; ``make ci`` runs
+       through the spare stage.
+     - ``make ci`` from a clean checkout: equivalence, early sign-off and
+       the floorplan check on build/flow/spare/placed.*
+   * - P2
+     - The spare stage filed occupied spans by row height but looked them
+       up by position in the row list. With rows split at the SRAMs, the
+       channel groups would see every site free and land on the channel
+       registers.
+     - medium
+     - Rows are looked up by height in both places; the stage prints how
+       far detailed placement moved a spare and fails past the 8 um search.
+       (The floorplan has one row a height, so the first run was not
+       affected.)
+     - The spare stage's log: the largest move of a spare in detailed
+       placement (0.59 um)
+   * - P3
+     - 147 flops with their clocks tied low, behind no clock gate, and spare
+       gates of any flavour could push the gated-flop share under 90% or
+       the SLVT share over 32%.
+     - medium
+     - The figures count the spares and say so; spare gates take the
+       flavour of the logic around them.
+     - Sign-off's gating and SLVT figures on release 2.0's layout, in its
+       record
+   * - P4
+     - Release 1.2's ECO (patch, script, configuration, frozen table) would
+       apply a patch already in the sources and add its cells a second
+       time.
+     - medium
+     - The ECO's patch, script, configuration and rules leave the build;
+       its record stays in eco_clip and release 1.2's commit.
+     - ``make signoff`` from a clean checkout
+   * - P5
+     - The requirements say that every cell serves the function; 1,078 spare
+       cells serve none, and the final netlist holds 196 state cells that
+       the RTL has not.
+     - medium
+     - The requirements' sentence governs the RTL, which has no spare
+       logic; the spares are layout cells for later metal-only fixes, as
+       the specification's plan for release 2.0 asks, and they drive
+       nothing.
+     - Sign-off's ``equiv`` and ``rtl`` checks on the final netlist with the
+       spares
+   * - P6
+     - Each group's tie low drives 48 pins and the repair holds the tie nets,
+       so a fanout limit under 48 would be a miss that no stage may mend.
+     - low
+     - Neither the kit's Liberty nor the constraints limit fanout; sign-off
+       notes the same.
+     - Sign-off's ``electrical`` check on release 2.0's layout

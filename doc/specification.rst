@@ -9,7 +9,7 @@ and sends the full-band grid to the delay transform in tone order.
 The block is one flat ASAP7 macro named ``focsani``, clocked at 1.10592 GHz.
 
 This document is the plan of the block: its function, arithmetic, storage,
-clocking, resets, floorplan and the budgets derived from them.
+clocking, resets, floorplan, spare cells and the budgets derived from them.
 What is seen at the ports and registers is specified in the interface
 document (doc/interface.rst), and the internal units in the
 microarchitecture document (doc/microarchitecture.rst).
@@ -538,6 +538,9 @@ The flow places the decaps after global routing and before detailed routing
 (decaps placed after routing can come too close to the wires), in the free
 sites nearest the largest drop of the grid under the cells' power, which is
 where switching is densest.
+The routed repair's rounds take out and put back only fill cells, never
+decaps, and the flow prints the final layout's decap count and capacitance
+against the 139 pF.
 The kit's LVT decaps give, from small-signal runs of their transistor
 netlists at SS and 0.63 V, 4.76 fF (``DECAPx10``), 2.89 fF (``DECAPx6``) and
 1.95 fF (``DECAPx4``), about 15 fF/um2; their leakage at SS is 43 pA per
@@ -568,8 +571,8 @@ Die                                    277.56 x        the core with a 2.16 um m
 =====================================  ==============  ===========================================
 
 The floorplan check fails where the die or the core margins differ from
-these, or where placed utilization (cells, taps and SRAMs over the core) is
-more than a point from 53%.
+these, or where placed utilization (cells, taps and SRAMs over the core,
+spare cells included) is more than a point from 53%.
 The eight SRAMs (16.72 x 84 um, pins on one long edge) stand in one row
 against the north edge of the core, in four facing pairs.
 Pair i holds SRAM i of bank 0, mirrored, and SRAM i of bank 1, with a
@@ -593,13 +596,302 @@ pitch a rail, staggered).
 The SRAM clock pins are tapped earlier than their channel registers by about
 50 ps, the SRAMs' input hold time, so that hold needs few buffers.
 
+Spare cells and metal-only changes
+----------------------------------
+
+A fix found after the masks are made needs a new mask set if it adds cells.
+If it can be built from cells that are already on the die, it costs only the
+metal and via masks.
+So from release 2.0 on the block carries spare cells, small groups of gates
+and flops spread over the logic and connected to nothing but their own ties.
+A later change wires them into the design on the router's layers alone.
+
+The spare stage runs after the scan chains are stitched and the
+timing-driven global placement is done, and before detailed placement, which
+it runs itself.
+It comes after the chains so that no spare flop is stitched into one, and
+after the timing-driven placement so that each group can take the masters of
+the placed logic around it.
+
+Grid and groups
+~~~~~~~~~~~~~~~
+
+The groups stand on a grid of about 25 um over every area that holds logic,
+with the SRAMs and their 2 um halos left out:
+
+==========================  =============  ==============  ======
+Area                        Grid squares   Square          Groups
+==========================  =============  ==============  ======
+Band south of the SRAMs     11 x 2         24.8 x 24.2 um  22
+Areas beside the SRAMs      1 x 3 in each  about 28 um     27
+                                           high
+==========================  =============  ==============  ======
+
+Each area is cut into equal squares as near 25 um as it allows, and a group's
+centre is the middle of its square.
+An area narrower than 4 um holds no group.
+A centre stays at least 7 um inside the core's edges (a 4 um margin and half
+a group's width), and no spare is placed within 4 um of the west or east
+core edge, so the groups keep off the rows where the pins' nets enter.
+A group's cells take the free sites nearest its centre, in rows within 8 um
+of it, widest first, so that the flops sit nearest the centre.
+In release 2.0 the farthest spare cell that the stage placed was 6.6 um
+from its group's centre, and detailed placement then moved no spare more
+than 0.6 um (release_2_0).
+
+Every group holds 22 cells in the same functions, those that the netlist uses
+most:
+
+======================  =======  =================================  ===========  ===========
+Function                A group  Master                             Synthesized  Placed
+======================  =======  =================================  ===========  ===========
+Inverter                3        most used within 15 um             7,908        10,488
+Buffer                  2        most used within 15 um             101          2,053
+NAND2                   2        most used within 15 um             951          951
+NOR2                    2        most used within 15 um             397          397
+AO21                    1        most used within 15 um             1,033        1,033
+AO32                    1        most used within 15 um             4,277        4,277
+OA21                    1        most used within 15 um             440          440
+OA22                    1        most used within 15 um             1,810        1,810
+XOR2                    1        most used within 15 um             547          547
+XNOR2                   1        most used within 15 um             421          421
+Scan flop               2        ``SDFHx1``, LVT, the scan form     9,578        9,574
+                                 of ``DFFHQNx1``                    (DFFHQN)     (SDFH)
+Set and clear flop      1        ``DFFASRHQNx1``, LVT               762          762
+Its scan multiplexer    1        ``AO22x1``, LVT, as the scan       65           825
+                                 stage gives it                     (AO22)       (AO22)
+Clock gate              1        ``ICGx1``, LVT                     1,022        1,022
+Tie high, tie low       1 + 1    ``TIEHIx1``, ``TIELOx1``, LVT      1 and 1      120 and 2
+======================  =======  =================================  ===========  ===========
+
+The counts are the cells of each function in release 2.0's synthesized
+netlist (43,479 cells and 8 SRAMs) and in its placed netlist, spares left
+out, at release 2.0's placement (48,799 cells besides taps and ties).
+A spare gate takes the master, drive strength and threshold flavour
+included, that the placed logic within 15 um of its group's centre uses most
+for that function, among the masters that the repair may use.
+Where no such cell is in reach it takes the design's most used one.
+The flops, the multiplexer, the clock gate and the ties take the design's own
+masters.
+
+Inverters are the commonest cell, and AO32 and OA22 the commonest two-level
+gates.
+A NAND2 or NOR2 with a spare inverter gives an AND2 or OR2 (1,380 and 1,375
+in the netlist), an AO32 with one input tied high gives an AO22, and XOR2 and
+XNOR2 give an adder's sum, so that the functions that a group lacks, such as
+the full adders (2,361) and the OA331 and OA332 gates (2,004 and 1,894), are
+built from two or three spares.
+Buffers are few in the synthesized netlist, but the repair adds them, and a
+change that reaches 20 um needs them as repeaters.
+The netlist has about 12 plain flops for every flop with set and clear, and
+one clock gate for every ten flops, so a group has two scan flops, one flop
+with set and clear and one clock gate.
+
+The 49 groups hold 1,078 cells and 148.1 um2, 2.2% of the placed cells, and
+utilization at placement is 53.5% with them (release_2_0).
+
+Names, ties and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_<column>_<row>_<function><n>``, where column and
+row number the 25 um square of the die, counted from its south-west corner,
+that holds the group's centre, and n counts the group's cells of that
+function from 0.
+A second centre in the same square would take the next free row number.
+The functions are ``inverter``, ``buffer``, ``nand``, ``nor``, ``andor``,
+``orand``, ``xor``, ``xnor``, ``flop``, ``clearflop``, ``mux``,
+``clockgate``, ``tiehigh`` and ``tielow`` (for example
+``spare_4_1_nand1`` or ``spare_0_2_clearflop0``).
+Each group has its own tie nets, ``spare_<column>_<row>_high`` and
+``spare_<column>_<row>_low``, so that no tie net leaves its group:
+
+==========================  ============================================
+Pin                         Connection
+==========================  ============================================
+``SETN``, ``RESETN``        The group's tie high net
+Clock pins                  The group's tie low net, on the flops and
+                            the clock gate alike
+Every other input           The group's tie low net
+The multiplexer's output    The clear flop's ``D``, on net
+                            ``spare_<column>_<row>_mux``
+Every other output          Open
+==========================  ============================================
+
+With their clock pins low, the spare flops and clock gates are no sinks of a
+clock tree and toggle nothing, and with every input constant no spare
+switches.
+The spare flops are on no scan chain.
+The floorplan check and the chain trace count them apart from the scan flops
+on the chains, and fail if any of them is on a chain.
+The flow's timing step fails on any unconstrained endpoint or unclocked
+register, except the pins of spare cells on their group's tie nets.
+It prints how many it left out (147 in both modes in release 2.0, the clock
+pins of the three flops of each group).
+
+Spare gates, with the multiplexers, clock gates and ties, are dont_touch in
+the database, so no repair, sizing or buffering reaches them.
+Spare flops stay free in the database, because the clock tree builder stops
+on a dont_touch flop.
+Every later stage that changes cells (the repair after the clock tree and
+after global routing, the routed repair and leakage recovery) sets dont_touch
+on every ``spare_*`` cell and net while it works and frees the flops and
+nets again afterwards, and leakage recovery skips ``spare_*`` cells by name.
+So the spares in the final netlist have the masters that the spare stage
+gave them.
+
+The cell, utilization, gated-flop, SLVT and power figures of release 2.0 on
+count the spares.
+The 147 spare flops count among the flops that are not behind a clock gate,
+since their clock pins are on a tie.
+In release 2.0, 11 of the 1,078 spares are SLVT, 642 RVT and 425 LVT
+(release_2_0).
+The spares add leakage and no switching power: 8.40 uW at SS on the final
+layout, 2.8% of the standard cells' leakage and 0.1% of their full-load
+power (``make checks``, release_2_0).
+
+Changes the spares serve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares serve a change of about 30 gates and 4 flops inside one unit,
+each gate within 20 um of a group that holds its function.
+Two neighbouring groups hold 30 gates and 6 flops.
+A gate farther from its logic than that adds a wire whose delay and load
+the logic's timing was not built for.
+The spare map check measures, on the final layout, the farthest logic cell
+from a group that holds each function, and the groups within reach of each
+unit.
+On release 2.0's final layout every group holds the whole mix, and the
+farthest logic cell lies 17.36 um from the nearest group for every function,
+inside the 20 um reach; every unit with logic has a group within 20 um of
+its cells (release_2_0, check_spares).
+
+Layers
+~~~~~~
+
+A metal-only change alters only the signal wiring:
+
+==============  ==============================================  =================
+Layers          What they hold                                  Metal-only change
+==============  ==============================================  =================
+Base layers     Wells, fins, gates, implants (the threshold     Unchanged
+                flavours), local interconnect and the cells'
+                own M1, so every cell, tap, fill cell, decap
+                and SRAM with its master, place and
+                orientation
+M1 to M7        The router's signal wires and the vias          May change
+                between them (on M1 only its pin access)
+Power grid      M1 and M2 rails, M5 to M9 straps and their      Unchanged
+                vias
+==============  ==============================================  =================
+
+You can confirm this from the start and final DEF: their components
+(instances, masters, places and orientations) are equal, and only the
+routing of the changed nets differs.
+
+Procedure
+~~~~~~~~~
+
+A metal-only change is an ECO on release 2.0's routed database (RTL freeze).
+Its RTL, model, bench and case changes are a patch that make applies to a
+copy, and the copy's synthesized netlist is the change's reference.
+The script of the change maps each new gate of the reference onto a spare of
+its function near its logic, or onto two or three spares, and each new flop
+onto a spare flop (the clear flop for a register with an asynchronous set or
+clear).
+It then runs the metal-only procedure (eco/metal_only.tcl) on the routed
+database:
+
+#. It starts incremental global routing before any edit, so that the router
+   sees every edit.
+#. It takes the spares by name and clears dont_touch on exactly those.
+   The database refuses to connect or disconnect a pin of a dont_touch
+   instance.
+   Only spare gates and flops can be taken, never the ties.
+#. It frees each input that the function uses from its group's tie and
+   connects it to its new net.
+   An input that is not on its group's tie net is refused, so an input that
+   an earlier change used is never taken again.
+   An input that the function needs at 1, such as the third input of an
+   AO32 used as an AO22, moves to the group's tie high net, and an input
+   that the function does not use stays tied.
+   A used clear flop's ``RESETN`` or ``SETN`` moves the same way from the
+   tie high net to its reset, and its group's multiplexer is taken with it,
+   ``B2`` on the data and ``B1`` on the tie high net, so that it passes the
+   data while ``A1`` and ``A2`` stay tied low.
+#. It connects each spare's open output to its net, and refuses a net that
+   already has a driver.
+   A net that gets a new driver is first taken off its old driver, and
+   logic left without a load stays placed with its inputs connected, so
+   that no input floats.
+#. It puts each used spare flop or clock gate on its clock leaf.
+   The spare's clock pin leaves the tie for the clock net of the nearest
+   flop whose tree starts at the same clock port and passes no clock gate,
+   or passes the clock gate that the change names.
+   A gate is named, never found, because a gated leaf clocks the spare only
+   while that gate is enabled.
+   A used spare clock gate takes its enable from the new logic and its test
+   enable from ``scan_en``, as the design's gates do, and drives the clock
+   pins of the flops that it gates.
+#. It leaves each used spare flop off the scan chains, with ``SE`` and
+   ``SI`` on their tie, and prints the reason that the change gives.
+   Joining a chain would change the chain order, the chain lengths and the
+   chain list that the scan checks read, and the procedure does not offer
+   it.
+#. It gives the spares back.
+   Dont_touch is set again on exactly the gates it took, and the flops stay
+   free as before.
+   It stops if a used flop or clock gate drives a net while its clock pin
+   is still tied, or if a used flop has no scan reason.
+#. It takes the wires off every net that it changed (the tie nets included),
+   then routes them again, globally and in detail, on M2 to M7 with pin
+   access on M1, with every other wire kept.
+   Cells, fill and decaps stay in place.
+   An antenna is mended with metal jumpers only, since a diode would be a
+   new cell.
+   It prints the router's violation count and the antenna nets left, and
+   stops if a changed net with two or more pins is left without wires or
+   the router's report cannot be read.
+
+The change is then extracted and timed in both modes at SS and FF, and has
+its own sign-off configuration with the locked limits.
+Its ``[frozen]`` table starts from release 2.0's routed database, with no
+cell added, removed, moved or resized, and names the used spares and the new
+clock sinks as exceptions with their reasons.
+Its netlist is proven equal to the patched copy's RTL, so that the RTL stays
+equal to the netlist.
+The spares that stay unused are outside every logic cone, since their
+outputs are open.
+
+A metal-only change cannot do the following:
+
+* Use more flops near its logic than the groups there hold, three a group
+  and one of them with set and clear, so a 16-bit register takes the flops
+  of six groups spread over 50 um or more.
+* Reach logic that no group holding the function covers within 20 um.
+* Add an SRAM access, word or width, since the eight SRAMs and their ports
+  are fixed and every port is used.
+* Add a clock domain, since a spare clock gate gates a leaf of ``clk`` or
+  ``aclk`` and a new clock would need its own tree, balance and crossing
+  analysis.
+* Add or move a port, since the pins are part of the hand-off LEF.
+* Meet timing that the spares' drives cannot meet.
+  No cell is resized, given another threshold flavour or buffered except by
+  spare buffers, and an antenna is mended only by metal jumpers.
+* Put a used flop on a scan chain, which the procedure does not offer.
+  The chains hold 645 and 646 registers (release 2.0), and
+  a change that rewired one would also have to rewrite the chain list and
+  keep every length within two of the others.
+
+Such a change is made as an ECO with new cells in the base layers, as
+release 1.2 was, or on a new base.
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 76093bf.
-Since then rtl/ has changed only by the assertions beside the tone buffer's
-SRAM enables (commit 8817aa3), which synthesis drops: its elaborated design is
-the same as at the freeze.
+Up to release 1.0, rtl/ changed only by the assertions beside the tone
+buffer's SRAM enables (commit 8817aa3), which synthesis drops: its
+elaborated design is the same as at the freeze.
 Release 1.0 was signed off on that RTL.
 Release 1.1 changes the RTL again, for two reasons: the quarter load stood
 0.6 points inside its 40% limit by sign-off's power check, too thin a margin
@@ -608,14 +900,31 @@ techniques had not been judged against this design.
 Its one RTL change gates the AXI front end's data registers (Power
 recovery); the layout is built anew from it, not patched, and the outline
 stays as frozen.
-After release 1.1, a change to the design is made as an ECO: a script on the
-routed database, with any RTL or test change as a patch that make applies to
-a copy.
 
-The ECO ``EVENTS.CLIPPED`` is made this way on release 1.1's routed database.
+Release 1.2 adds ``EVENTS.CLIPPED`` as an ECO on release 1.1's routed
+database.
 Firmware could not see that a narrowing saturated, and a clipped tone biases
 the symbol phases and the first-path search downstream.
-It adds ``EVENTS`` bit 4, the full-scale flag of the conjugate products and
-a clip flag for each bank (Clipping).
-Every output tone, every other register bit and every port stay as in
-release 1.1.
+The change adds ``EVENTS`` bit 4, the full-scale flag of the conjugate
+products and a clip flag for each bank (Clipping), and every output tone,
+every other register bit and every port stay as in release 1.1.
+It was a script on the routed database, with the RTL and test change as a
+patch that make applied to a copy, and its own sign-off configuration.
+Its record is the ECO's run (eco_clip) and release 1.2's commit (643b5ec).
+
+Release 2.0 is a new base.
+The change of release 1.2 is now in the sources proper (the RTL, the model,
+the bench and the cases), so the RTL equals the netlist again, and the ECO's
+patch and script are no longer part of the build.
+The block is laid out anew from these sources with the same outline, pins,
+SRAMs, halos, channels and power grid, and with spare cells (Spare cells and
+metal-only changes).
+Its function is release 1.2's, bit for bit.
+
+After release 2.0 a change to the design is made as an ECO on its routed
+database: a script on that database, with any RTL or test change as a patch
+that make applies to a copy, and its own sign-off configuration with the
+locked limits.
+A change that fits the spares is made in metal only (Spare cells and
+metal-only changes), and any other one with new cells in the base layers, as
+release 1.2 was.

@@ -114,8 +114,10 @@ proc clock_origin {iterm} {
 }
 set origins [dict create gate 0 port 0 logic 0 undriven 0]
 set ungated {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_flops }
   set origin [clock_origin [$inst findITerm CLK]]
   dict incr origins $origin
   if {$origin ne "gate"} {
@@ -126,8 +128,8 @@ set flops [expr {[dict get $origins gate] + [dict get $origins port] + [dict get
 set gated [expr {100.0 * [dict get $origins gate] / $flops}]
 puts $figures [format "gated_flops_pct %.2f" $gated]
 puts "power: ungated flops by unit: $ungated"
-judge [expr {$gated >= 90.0}] [format "%d of %d flops behind clock gates (%.1f%%), at least 90%%" \
-  [dict get $origins gate] $flops $gated]
+judge [expr {$gated >= 90.0}] [format "%d of %d flops behind clock gates (%.1f%%), the %d spare flops counted ungated; at least 90%%" \
+  [dict get $origins gate] $flops $gated $spare_flops]
 
 # Vt mix and utilization of the core
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
