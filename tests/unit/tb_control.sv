@@ -39,7 +39,7 @@ module tb_control;
   logic [5:0]  weight_index = 0;
   logic [15:0] weight_value;
   logic [1:0]  set_busy = 0;
-  logic        event_done = 0, event_error = 0, event_discard = 0;
+  logic        event_done = 0, event_error = 0, event_discard = 0, event_clipped = 0;
   logic [15:0] event_cfo = 0;
 
   int errors = 0;
@@ -89,7 +89,7 @@ module tb_control;
     .enable, .set_valid, .committed_set,
     .cfg_comb, .cfg_bandwidth, .cfg_offsets, .cfg_zc_phase, .cfg_zc_step, .cfg_zc_delta,
     .weight_set, .weight_index, .weight_value,
-    .set_busy, .event_done, .event_error, .event_cfo, .event_discard
+    .set_busy, .event_done, .event_error, .event_clipped, .event_cfo, .event_discard
   );
 
   task automatic fail(input string text);
@@ -101,7 +101,7 @@ module tb_control;
 
   // Reference model of the register file
   logic        m_enable, m_committed, m_valid;
-  logic [3:0]  m_events;
+  logic [4:0]  m_events;
   logic [31:0] m_count;
   logic [15:0] m_cfo;
   logic [1:0]  m_comb [2];
@@ -158,7 +158,7 @@ module tb_control;
         12'h004: read_data = {31'd0, m_enable};
         12'h008: read_data = 0;
         12'h00C: read_data = {28'd0, model_in_use(1, busy), model_in_use(0, busy), m_valid, m_committed};
-        12'h010: read_data = {28'd0, m_events};
+        12'h010: read_data = {27'd0, m_events};
         12'h014: read_data = m_count;
         12'h018: read_data = {{16{m_cfo[15]}}, m_cfo};
         default: mapped = 0;
@@ -208,7 +208,7 @@ module tb_control;
           m_committed = ~m_committed;
           m_valid = 1;
         end
-        12'h010: m_events = m_events & ~data[3:0];
+        12'h010: m_events = m_events & ~data[4:0];
         default: ;
       endcase
     end else if (is_set_register) begin
@@ -260,7 +260,7 @@ module tb_control;
         if (reject)
           act_rejects++;
       end
-      m_events = m_events | {reject, event_discard, event_error, event_done};
+      m_events = m_events | {event_clipped, reject, event_discard, event_error, event_done};
       if (event_done) begin
         m_count = m_count + 1;
         m_cfo = event_cfo;
@@ -663,20 +663,26 @@ module tb_control;
 
   logic inject_events = 0;
   logic injected = 0;
+  logic done_draw;
 
   always @(posedge clk) begin
     if (inject_events) begin
       event_done <= req_valid && !phase && req_write && !injected;
+      event_clipped <= req_valid && !phase && req_write && !injected;
       event_discard <= req_valid && !phase && req_write && !injected;
       event_cfo <= 16'h8001;
       if (req_valid && !phase && req_write)
         injected <= 1;
     end else if (!random_events) begin
       event_done <= 0;
+      event_clipped <= 0;
       event_discard <= 0;
     end
+    // CLIPPED comes only with DONE, as the sequencer gives it
     if (random_events) begin
-      event_done <= ($urandom_range(0, 15) == 0);
+      done_draw = ($urandom_range(0, 15) == 0);
+      event_done <= done_draw;
+      event_clipped <= done_draw && ($urandom_range(0, 3) == 0);
       event_error <= ($urandom_range(0, 31) == 0);
       event_discard <= ($urandom_range(0, 15) == 0);
       event_cfo <= 16'($urandom);
@@ -871,6 +877,7 @@ module tb_control;
     random_events = 0;
     random_busy = 0;
     event_done <= 0;
+    event_clipped <= 0;
     event_error <= 0;
     event_discard <= 0;
     wait_clk(4);
@@ -881,16 +888,16 @@ module tb_control;
 
     // Event in the same cycle as its clear
     fork
-      write_reg(12'h010, 32'hF, AXI_OKAY);
+      write_reg(12'h010, 32'h1F, AXI_OKAY);
       begin
         inject_events = 1;
         wait (injected);
         inject_events = 0;
       end
     join
-    read_expect(12'h010, 32'h5);
+    read_expect(12'h010, 32'h15);
     read_expect(12'h018, 32'hFFFF8001);
-    write_reg(12'h010, 32'h5, AXI_OKAY);
+    write_reg(12'h010, 32'h15, AXI_OKAY);
     read_expect(12'h010, 32'h0);
     $display("An event wins over its clear");
 
