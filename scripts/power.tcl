@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
   set origin [clock_origin [$inst findITerm CLK]]
   dict incr origins $origin
   if {$origin ne "gate"} {
-    dict incr ungated [lindex [split [$inst getName] .] 0]
+    dict incr ungated [expr {[string match spare_* [$inst getName]] ? "spare" : [lindex [split [$inst getName] .] 0]}]
   }
 }
 set flops [expr {[dict get $origins gate] + [dict get $origins port] + [dict get $origins logic] + [dict get $origins undriven]}]
