@@ -169,7 +169,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check timing equivalence early check-floorplan eco-test
+ci: tools-check unit function-check enable-check timing equivalence early check-floorplan eco-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

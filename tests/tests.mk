@@ -79,6 +79,36 @@ bench-sim: $(BENCH_BUILD)/files.f
 	if [ -n "$$failed" ]; then echo "Failed runs:$$failed"; exit 1; fi; \
 	echo "All bench runs passed"
 
+# The bench with tb/enable_checks.sv bound into every tone buffer: gates open
+# and SRAMs are enabled only for an access. Sign-off's design check takes no
+# bench that binds into the design, so this is the project's own check
+# (runs/enable_checks.rst); each run must also show the checker started.
+ENABLE_BUILD := $(BENCH_BUILD)/enable
+ENABLE_SOURCES = $(BENCH_SOURCES) tb/enable_checks.sv
+
+$(ENABLE_BUILD)/verilator/$(BENCH_TOP): $(ENABLE_SOURCES) rtl/focsani.f
+	@mkdir -p $(ENABLE_BUILD)
+	@echo "Building the bench with the enable checks in Verilator"
+	@verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(ENABLE_BUILD)/verilator -j $(BENCH_THREADS) -o $(BENCH_TOP) \
+	  $(ENABLE_SOURCES) > $(ENABLE_BUILD)/verilator.log 2>&1 \
+	  || (grep -A4 '%Error' $(ENABLE_BUILD)/verilator.log | head -40; exit 1)
+
+.PHONY: enable-check
+enable-check: $(ENABLE_BUILD)/verilator/$(BENCH_TOP)
+	@mkdir -p $(ENABLE_BUILD)/logs
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  $(bench_arguments); \
+	  log=$(ENABLE_BUILD)/logs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(ENABLE_BUILD)/verilator/$(BENCH_TOP) $$args > $$log 2>&1; status=$$?; \
+	  grep -q '^ENABLE CHECKS on' $$log || status=1; \
+	  $(bench_verdict); \
+	done; \
+	if [ -n "$$failed" ]; then echo "enable check: FAIL in$$failed"; exit 1; fi; \
+	echo "enable check: PASS, every run with the checker bound"
+
 bench-clean:
 	rm -rf $(BENCH_BUILD)
 
