@@ -20,24 +20,3 @@ focsani,setup_slack_ns,0.023964
 focsani,synth_cells,43358
 focsani,timed_endpoints,45109
 focsani,wire_length_um,496372
-focsani_clip,bench_antenna_interval_cycles,3273
-focsani_clip,bench_idle_end_ns,8110
-focsani_clip,bench_idle_start_ns,878
-focsani_clip,bench_latency_cycles,1557
-focsani_clip,bench_quarter_end_ns,11509
-focsani_clip,bench_quarter_start_ns,833
-focsani_clip,bench_workload_end_ns,21461
-focsani_clip,bench_workload_start_ns,833
-focsani_clip,cell_area_um2,8467.52
-focsani_clip,core_area_um2,36739.9
-focsani_clip,die_area_um2,38519.8
-focsani_clip,excepted_endpoints,16
-focsani_clip,exceptions,9
-focsani_clip,hold_slack_ns,0.008936
-focsani_clip,max_delays_ns,2.904
-focsani_clip,period_ns,0.904
-focsani_clip,power_mw,41.6982
-focsani_clip,setup_slack_ns,0.017968
-focsani_clip,synth_cells,43479
-focsani_clip,timed_endpoints,45118
-focsani_clip,wire_length_um,499453
