@@ -7,16 +7,16 @@ focsani,bench_quarter_end_ns,11509
 focsani,bench_quarter_start_ns,833
 focsani,bench_workload_end_ns,21461
 focsani,bench_workload_start_ns,833
-focsani,cell_area_um2,8435.99
+focsani,cell_area_um2,8595.6
 focsani,core_area_um2,36739.9
 focsani,die_area_um2,38519.8
 focsani,excepted_endpoints,16
 focsani,exceptions,9
-focsani,hold_slack_ns,0.00882
+focsani,hold_slack_ns,0.009187
 focsani,max_delays_ns,2.904
 focsani,period_ns,0.904
-focsani,power_mw,41.654
-focsani,setup_slack_ns,0.023964
-focsani,synth_cells,43358
-focsani,timed_endpoints,45109
-focsani,wire_length_um,496372
+focsani,power_mw,41.3125
+focsani,setup_slack_ns,0.02489
+focsani,synth_cells,43479
+focsani,timed_endpoints,45116
+focsani,wire_length_um,504485
