@@ -62,4 +62,8 @@ place_axi_gates       placement    2      +17.8        0           n/a        n/
 release_1_1           sign-off     2      +24.0        0           +1,657.8   +8.8  0         8,436     0      52,108  Release bars pass; quarter 36.6%, idle 7.6%
 eco_clip              ECO          2      +18.0        0           +1,657.8   +8.9  n/a       8,468     0      52,458  CLIPPED by ECO: 351 cells added, 0 moved
 release_1_2           sign-off     2      +18.0        0           +1,657.8   +8.9  n/a       8,468     0      52,458  Both configurations pass; quarter 36.7%
+check_spares          check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    49,999  Spare map and scan checks fail on plants
+spare_first           sign-off     2      +25.1        0           n/a        +8.6  0         n/a       n/a    49,999  Spare groups join the channel regions
+enable_checks         bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Binding bench refused; own check instead
+release_2_0           sign-off     2      +24.9        0           +1,684.6   +9.2  0         8,596     0      53,446  SIGNOFF PASS with 1,078 spares
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
