@@ -1,3 +1,51 @@
+# EVENTS.OVERRUN as a metal-only ECO on the routed database of release 2.0
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/overrun.patch
+ECO_COPIED = rtl tb model tests design.json
+ECO_SOURCES = $(shell find $(ECO_COPIED) -type f | sort)
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(TOP).v
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_TOML = signoff/$(TOP)_overrun.toml
+
+.PHONY: eco-source eco-synth eco-function
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Patched copy of the sources, made again when the patch or a source changes
+$(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(ECO_SOURCES) FORCE
+	$(call input_hash,patch)
+$(ECO_SRC)/sources.sha: $(ECO_SRC)/inputs.sha
+	@echo "eco: patched copy of the sources"
+	@rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	@cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) || { echo "eco: FAIL, the patch does not apply"; exit 1; }
+	@cd $(ECO_SRC) && find $(ECO_COPIED) -type f | sort | xargs sha256sum > $(CURDIR)/$@
+	@grep ' rtl/' $@ > $(ECO_SRC)/rtl.sha.new; \
+	  if cmp -s $(ECO_SRC)/rtl.sha.new $(ECO_SRC)/rtl.sha; then rm $(ECO_SRC)/rtl.sha.new; else mv $(ECO_SRC)/rtl.sha.new $(ECO_SRC)/rtl.sha; fi
+$(ECO_SRC)/rtl.sha: $(ECO_SRC)/sources.sha
+
+# The copy's design for sign-off: its own files, bench and cases
+$(ECO_DESIGN): $(ECO_SRC)/sources.sha eco/design.py
+	@python3 eco/design.py --design $(ECO_SRC)/design.json --root $(ECO_SRC) --output $@
+
+# The patched bench on the patched RTL by sign-off's bench check, then the
+# unit benches that the patch touches, in the copy
+ECO_FUNCTION_OUT = $(BUILD)/signoff/$(TOP)_overrun.function
+ECO_UNIT_PARTS = control smoke
+eco-function: $(ECO_DESIGN)
+	@echo "eco: sign-off of design and bench on the patched copy, in $(ECO_FUNCTION_OUT)"
+	@$(PIN) signoff run $(ECO_TOML) --only design,bench --out $(ECO_FUNCTION_OUT) -j 4 > $(ECO_DIR)/function.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(ECO_DIR)/function.log; \
+	  grep -q '^PASS  bench' $(ECO_DIR)/function.log && grep -q '^PASS  design' $(ECO_DIR)/function.log || status=1; \
+	  [ $$status -eq 0 ] || { echo "eco: FAIL, the patched bench"; exit 1; }
+	@failed=""; for part in $(ECO_UNIT_PARTS); do \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/tests.mk unit-$$part UNIT_BUILD=unit || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco: FAIL, unit benches of the patched copy:$$failed"; exit 1; fi
+
 # Tests of the ECO scripts
 
 ECO_TEST_DIR = $(BUILD)/eco/test
