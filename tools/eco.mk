@@ -12,3 +12,15 @@ $(ECO_TEST_DIR)/metal_only.pass: $(PLACED_DB) eco/metal_only.tcl tests/eco/metal
 
 .PHONY: eco-test
 eco-test: eco-cones-test $(ECO_TEST_DIR)/metal_only.pass
+
+# Synthesis of the patched copy, with the flow's script and settings: the
+# change's reference netlist
+$(ECO_DIR)/synth/inputs.sha: tools/synth.tcl $(ECO_SRC)/rtl.sha $(SDC_FUNC) FORCE
+	$(call input_hash,$(SYNTH_SETTINGS))
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha
+	@echo "eco: synthesis of the patched copy, $(THREADS) threads"
+	@SYNTH_ROOT=$(ECO_SRC) SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES=$(RTL_LIST) SYNTH_LANES=$(LANES) SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_ENDS="$(SYNTH_LATE_ENDS)" \
+	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
