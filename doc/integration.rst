@@ -541,6 +541,13 @@ Known limits
 |                                          | function (reach 20 um), and used flops stay  |                 |
 |                                          | off the chains                               |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
+| The SRAM channels' INCLUSIVE regions     | the spare groups in the channels moved out   | spare_first     |
+| keep every cell that is not a member out | by up to 27 um until they joined the         |                 |
+| in detailed placement, though the        | regions                                      |                 |
+| placement script's comment says other    |                                              |                 |
+| cells may share them (to be mended at    |                                              |                 |
+| the next base)                           |                                              |                 |
++------------------------------------------+----------------------------------------------+-----------------+
 | The SRAM clocks lead their input         | 9.1 to 46.5 ps at SS, 2.1 to 28.5 ps at FF;  | release_2_0     |
 | registers by less than the planned 50 ps | sign-off's hold at the SRAM inputs passes by |                 |
 |                                          | 22.8 ps at FF                                |                 |
@@ -562,8 +569,10 @@ Known limits
 | Scan capture is not simulated            | shift passes on all 16 chains                | release_2_0     |
 +------------------------------------------+----------------------------------------------+-----------------+
 | Mutant 111 (SRAM b0_0 enabled off its    | caught by the RTL assertions beside the SRAM | release_2_0,    |
-| accesses) escapes sign-off's mutant      | enables and by sign-off's fault check        | function_second |
-| draw, which leaves assertions out        |                                              |                 |
+| accesses) survives sign-off's mutant     | enables and by sign-off's fault check        | function_second |
+| draw: no port shows it, and sign-off's   |                                              |                 |
+| proof and its rule for a RAM's idle pins |                                              |                 |
+| reach no verdict on it                   |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
 | Mutants 31 and 111 survive the default   | 29 of 30 and 19 of 20 caught; no input       | release_2_0,    |
 | draw                                     | reaches 31                                   | release_1_0     |

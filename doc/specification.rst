@@ -593,8 +593,15 @@ grid that joins the SRAMs' M4 supply pins.
 Static IR drop stays within 3% on each rail, counting 3 mW for each SRAM,
 with each rail fed only at the M9 points under its bumps (16 um pads, 50 um
 pitch a rail, staggered).
-The SRAM clock pins are tapped earlier than their channel registers by about
-50 ps, the SRAMs' input hold time, so that hold needs few buffers.
+The SRAM clock pins are tapped earlier than their channel registers, so that
+hold at the SRAM inputs needs fewer buffers.
+On release 2.0's layout the SRAM clocks lead their input registers by 9.1 to
+46.5 ps at SS and 2.1 to 28.5 ps at FF (release_2_0, clock tree report).
+That is less than the SRAMs' 50 ps input hold time, and it is enough, because
+each input's hold check also counts its own path: the register's
+clock-to-output delay, the inverters between the register's inverted output
+and the SRAM pin, and a hold buffer where the hold repair added one.
+Sign-off's hold at the SRAM inputs passes by 22.8 ps at FF (release_2_0).
 
 Spare cells and metal-only changes
 ----------------------------------

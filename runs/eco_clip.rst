@@ -131,3 +131,42 @@ the chain spread and utilization above come from the ECO script and
 sign-off.
 The ECO's layout was not read by an independent router or extractor beyond
 sign-off's.
+
+Rechecked with the fixed cone finder
+------------------------------------
+
+The changed-cone finder of release 1.2 counted a gate of a changed pin's old
+cone as dropped even where an added cone still reads it, since it left the
+start database's reused nets out of what is still read.
+Commit 25d412d fixed this, with the cone test in ``tests/eco``, on which the
+finder of 643b5ec drops two gates (the AND and the inverter that the new XOR
+still reads) and the current one drops the AND alone.
+
+In a worktree of 643b5ec with its build folder outside the repository,
+``make synth eco-synth final CPUS=12-14 THREADS=3`` rebuilt the frozen and
+patched netlists (43,366 and 43,487 cells) and the routed netlist in 5
+minutes 17 seconds.
+Its final DEF is ``91c7ec3d``, the same file as release_1_1.
+Both finders then ran with the arguments of ``eco/eco.mk`` at 643b5ec (the
+frozen, patched and routed netlists, ``eco/changes.txt`` and the SS
+libraries):
+
+==========================================  ==============  ==============  ==============
+Figure                                      Release 1.2     Finder of       Current finder
+                                                            643b5ec
+==========================================  ==============  ==============  ==============
+Registers added                             3               3               3
+Cone gates that the start database lacks    160             160             160
+Cone nets taken from the start database     37              37              37
+Register pins named changed                 none            0               0
+Gates dropped                               none            0               0
+Register pins whose cone differs            13,529          not printed     13,529, not
+                                            (round 1)                       taken
+==========================================  ==============  ==============  ==============
+
+The two finders list the same 160 gates and the same 340 nets.
+So release 1.2's figures hold.
+The fault could not act here, because ``eco/changes.txt`` names no register
+pin and the finder had no old cone to drop gates from.
+The ECO script, which adds the seven gates of the ``EVENTS`` read and
+removes ``_48968_``, was not run again.

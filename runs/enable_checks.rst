@@ -126,6 +126,9 @@ an SRAM read that no output uses, a gate open in cycles when no register
 changes, and gates that stay shut during a reset that clears every register
 asynchronously.
 Survivors 31 and 15 are outside the enables (release_1_0).
+Release 2.0's mutants folders give the right reason for 103, 111 and 112:
+no port shows them, and sign-off's proof and its rule for a RAM's idle pins
+reach no verdict on them (release_2_0).
 
 The project's own check
 -----------------------

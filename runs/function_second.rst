@@ -84,6 +84,9 @@ So the new check cannot catch 111 there, and the run's 111 log ends in
 It does catch it in the project's own simulations of the RTL, as follows.
 No bench can catch it at the ports, since an SRAM read that nothing uses
 changes no output.
+Release 2.0's mutants folders give the right reason for 111: no port shows
+it, and sign-off's proof and its rule for a RAM's idle pins reach no verdict
+on it (release_2_0).
 
 The assertion on a bad input
 ----------------------------

@@ -65,6 +65,9 @@ seed 3, 112   the output pass's SRAM hit stuck at 1                 an SRAM enab
 ============  ====================================================  ==================================================
 
 These reasons are from reading the RTL and the bench.
+Release 2.0's mutants folders give the right reason for 111: no port shows
+it, and sign-off's proof and its rule for a RAM's idle pins reach no verdict
+on it (release_2_0).
 
 After the release
 -----------------

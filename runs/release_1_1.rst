@@ -138,5 +138,8 @@ written), 5 (the gates not opened in reset, while every gated register
 resets asynchronously) and 15 (a ``fill_done`` pulse without its reset,
 cleared one edge into any reset).
 No survivor lies in the AXI front end.
+Release 2.0's mutants folders give the right reason for 111: no port shows
+it, and sign-off's proof and its rule for a RAM's idle pins reach no verdict
+on it (release_2_0).
 
 Not run: a dynamic droop analysis, and any SRAM view but the typical one.

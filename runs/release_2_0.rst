@@ -43,6 +43,10 @@ In a fresh clone of 9f45516, on eight threads (cores 0-7):
    reset; enable_checks gives why no bench that sign-off takes can see
    them, and the project's enable check that catches faults of their kind on
    the RTL.
+   The right reason for 103, 111 and 112 is in each draw's
+   ``mutants/proofs``: sign-off's proof and its rule for a RAM's idle pins,
+   which set aside 9 and 95 in the default draw, ended without a verdict on
+   them, so they stay survivors.
 
 Figures
 -------
