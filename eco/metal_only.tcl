@@ -7,6 +7,7 @@ namespace eval metal_only {
   variable routed 0
   variable taken {}
   variable touched {}
+  variable lost {}
   variable off_chains {}
 }
 
@@ -68,10 +69,17 @@ proc metal_only::net {name} {
   return $net
 }
 
-proc metal_only::touch {net} {
+# Record a net whose pins change; a net that loses a pin is rerouted whole,
+# one that only gains a pin may keep its wires
+proc metal_only::touch {net {lost_pin 0}} {
   variable touched
-  if {$net ne "NULL" && [$net getName] ni $touched} {
+  variable lost
+  if {$net eq "NULL"} return
+  if {[$net getName] ni $touched} {
     lappend touched [$net getName]
+  }
+  if {$lost_pin && [$net getName] ni $lost} {
+    lappend lost [$net getName]
   }
 }
 
@@ -100,6 +108,7 @@ proc metal_only::begin {} {
   variable routed 0
   variable taken {}
   variable touched {}
+  variable lost {}
   variable off_chains {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -128,6 +137,13 @@ proc metal_only::take {names} {
     }
     instance $name
   }
+  # Take a clear flop only with its group's multiplexer, which drives its D
+  foreach name $names {
+    lassign [parse $name] tag function
+    if {$function eq "clearflop" && "spare_${tag}_mux[string range $name [string length spare_${tag}_clearflop] end]" ni $names} {
+      error "metal-only: $name is taken without its multiplexer spare_${tag}_mux[string range $name [string length spare_${tag}_clearflop] end]"
+    }
+  }
   foreach name $names {
     set inst [instance $name]
     dict set taken $name 1
@@ -151,7 +167,7 @@ proc metal_only::free_input {spare pin net_name} {
   set net [net $net_name]
   $iterm disconnect
   $iterm connect $net
-  touch $old
+  touch $old 1
   touch $net
   puts "metal-only: $spare/$pin from [net_name $old] to $net_name"
 }
@@ -185,7 +201,7 @@ proc metal_only::move_pin {name pin net_name} {
     }
   }
   if {$old ne "NULL"} { $iterm disconnect }
-  touch $old
+  touch $old 1
   if {$net_name ne ""} {
     $iterm connect $net
     touch $net
@@ -241,11 +257,13 @@ proc metal_only::clock_source {net} {
   return $sources($key)
 }
 
-# Put the clock pin of a spare flop or clock gate on the nearest leaf net of
-# its clock domain: the clock net of the nearest flop whose tree starts at the
-# port and passes no clock gate, or passes the gate given. A gated leaf clocks
-# the spare only while that gate is enabled, so the gate is named, never found.
-proc metal_only::clock_spare {spare port {gate ""}} {
+# Put the clock pin of a spare flop or clock gate on a leaf net of its clock
+# domain whose path from the port passes exactly the clock gates named, in
+# order from the port: the clock net of the flop named, or else of the nearest
+# flop with that path. A leaf behind a further gate opens only when that gate
+# does, so gates are named, never found, and a named flop behind any other gate
+# is refused.
+proc metal_only::clock_spare {spare port {gates {}} {flop ""}} {
   variable block
   variable sources
   check_taken $spare
@@ -255,9 +273,15 @@ proc metal_only::clock_spare {spare port {gate ""}} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$flop ne ""} {
+    set candidates [list [instance $flop]]
+  } else {
+    set candidates [$block getInsts]
+  }
   set best ""
   set best_distance 1e30
-  foreach candidate [$block getInsts] {
+  set refused ""
+  foreach candidate $candidates {
     set master [$candidate getMaster]
     if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
     if {[string match spare_* [$candidate getName]]} continue
@@ -267,25 +291,32 @@ proc metal_only::clock_spare {spare port {gate ""}} {
     set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
     if {$distance >= $best_distance} continue
     set source [clock_source [$clock getNet]]
-    if {![llength $source] || [lindex $source 0] ne $port} continue
-    set gates [lindex $source 1]
-    if {($gate eq "" && [llength $gates]) || ($gate ne "" && $gate ni $gates)} continue
+    if {![llength $source] || [lindex $source 0] ne $port || [lindex $source 1] ne $gates} {
+      if {$flop ne ""} {
+        set refused [expr {[llength $source] ? "from [lindex $source 0] through [expr {[llength [lindex $source 1]] ? [join [lindex $source 1] {, }] : {no clock gate}}]" : "on no clock tree"}]
+      }
+      continue
+    }
     set best $candidate
     set best_distance $distance
   }
+  set path [expr {[llength $gates] ? "through exactly [join $gates {, }]" : "through no clock gate"}]
+  if {$best eq "" && $flop ne ""} {
+    error "metal-only: $flop is clocked $refused, not from $port $path"
+  }
   if {$best eq ""} {
-    error "metal-only: no flop of $port [expr {$gate eq "" ? "without a clock gate" : "behind $gate"}]"
+    error "metal-only: no flop of $port $path"
   }
   set leaf [[$best findITerm CLK] getNet]
   set iterm [$inst findITerm CLK]
   set old [$iterm getNet]
   if {$old ne "NULL"} { $iterm disconnect }
   $iterm connect $leaf
-  touch $old
+  touch $old 1
   touch $leaf
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  puts [format "metal-only: %s/CLK on %s, the clock of %s %.1f um away, %s" $spare [$leaf getName] [$best getName] \
-    [expr {$best_distance / $dbu}] [expr {$gate eq "" ? "no clock gate" : "behind $gate"}]]
+  puts [format "metal-only: %s/CLK on %s, the clock of %s %.1f um away, from %s %s" $spare [$leaf getName] [$best getName] \
+    [expr {$best_distance / $dbu}] $port $path]
   return [$leaf getName]
 }
 
@@ -344,24 +375,32 @@ proc metal_only::give_back {} {
   puts "metal-only: gave back $gates gates, dont_touch again, and $flops flops, free"
 }
 
-# Route the touched nets on a routed database: their wires taken out, then
-# global and detailed routing of what changed; cells and fill stay. Gives the
-# router's violation count, or "skipped" on a placed database.
-proc metal_only::route {report} {
+# Route the touched nets on a routed database: the wires of new nets and of
+# nets that lost a pin taken out (of every touched net with keep 0), those of
+# nets that only gained a pin kept, then global and detailed routing of what
+# changed; cells and fill stay. Gives the router's violation count, or
+# "skipped" on a placed database.
+proc metal_only::route {report {keep 1}} {
   variable block
   variable routed
   variable touched
+  variable lost
   global route_bottom_layer route_top_layer pin_access_layer
   if {!$routed} {
     puts "metal-only: placed database, routing of the [llength $touched] touched nets skipped"
     return skipped
   }
+  set kept {}
   foreach name $touched {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {$keep && $name ni $lost} {
+      lappend kept $name
+      continue
     }
+    odb::dbWire_destroy [$net getWire]
   }
+  puts "metal-only: [llength $kept] nets that only gained a pin keep their wires: [join $kept { }]"
   global_route -end_incremental
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \

@@ -146,6 +146,7 @@ metal_only::begin
 # Refuse a name that is no spare, and a tie, clearing nothing
 check {[catch {metal_only::take [list $inverter [$logic getName]]}]} "take refuses [$logic getName], which is no spare"
 check {[catch {metal_only::take [list spare_${tag}_tielow0]}]} "take refuses the group's tie cell"
+check {[catch {metal_only::take [list spare_${tag}_clearflop0]} message] && [string match "*without its multiplexer*" $message]} "take refuses the clear flop without its multiplexer"
 check {[dont_touch_of $spare_names] eq $before} "a refused take changes no dont_touch"
 
 # Edit a spare that was not taken, which the database refuses
@@ -178,11 +179,14 @@ check {[catch {metal_only::connect_output $inverter Y $target_name}]} "connect_o
 check {[catch {metal_only::free_input $flop CLK clk}]} "free_input refuses a spare flop's clock pin"
 check {[catch {metal_only::give_back} message] && [string match "*not clocked*" $message]} "give_back refuses a used flop that is not clocked"
 
-# Clock the flop, first behind the clock gate of the nearest gated flop of clk,
-# then on the nearest ungated leaf of clk
+# Clock the flop: first on the clock net of a named flop behind exactly one
+# clock gate, then refused on a named flop behind a second gate when only the
+# first is named, then on the nearest ungated leaf of clk
 lassign [centre $flop_inst] x y
-set gate ""
-set nearest 1e30
+set single ""
+set double ""
+set single_distance 1e30
+set double_distance 1e30
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL" || [string match spare_* [$inst getName]]} continue
@@ -190,19 +194,35 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   lassign [centre $inst] cx cy
   set distance [expr {hypot($cx - $x, $cy - $y)}]
-  if {$distance >= $nearest} continue
+  if {$distance >= max($single_distance, $double_distance)} continue
   set path [upstream [$clock getNet]]
-  set gates [lsearch -all -inline -glob $path gate:*]
-  if {[lindex $path end] ne "port:clk" || ![llength $gates]} continue
-  set nearest $distance
-  set gate [string range [lindex $gates 0] 5 end]
+  if {[lindex $path end] ne "port:clk"} continue
+  set gates [lmap item [lreverse [lsearch -all -inline -glob $path gate:*]] {string range $item 5 end}]
+  if {[llength $gates] == 1 && $distance < $single_distance} {
+    set single_distance $distance
+    set single [list [$inst getName] $gates]
+  } elseif {[llength $gates] == 2 && $distance < $double_distance} {
+    set double_distance $distance
+    set double [list [$inst getName] $gates]
+  }
 }
-check {$gate ne ""} "a gated flop of clk"
-if {$gate ne ""} {
-  set gated [metal_only::clock_spare $flop clk $gate]
+check {$single ne ""} "a flop of clk behind one clock gate"
+check {$double ne ""} "a flop of clk behind two clock gates"
+if {$single ne ""} {
+  lassign $single named gates
+  set gated [metal_only::clock_spare $flop clk $gates $named]
   set path [upstream [$block findNet $gated]]
-  check {[pin_net $flop_inst CLK] eq $gated && "gate:$gate" in $path && [lindex $path end] eq "port:clk"} \
-    "$flop/CLK on $gated, behind $gate, from clk"
+  check {[pin_net $flop_inst CLK] eq $gated && $gated eq [pin_net [$block findInst $named] CLK]} \
+    "$flop/CLK on $gated, the clock of $named, behind [lindex $gates 0]"
+}
+if {$double ne ""} {
+  lassign $double named gates
+  set before_clock [pin_net $flop_inst CLK]
+  check {[catch {metal_only::clock_spare $flop clk [lrange $gates 0 0] $named} message] && [string match "*not from clk*" $message]} \
+    "clock_spare refuses $named, behind [join $gates { and }], with only [lindex $gates 0] named"
+  check {[pin_net $flop_inst CLK] eq $before_clock} "$flop/CLK unchanged by the refusal"
+  check {![catch {metal_only::clock_spare $flop clk [lrange $gates 0 0]} nearest] && [pin_net $flop_inst CLK] ne [pin_net [$block findInst $named] CLK]} \
+    "the nearest leaf behind exactly [lindex $gates 0] is not the clock of $named"
 }
 set leaf [metal_only::clock_spare $flop clk]
 set leaf_net [$block findNet $leaf]
@@ -223,7 +243,11 @@ check {[pin_net $flop_inst SE] eq "spare_${tag}_low" && [pin_net $flop_inst SI] 
 check {[llength [$tie_low getITerms]] == $ties_before - 3} "the tie net lost exactly three pins ([llength [$tie_low getITerms]] of $ties_before)"
 check {[llength [$target getITerms]] == $target_loads + 1} "$target_name gained one load"
 check {[metal_only::driver $target] eq $target_driver} "$target_name keeps its driver $target_driver"
-set expected [lsort [concat [list spare_${tag}_low eco_test_inverted eco_test_sampled $target_name $leaf] [expr {$gate ne "" ? [list $gated] : {}}]]]
+set expected [list spare_${tag}_low eco_test_inverted eco_test_sampled $target_name $leaf]
+foreach name {gated nearest} {
+  if {[info exists $name]} { lappend expected [set $name] }
+}
+set expected [lsort -unique $expected]
 check {[lsort -unique $metal_only::touched] eq [lsort -unique $expected]} "touched nets: [lsort $metal_only::touched]"
 
 # Give the spares back: dont_touch again on the gate, the flop free, all else
