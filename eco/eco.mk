@@ -8,11 +8,32 @@ ECO_SOURCES = $(shell find $(ECO_COPIED) -type f | sort)
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(TOP).v
 ECO_DESIGN = $(ECO_DIR)/design.json
 ECO_TOML = signoff/$(TOP)_overrun.toml
+ECO_DB = $(ECO_DIR)/final/eco.odb
+ECO_DEF = $(ECO_DIR)/final/eco.def
+ECO_NETLIST = $(ECO_DIR)/final/eco.v
+ECO_GDS = $(ECO_DIR)/final/eco.gds
+ECO_LAYERS = $(ECO_DIR)/final/layers.txt
 
-.PHONY: eco-source eco-synth eco-function
+.PHONY: eco eco-source eco-synth eco-function eco-layers
 
+eco: $(ECO_GDS) $(ECO_LAYERS)
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The ECO's GDS: its DEF with the cells' layouts
+$(ECO_DIR)/final/gds.sha: $(ECO_DEF) flow/gds.py FORCE
+	$(call input_hash,gds)
+$(ECO_GDS): $(ECO_DIR)/final/gds.sha
+	@echo "eco: gds"
+	@TOP=$(TOP) DEF=$(ECO_DEF) OUTPUT=$@ $(PIN) $(PYTHON_EXE) flow/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# Layers whose shapes differ from release 2.0's, and the nets that changed
+# each; the layers that carry no signal must not change
+eco-layers: $(ECO_LAYERS)
+$(ECO_LAYERS): $(ECO_DEF) $(FINAL_DEF) eco/layers.py
+	@python3 eco/layers.py --start $(FINAL_DEF) --final $(ECO_DEF) --held V7,M8,V8,M9 > $@.new; status=$$?; \
+	  grep '^layers:' $@.new; [ $$status -eq 0 ] || { rm -f $@.new; exit 1; }; mv $@.new $@
 
 # Patched copy of the sources, made again when the patch or a source changes
 $(ECO_SRC)/inputs.sha: $(ECO_PATCH) $(ECO_SOURCES) FORCE

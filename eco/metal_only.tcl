@@ -102,10 +102,13 @@ proc metal_only::driver {net} {
 }
 
 # Start on the database that the caller has read: on a routed one the global
-# router starts its incremental mode now, so that it sees every edit
-proc metal_only::begin {} {
+# router starts its incremental mode now, so that it sees every edit, with its
+# routes of new wires up to the top layer given
+proc metal_only::begin {{top ""}} {
   variable block [ord::get_db_block]
   variable routed 0
+  variable top_layer $top
+  global route_bottom_layer route_top_layer
   variable taken {}
   variable touched {}
   variable lost {}
@@ -117,6 +120,8 @@ proc metal_only::begin {} {
     }
   }
   if {$routed} {
+    if {$top_layer eq ""} { set top_layer $route_top_layer }
+    set_routing_layers -signal $route_bottom_layer-$top_layer
     global_route -start_incremental
     puts "metal-only: routed database, incremental global routing started"
   } else {
@@ -378,9 +383,13 @@ proc metal_only::give_back {} {
 # Route the touched nets on a routed database: the wires of new nets and of
 # nets that lost a pin taken out (of every touched net with keep 0), those of
 # nets that only gained a pin kept, then global and detailed routing of what
-# changed; cells and fill stay. Gives the router's violation count, or
+# changed, the global routes of its new wires up to begin's top layer and the
+# touched nets routed first on their guides' layers (the detailed router keeps
+# the flow's layers, since a lower top layer reroutes every net that has wires
+# above it); cells and fill stay. Gives the router's violation count, or
 # "skipped" on a placed database.
 proc metal_only::route {report {keep 1}} {
+  variable top_layer
   variable block
   variable routed
   variable touched
@@ -402,9 +411,11 @@ proc metal_only::route {report {keep 1}} {
   }
   puts "metal-only: [llength $kept] nets that only gained a pin keep their wires: [join $kept { }]"
   global_route -end_incremental
+  puts "metal-only: global routes of the new wires on $route_bottom_layer to $top_layer"
+  set first [expr {$top_layer eq $route_top_layer ? {} : [list -first_nets $touched -no_timing]}]
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-    -output_drc $report.drc.rpt
+    -output_drc $report.drc.rpt {*}$first
   set antennas [check_antennas -report_file $report.antenna.rpt]
 
   # Mend antennas with metal bridges only, as the flow's routing does, since a
@@ -413,7 +424,7 @@ proc metal_only::route {report {keep 1}} {
     repair_antennas -jumper_only
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
       -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-      -output_drc $report.drc.rpt
+      -output_drc $report.drc.rpt {*}$first
     set antennas [check_antennas -report_file $report.antenna.rpt]
   }
   set open {}
