@@ -24,3 +24,12 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_ENDS="$(SYNTH_LATE_ENDS)" \
 	$(PIN) $(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
+
+# The metal-only ECO on release 2.0's routed database, as make rebuilds it
+$(ECO_DIR)/final/inputs.sha: $(FINAL_DB) eco/overrun.tcl eco/metal_only.tcl flow/settings.tcl FORCE
+	$(call input_hash,$(PNR_VERSION))
+$(ECO_DB): $(ECO_DIR)/final/inputs.sha
+	@echo "eco: EVENTS.OVERRUN in spare cells on the routed database"
+	@INPUT=$(FINAL_DB) OUTPUT=$@ $(PNR_RUN) eco/overrun.tcl > $(@D)/eco.log 2>&1 || { grep '^eco: FAIL' $(@D)/eco.log || tail -20 $(@D)/eco.log; exit 1; }
+	@grep -h "^spare:\|^routed:\|^metal-only: [0-9]" $(@D)/eco.log
+$(ECO_DEF) $(ECO_NETLIST): $(ECO_DB)
