@@ -380,13 +380,31 @@ proc metal_only::give_back {} {
   puts "metal-only: gave back $gates gates, dont_touch again, and $flops flops, free"
 }
 
+# Take the wires off the touched nets that are routed anew: new nets, nets
+# that lost a pin, and with keep 0 every touched net; give the kept ones
+proc metal_only::take_wires {keep} {
+  variable block
+  variable touched
+  variable lost
+  set kept {}
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {$keep && $name ni $lost} {
+      lappend kept $name
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $kept
+}
+
 # Route the touched nets on a routed database: the wires of new nets and of
 # nets that lost a pin taken out (of every touched net with keep 0), those of
 # nets that only gained a pin kept, then global and detailed routing of what
-# changed, the global routes of its new wires up to begin's top layer and the
-# touched nets routed first on their guides' layers (the detailed router keeps
-# the flow's layers, since a lower top layer reroutes every net that has wires
-# above it); cells and fill stay. Gives the router's violation count, or
+# changed, the global routes of its new wires up to begin's top layer (the
+# detailed router keeps the flow's layers, since a lower top layer reroutes
+# every net that has wires above it); cells and fill stay. Gives the router's violation count, or
 # "skipped" on a placed database.
 proc metal_only::route {report {keep 1}} {
   variable top_layer
@@ -399,23 +417,13 @@ proc metal_only::route {report {keep 1}} {
     puts "metal-only: placed database, routing of the [llength $touched] touched nets skipped"
     return skipped
   }
-  set kept {}
-  foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    if {$keep && $name ni $lost} {
-      lappend kept $name
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-  }
+  set kept [take_wires $keep]
   puts "metal-only: [llength $kept] nets that only gained a pin keep their wires: [join $kept { }]"
   global_route -end_incremental
   puts "metal-only: global routes of the new wires on $route_bottom_layer to $top_layer"
-  set first [expr {$top_layer eq $route_top_layer ? {} : [list -first_nets $touched -no_timing]}]
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-    -output_drc $report.drc.rpt {*}$first
+    -output_drc $report.drc.rpt
   set antennas [check_antennas -report_file $report.antenna.rpt]
 
   # Mend antennas with metal bridges only, as the flow's routing does, since a
@@ -424,7 +432,7 @@ proc metal_only::route {report {keep 1}} {
     repair_antennas -jumper_only
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
       -via_in_pin_bottom_layer $pin_access_layer -via_in_pin_top_layer $pin_access_layer \
-      -output_drc $report.drc.rpt {*}$first
+      -output_drc $report.drc.rpt
     set antennas [check_antennas -report_file $report.antenna.rpt]
   }
   set open {}

@@ -237,6 +237,19 @@ foreach name [list $keep $armed $next $inverter $mux $register $read] {
   }
 }
 
+# Write the change before routing where asked: the wires of the nets routed
+# anew taken off, and the list of touched nets beside it
+if {[info exists ::env(ECO_UNROUTED)]} {
+  metal_only::take_wires 1
+  write_def $::env(ECO_UNROUTED)
+  set file [open [file rootname $::env(ECO_UNROUTED)].nets w]
+  foreach name $metal_only::touched {
+    puts $file "$name [expr {$name in $metal_only::lost || [[$block findNet $name] getWire] eq "NULL" ? "anew" : "gains"}]"
+  }
+  close $file
+  puts "eco: the change before routing written to $::env(ECO_UNROUTED)"
+}
+
 # Route the changed nets; nets that only gained a pin keep their wires
 set violations [metal_only::route [file rootname $::env(OUTPUT)]]
 puts "routed: [llength $metal_only::touched] nets touched, [llength $metal_only::lost] rerouted whole, $violations violations"
