@@ -7,7 +7,7 @@
 #   armed_n = clear0 | ~done_bit          AO32  (we & wdata[0] & 1) | (events0_n & 1)
 #   next_n  = (~event_done | armed_n) & keep_n          OA22, B2 held low
 #   next    = ~next_n                     INV
-#   D       = next                        the clear flop's multiplexer, A2 high
+#   D       = next                        the clear flop's multiplexer, B1 high
 #   overrun register: RESETN on the EVENTS reset, clock of u_csr.events[0]
 #   read_n  = (~events_read | overrun_n) & old_term     OA21, into the bit-5
 #             read term ahead of the last main-window gate
@@ -199,8 +199,8 @@ metal_only::connect_output $inverter Y eco_overrun_next
 
 # The register: its multiplexer passes the next state, reset with the other
 # EVENTS bits, clocked on u_csr.events[0]'s leaf behind the root gate only
-metal_only::free_input $mux A1 eco_overrun_next
-metal_only::free_input $mux A2 $high
+metal_only::free_input $mux B2 eco_overrun_next
+metal_only::free_input $mux B1 $high
 metal_only::free_input $register RESETN $reset
 metal_only::connect_output $register QN eco_overrun_n
 metal_only::clock_spare $register clk {u_csr.u_clock_gate.u_cell} {u_csr.events\[0\]$_DFF_PP0_}
