@@ -32,11 +32,12 @@ FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
-# The hand-off views and the project's checks come from the final layout
-HANDOFF_DB = $(FINAL_DB)
-HANDOFF_DEF = $(FINAL_DEF)
-HANDOFF_NETLIST = $(FINAL_NETLIST)
-HANDOFF_GDS = $(FINAL_GDS)
+# The hand-off views and the project's checks come from the metal-only ECO's
+# layout (release 2.1) on release 2.0's final layout (eco/eco.mk)
+HANDOFF_DB = $(ECO_DB)
+HANDOFF_DEF = $(ECO_DEF)
+HANDOFF_NETLIST = $(ECO_NETLIST)
+HANDOFF_GDS = $(ECO_GDS)
 
 # Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
 # corner (Liberty of func without the mode's name), the stem of a pattern rule
@@ -146,22 +147,25 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
-# Sign-off of the final layout: every check of the sign-off command, then the
-# project's own checks, then the hand-off views read back against that run.
-# Run it in a fresh clone, so that every stage is built from the sources;
-# SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
-# that moves them.
+# Sign-off of release 2.0's final layout, the base, with every check of the
+# sign-off command; then the metal-only ECO on it, signed off with its own
+# configuration, the project's checks and the floorplan check on the ECO's
+# layout, and the hand-off views built from it and read back against that run,
+# its LEF against the base's. Run it in a fresh clone, so that every stage is
+# built from the sources; SIGNOFF_ARGS=--record writes new figures to
+# runs/signoff.csv after a change that moves them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
 signoff: gds
-	@echo "sign-off: every check, in $(SIGNOFF_OUT)"
+	@echo "sign-off of the base: every check, in $(SIGNOFF_OUT)"
 	@status=0; \
 	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) views-check VIEWS_SIGNOFF=$(SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	$(MAKE) lef-compare || status=1; \
 	exit $$status
 
 # The bench, then the flow through placement with its checks
@@ -169,7 +173,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check enable-check timing equivalence early check-floorplan eco-test
+ci: tools-check unit function-check enable-check eco-function timing equivalence early check-floorplan eco-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

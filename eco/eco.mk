@@ -14,11 +14,22 @@ ECO_NETLIST = $(ECO_DIR)/final/eco.v
 ECO_GDS = $(ECO_DIR)/final/eco.gds
 ECO_LAYERS = $(ECO_DIR)/final/layers.txt
 
-.PHONY: eco eco-source eco-synth eco-function eco-layers
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_overrun.full
+# Release 2.0's final DEF, which the rebuilt base must equal byte for byte
+ECO_BASE_SHA256 = 745e453195a6f340e0b179df7aabfd107ac504e890d8d20261ff1aad4f74f00c
+
+.PHONY: eco eco-source eco-synth eco-function eco-layers eco-signoff
 
 eco: $(ECO_GDS) $(ECO_LAYERS)
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The base: the rebuilt final DEF is release 2.0's
+$(ECO_DIR)/base.ok: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	@found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
+	  if [ "$$found" != "$(ECO_BASE_SHA256)" ]; then echo "eco: FAIL, $(FINAL_DEF) is not release 2.0's final DEF (SHA-256 $$found)"; rm -f $@; exit 1; fi; \
+	  echo "eco: base $(FINAL_DEF) is release 2.0's, SHA-256 $$found"; echo $$found > $@
 
 # The ECO's GDS: its DEF with the cells' layouts
 $(ECO_DIR)/final/gds.sha: $(ECO_DEF) flow/gds.py FORCE
@@ -66,6 +77,16 @@ eco-function: $(ECO_DESIGN)
 	  $(MAKE) --no-print-directory -C $(ECO_SRC) -f tests/tests.mk unit-$$part UNIT_BUILD=unit || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco: FAIL, unit benches of the patched copy:$$failed"; exit 1; fi
+
+# Sign-off of the ECO's layout with its own configuration, then the project's
+# checks on it, from the patched copy's RTL and bench
+eco-signoff: eco $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+	@echo "sign-off of the ECO: every check, in $(ECO_SIGNOFF_OUT)"
+	@status=0; \
+	$(PIN) signoff run $(ECO_TOML) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	$(MAKE) checks CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) \
+	  CHECK_CLOCK_DEF=$(ECO_DEF) CHECK_SOURCE=$(ECO_SRC) || status=1; \
+	exit $$status
 
 # Tests of the ECO scripts
 

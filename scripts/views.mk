@@ -49,3 +49,8 @@ views-check: views
 	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --views $(VIEWS_DIR) \
 	  --route $(VIEWS_CHECK)/route.def --route-drc $(VIEWS_CHECK)/route.drc \
 	  --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
+
+# The abstract against the base's: size and pins equal, obstructions listed
+.PHONY: lef-compare
+lef-compare: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/base/$(TOP).lef
+	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --base-lef $(VIEWS_DIR)/base/$(TOP).lef

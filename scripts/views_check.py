@@ -101,6 +101,28 @@ def read_lef(path):
     return macro
 
 
+def compare_lef(lef_path, base_path):
+    """The abstract against a base's: the same size and pins, shape for
+    shape; the obstructions compared layer by layer and listed where they
+    differ."""
+    print(f"views check: LEF {lef_path} against {base_path}")
+    abstract = read_lef(lef_path)
+    base = read_lef(base_path)
+    judge(abstract["size"] == base["size"], f"size {abstract['size']} against {base['size']}")
+    names = set(abstract["pins"]) | set(base["pins"])
+    differing = sorted(name for name in names if abstract["pins"].get(name) != base["pins"].get(name))
+    judge(not differing, f"pins: {len(abstract['pins'])} against {len(base['pins'])}, "
+          + (f"{len(differing)} differ, such as {differing[:5]}" if differing else "every pin's direction, use and shapes equal"))
+    for layer in sorted(set(abstract["obstructions"]) | set(base["obstructions"])):
+        ours = sorted(map(tuple, abstract["obstructions"].get(layer, [])))
+        theirs = sorted(map(tuple, base["obstructions"].get(layer, [])))
+        if ours != theirs:
+            note(f"obstructions on {layer}: {len(ours)} rectangles against {len(theirs)}, "
+                 f"{len(set(ours) - set(theirs))} new, {len(set(theirs) - set(ours))} gone")
+        else:
+            print(f"pass  obstructions on {layer}: {len(ours)} rectangles, equal")
+
+
 def read_def(path):
     """Die, pins, M9 supply stripes and the routed wires by layer."""
     layout = {"die": None, "pins": {}, "stripes": {}, "wires": {}}
@@ -596,10 +618,18 @@ def main():
     parser.add_argument("--signoff", help="report.json of the sign-off run of this layout")
     parser.add_argument("--wrapper", help="write the wrapper of the netlist view and stop")
     parser.add_argument("--netlist")
+    parser.add_argument("--base-lef", help="compare --lef with this abstract of the base and stop")
     arguments = parser.parse_args()
     try:
         if arguments.wrapper:
             write_wrapper(arguments.netlist, arguments.wrapper)
+            return 0
+        if arguments.base_lef:
+            compare_lef(arguments.lef, arguments.base_lef)
+            if failures:
+                print(f"views check: FAIL, {failures} failed")
+                return 1
+            print("views check: LEF PASS")
             return 0
         if arguments.lef:
             abstract = check_lef(arguments.lef, arguments.layout)
