@@ -106,13 +106,18 @@ class Layout:
         if unplaced:
             raise Unreadable("%d components without a placement, such as %s" % (len(unplaced), unplaced[0]))
 
-        # Nets: the cells and ports on each, routing left aside
+        # Nets: the cells and ports on each, routing left aside, and the net
+        # on each cell's pin
         self.nets = []
+        self.pin_nets = defaultdict(dict)
         for statement in section(text, "NETS").split(";"):
             head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
             pins = CONNECTION.findall(head)
             if pins:
                 self.nets.append(pins)
+                net = head.split()[1]
+                for cell, pin in pins:
+                    self.pin_nets[cell][pin] = net
 
 
 def classify(layout, masters):
@@ -205,6 +210,18 @@ def assign_units(layout, masters, logic):
     return units, len(unreached)
 
 
+# A spare is used once a pin is on a net other than its group's ties and the
+# clear flop's multiplexer net
+def used_spares(layout, spares):
+    used = {}
+    for name, (group, function, _, _) in spares.items():
+        own = {"spare_%s_high" % group, "spare_%s_low" % group, "spare_%s_mux" % group}
+        others = sorted("%s %s" % (pin, net) for pin, net in layout.pin_nets.get(name, {}).items() if net not in own)
+        if others:
+            used[name] = others
+    return used
+
+
 def read_mix(path):
     with open(path) as handle:
         text = handle.read()
@@ -288,20 +305,47 @@ def main():
         _, x, y = logic[name]
         distances[name] = sorted((math.hypot(x - groups[group][0], y - groups[group][1]), group) for group in centres)
 
-    # Farthest cell from a group holding each function
+    # Used and free spares of each group
+    used = used_spares(layout, spares)
+    free = defaultdict(Counter)
+    for name, (group, function, _, _) in spares.items():
+        if name not in used:
+            free[group][function] += 1
+    print()
+    print("%-8s %5s %5s  %s" % ("group", "used", "free", "used spares"))
+    for group in sorted(groups, key=lambda group: tuple(int(part) for part in group.split("_"))):
+        taken = sorted(name for name in used if spares[name][0] == group)
+        if taken:
+            print("%-8s %5d %5d  %s" % (group, len(taken), sum(free[group].values()), " ".join(taken)))
+    print("spare map: %d of %d spares used in %d groups, %d free" % (
+        len(used), len(spares), len({spares[name][0] for name in used}), len(spares) - len(used)))
+    for name in sorted(used):
+        print("used  %s: %s" % (name, ", ".join(used[name])))
+
+    # Farthest cell from a group holding each function, and from a group with
+    # a free spare of it
     functions = sorted(set(mix) | {function for group in groups.values() for function in group[2]})
     print()
-    print("%-10s %7s %12s  %s" % ("function", "groups", "farthest_um", "cell"))
+    print("%-10s %7s %12s %7s %12s  %s" % ("function", "groups", "farthest_um", "free", "farthest_um", "cell farthest from a free one"))
     for function in functions:
         holding = {group for group in centres if groups[group][2][function] > 0}
+        with_free = {group for group in centres if free[group][function] > 0}
         farthest = (-1.0, "")
+        farthest_free = (-1.0, "")
         for name in names:
             nearest = next((distance for distance, group in distances[name] if group in holding), math.inf)
             if nearest > farthest[0]:
                 farthest = (nearest, name)
-        print("%-10s %7d %12.2f  %s (%s)" % (function, len(holding), farthest[0], farthest[1], units[farthest[1]]))
+            nearest = next((distance for distance, group in distances[name] if group in with_free), math.inf)
+            if nearest > farthest_free[0]:
+                farthest_free = (nearest, name)
+        print("%-10s %7d %12.2f %7d %12.2f  %s (%s)" % (function, len(holding), farthest[0], len(with_free),
+                                                      farthest_free[0], farthest_free[1], units[farthest_free[1]]))
         if farthest[0] > REACH_UM:
             failures.append("%s: %s lies %.2f um from the nearest group holding it" % (function, farthest[1], farthest[0]))
+        if farthest_free[0] > REACH_UM:
+            print("note: %s: %s lies %.2f um from the nearest free one, beyond the %.0f um reach" % (
+                function, farthest_free[1], farthest_free[0], REACH_UM))
 
     # Groups and cells by unit
     cells_of = Counter(units.values())
