@@ -26,7 +26,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha
 	@grep -h "FLOW-040" $(@D)/synth.log; cat $(@D)/counts.txt
 
 # The metal-only ECO on release 2.0's routed database, as make rebuilds it
-$(ECO_DIR)/final/inputs.sha: $(FINAL_DB) eco/overrun.tcl eco/metal_only.tcl flow/settings.tcl FORCE
+$(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/base.ok $(FINAL_DB) eco/overrun.tcl eco/metal_only.tcl flow/settings.tcl FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(ECO_DB): $(ECO_DIR)/final/inputs.sha
 	@echo "eco: EVENTS.OVERRUN in spare cells on the routed database"

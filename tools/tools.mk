@@ -187,6 +187,12 @@ $(VIEWS_DIR)/$(TOP).lef: $(HANDOFF_DB) flow/views.tcl $(HOOKS)/abstract.tcl
 	@echo "view: LEF"
 	@VIEW=lef LIBS="$(SLOW_LIBS)" INPUT=$(HANDOFF_DB) OUTPUT=$@ $(VIEW_RUN) > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
 
+# The base's abstract, which the ECO's must equal in size and pins
+$(VIEWS_DIR)/base/$(TOP).lef: $(FINAL_DB) flow/views.tcl $(HOOKS)/abstract.tcl
+	@mkdir -p $(@D)
+	@echo "view: LEF of the base"
+	@VIEW=lef LIBS="$(SLOW_LIBS)" INPUT=$(FINAL_DB) OUTPUT=$@ $(VIEW_RUN) > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+
 # The project's constraints as the timer reads them after the tree, written
 # with each port budget as a number and each exception under its reason
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(HANDOFF_DB) $(VIEW_SPEFS) flow/views.tcl flow/sdc_view.py $(SDC_FUNC) $(SDC_SHIFT)
