@@ -13,6 +13,7 @@ ECO_DEF = $(ECO_DIR)/final/eco.def
 ECO_NETLIST = $(ECO_DIR)/final/eco.v
 ECO_GDS = $(ECO_DIR)/final/eco.gds
 ECO_LAYERS = $(ECO_DIR)/final/layers.txt
+ECO_UNROUTED = $(ECO_DIR)/final/unrouted.def
 
 ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_overrun.full
 # Release 2.0's final DEF, which the rebuilt base must equal byte for byte
@@ -30,6 +31,17 @@ $(ECO_DIR)/base.ok: $(FINAL_DEF)
 	@found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
 	  if [ "$$found" != "$(ECO_BASE_SHA256)" ]; then echo "eco: FAIL, $(FINAL_DEF) is not release 2.0's final DEF (SHA-256 $$found)"; rm -f $@; exit 1; fi; \
 	  echo "eco: base $(FINAL_DEF) is release 2.0's, SHA-256 $$found"; echo $$found > $@
+
+# The scratch DEF of the route with every other wire held, and the routed
+# nets spliced into the change
+$(ECO_DIR)/final/held.def: $(ECO_UNROUTED) $(FINAL_DEF) eco/hold_route.py
+	@python3 eco/hold_route.py hold --def $(ECO_UNROUTED) --start $(FINAL_DEF) --nets $(ECO_UNROUTED:.def=.nets) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $@ > $(@D)/hold.log 2>&1 || { tail -5 $(@D)/hold.log; exit 1; }
+	@tail -1 $(@D)/hold.log
+$(ECO_DIR)/final/spliced.def: $(ECO_UNROUTED) $(ECO_DIR)/final/routed.def eco/hold_route.py
+	@python3 eco/hold_route.py splice --def $(ECO_UNROUTED) --nets $(ECO_UNROUTED:.def=.nets) \
+	  --routed $(ECO_DIR)/final/routed.def --output $@ > $(@D)/splice.log 2>&1 || { tail -5 $(@D)/splice.log; exit 1; }
+	@tail -1 $(@D)/splice.log
 
 # The ECO's GDS: its DEF with the cells' layouts
 $(ECO_DIR)/final/gds.sha: $(ECO_DEF) flow/gds.py FORCE

@@ -237,8 +237,9 @@ foreach name [list $keep $armed $next $inverter $mux $register $read] {
   }
 }
 
-# Write the change before routing where asked: the wires of the nets routed
-# anew taken off, and the list of touched nets beside it
+# Write the change before routing where asked, for the route with every other
+# wire held: the wires of the nets routed anew taken off, and beside it the
+# touched nets, each routed anew or gaining a pin
 if {[info exists ::env(ECO_UNROUTED)]} {
   metal_only::take_wires 1
   write_def $::env(ECO_UNROUTED)
@@ -247,10 +248,12 @@ if {[info exists ::env(ECO_UNROUTED)]} {
     puts $file "$name [expr {$name in $metal_only::lost || [[$block findNet $name] getWire] eq "NULL" ? "anew" : "gains"}]"
   }
   close $file
-  puts "eco: the change before routing written to $::env(ECO_UNROUTED)"
+  puts "eco: the change before routing written to $::env(ECO_UNROUTED), [llength $metal_only::touched] nets to route"
+  exit 0
 }
 
-# Route the changed nets; nets that only gained a pin keep their wires
+# Or route the changed nets here, every other wire open to the router; nets
+# that only gained a pin keep their wires
 set violations [metal_only::route [file rootname $::env(OUTPUT)]]
 puts "routed: [llength $metal_only::touched] nets touched, [llength $metal_only::lost] rerouted whole, $violations violations"
 if {$violations != 0} { fail "$violations routing violations" }
