@@ -173,6 +173,48 @@ Offset      Register           Access  Reset        Use
   To learn the bit of every antenna, read ``EVENTS`` at each ``DONE`` and
   write 1 to ``CLIPPED`` before the next antenna's last beat.
   The specification's clipping section gives the rule in full.
+  Bit 5 ``OVERRUN``: an antenna's last beat was sent while ``DONE`` was
+  already set, and the write in that cycle did not clear ``DONE``.
+
+  A write takes effect in the ``clk`` cycle that ends on the ``aclk`` edge
+  that completes it; "in that cycle" means that ``clk`` cycle.
+  With ``OVERRUN`` clear, ``ERROR``, ``CLIPPED`` and ``LAST_CFO`` belong to
+  the antenna whose last beat set ``DONE``.
+  With ``OVERRUN`` set, at least two antennas have ended since ``DONE`` was
+  last cleared: ``ERROR`` and ``CLIPPED`` are set if any of them set them,
+  and ``LAST_CFO`` is the latest one's.
+  ``rst_n`` clears ``OVERRUN``; ``aresetn`` alone keeps it, as it keeps the
+  other bits.
+  Release 2.0 has no bit 5: it reads 0 there.
+
+Reading the events
+~~~~~~~~~~~~~~~~~~
+
+At ``DONE`` (an interrupt or a poll), read as follows:
+
+1. Read ``EVENTS``.
+2. Read ``LAST_CFO``, unless ``ERROR`` is set: a broken antenna's offset is
+   0 and measures nothing.
+3. Write 1 to exactly the bits that step 1 read as set, so that an event
+   after step 1 is not cleared unseen.
+4. Read ``EVENTS`` again.
+
+Then judge the values:
+
+=======================  =======================  ==============================================
+Step 1                   Step 4                   The values of steps 1 and 2
+=======================  =======================  ==============================================
+``OVERRUN`` clear        ``DONE`` and             One antenna's: ``ERROR``, ``CLIPPED`` and
+                         ``OVERRUN`` clear        ``LAST_CFO`` belong to it
+``OVERRUN`` set          any                      Two or more antennas' since the last clear;
+                                                  ``LAST_CFO`` is the latest one's, and with
+                                                  ``ERROR`` set it may be a broken one's 0
+any                      ``OVERRUN`` set          An antenna ended between steps 1 and 3 while
+                                                  ``DONE`` was set: the values may belong to
+                                                  either antenna
+any                      ``DONE`` set             An antenna ended after step 1: start again at
+                                                  step 1 for it
+=======================  =======================  ==============================================
 
 ``ANTENNA_COUNT``
   Counts last beats sent, modulo 2^32.
@@ -233,6 +275,23 @@ Last beats of two antennas before            ``CLIPPED`` is set if either antenn
                                              out of reset, and a clip of an
                                              antenna in flight is lost with it
 ``aresetn`` alone while ``CLIPPED`` is set   ``CLIPPED`` stays set
+Last beat while ``DONE`` is set              ``OVERRUN`` is set, and ``DONE`` stays
+                                             set
+Last beat in the cycle of a write that       ``DONE`` stays set and ``OVERRUN`` is
+clears ``DONE``                              not set: the antenna is the only one
+                                             since the clear
+Last beat in the cycle of a write to         ``OVERRUN`` is set
+``EVENTS`` that leaves ``DONE`` set
+Overrun in the cycle of ``OVERRUN``'s        ``OVERRUN`` stays set
+clearing write
+``rst_n`` alone while ``OVERRUN`` is set     ``OVERRUN`` reads 0 once the core is
+                                             out of reset
+``aresetn`` alone while ``OVERRUN`` is set   ``OVERRUN`` stays set
+Last beat between the two ``EVENTS`` reads   The second read shows ``DONE``, and
+of the read sequence                         ``OVERRUN`` if ``DONE`` was still set
+                                             at the beat; the values may belong to
+                                             either antenna, and the sequence
+                                             starts again
 ``COMMIT`` and a start tone taken in one     The antenna takes the set that was
 cycle                                        committed before the write
 Write to a set as it becomes free            Refused if the set is in use in the
