@@ -173,7 +173,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check enable-check eco-function timing equivalence early check-floorplan eco-test
+ci: tools-check unit function-check enable-check eco-function timing equivalence early check-floorplan eco-test eco-check
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -19,7 +19,7 @@ ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_overrun.full
 # Release 2.0's final DEF, which the rebuilt base must equal byte for byte
 ECO_BASE_SHA256 = 745e453195a6f340e0b179df7aabfd107ac504e890d8d20261ff1aad4f74f00c
 
-.PHONY: eco eco-source eco-synth eco-function eco-layers eco-signoff
+.PHONY: eco eco-source eco-synth eco-function eco-layers eco-signoff eco-check
 
 eco: $(ECO_GDS) $(ECO_LAYERS)
 eco-source: $(ECO_DESIGN)
@@ -99,6 +99,17 @@ eco-signoff: eco $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
 	$(MAKE) checks CHECK_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_NETLIST) CHECK_DEF=$(ECO_DEF) \
 	  CHECK_CLOCK_DEF=$(ECO_DEF) CHECK_SOURCE=$(ECO_SRC) || status=1; \
 	exit $$status
+
+# The ECO from a checkout: release 2.0 rebuilt, the ECO on it, its layers,
+# and sign-off's equivalence with the patched copy's netlist and its frozen
+# check against release 2.0's layout
+ECO_CHECK_OUT = $(BUILD)/signoff/$(TOP)_overrun.check
+eco-check: eco $(ECO_DESIGN) $(ECO_SYNTH_NETLIST)
+	@echo "eco: sign-off of equivalence and the frozen items, in $(ECO_CHECK_OUT)"
+	@$(PIN) signoff run $(ECO_TOML) --only equiv,frozen --out $(ECO_CHECK_OUT) -j $(THREADS) > $(ECO_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(ECO_DIR)/check.log; \
+	  grep -q '^PASS  equiv' $(ECO_DIR)/check.log && grep -q '^PASS  frozen' $(ECO_DIR)/check.log || status=1; \
+	  [ $$status -eq 0 ] || { echo "eco: FAIL, equivalence or the frozen items"; exit 1; }
 
 # Tests of the ECO scripts
 
