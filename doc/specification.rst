@@ -813,7 +813,8 @@ database:
 #. It takes the spares by name and clears dont_touch on exactly those.
    The database refuses to connect or disconnect a pin of a dont_touch
    instance.
-   Only spare gates and flops can be taken, never the ties.
+   Only spare gates and flops can be taken, never the ties, and a clear
+   flop only with its group's multiplexer, which drives its ``D``.
 #. It frees each input that the function uses from its group's tie and
    connects it to its new net.
    An input that is not on its group's tie net is refused, so an input that
@@ -831,11 +832,13 @@ database:
    logic left without a load stays placed with its inputs connected, so
    that no input floats.
 #. It puts each used spare flop or clock gate on its clock leaf.
-   The spare's clock pin leaves the tie for the clock net of the nearest
-   flop whose tree starts at the same clock port and passes no clock gate,
-   or passes the clock gate that the change names.
+   The spare's clock pin leaves the tie for the clock net of the flop that
+   the change names, or else of the nearest flop, whose tree starts at the
+   same clock port and passes exactly the clock gates that the change names,
+   none or some, in order from the port.
    A gate is named, never found, because a gated leaf clocks the spare only
-   while that gate is enabled.
+   while that gate is enabled, and a leaf behind a further gate (an inferred
+   gate that opens only for its own register) is refused.
    A used spare clock gate takes its enable from the new logic and its test
    enable from ``scan_en``, as the design's gates do, and drives the clock
    pins of the flops that it gates.
@@ -849,9 +852,11 @@ database:
    free as before.
    It stops if a used flop or clock gate drives a net while its clock pin
    is still tied, or if a used flop has no scan reason.
-#. It takes the wires off every net that it changed (the tie nets included),
-   then routes them again, globally and in detail, on M2 to M7 with pin
-   access on M1, with every other wire kept.
+#. It takes the wires off the new nets and off every net that lost a pin
+   (the tie nets among them), keeps the wires of a net that only gained a
+   pin (a clock leaf, a reset net, a data net that gains a load), and routes
+   what changed: globally with the new wires' routes on M2 to M4, and in
+   detail on M2 to M7 with pin access on M1, every other wire kept.
    Cells, fill and decaps stay in place.
    An antenna is mended with metal jumpers only, since a diode would be a
    new cell.
@@ -859,11 +864,36 @@ database:
    stops if a changed net with two or more pins is left without wires or
    the router's report cannot be read.
 
+The detailed router may still take a new branch above M4, and a lower top
+layer would route anew every net that has wires above it.
+So a change can instead write itself before routing and have its nets
+routed with every other wire held (eco/hold_route.py and hold_route.tcl):
+
+#. In a scratch copy of the DEF every other net becomes special, with its
+   shapes as special wires of the same rectangles, so that the router can
+   neither move nor reroute it.
+#. A net that gained a pin keeps its old wiring held as well; its nearest
+   M2 to M4 wire to the new pin stands as a pin of a branch net, which the
+   router joins to the new pin.
+#. The router routes the new nets, the nets that lost a pin and the
+   branches on M2 to M4, and mends antennas with metal jumpers only.
+#. The routed wiring is spliced into the change: new nets and nets routed
+   anew whole, each branch added to its net's old wiring, and every other
+   line of the DEF as it was.
+#. The spliced DEF is read back in the router, whose rule check and wiring
+   check must find no violation and no open, and written as the final
+   database.
+
 The change is then extracted and timed in both modes at SS and FF, and has
 its own sign-off configuration with the locked limits.
 Its ``[frozen]`` table starts from release 2.0's routed database, with no
-cell added, removed, moved or resized, and names the used spares and the new
-clock sinks as exceptions with their reasons.
+cell added, removed, moved or resized, keeps the ports, pins, pin order,
+outline, placement, base layers and clock tree, with the used flops as the
+tree's new sinks under ``except`` with their reasons, and holds the layers
+that carry no signal (V7, M8, V8 and M9).
+eco/layers.py lists, from the start and final DEF, every layer whose shapes
+differ and the nets that changed each, and fails if a special net or a held
+layer changed.
 Its netlist is proven equal to the patched copy's RTL, so that the RTL stays
 equal to the netlist.
 The spares that stay unused are outside every logic cone, since their
@@ -891,6 +921,63 @@ A metal-only change cannot do the following:
 
 Such a change is made as an ECO with new cells in the base layers, as
 release 1.2 was, or on a new base.
+
+Release 2.1 in the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 (RTL freeze) makes ``EVENTS.OVERRUN`` in group 3_1, the group
+nearest ``u_csr``'s ``EVENTS`` registers and the bit-5 read term (8.9 um
+from ``u_csr.events[0]``, 11.9 um from the read term).
+Its next state is written on release 2.0's nets, each named in
+eco/overrun.tcl and checked there by its structure:
+
+=============================  ==========================================  ==========================  ============
+Net                            Function                                    Spare                       Farthest
+                                                                                                       load
+=============================  ==========================================  ==========================  ============
+``eco_overrun_keep_n``         write of 1 to bit 5, or ``OVERRUN`` clear   ``andor1``, AO21            4.1 um
+``eco_overrun_armed_n``        write of 1 to bit 0, or ``DONE`` clear      ``andor0``, AO32 with A3    1.2 um
+                                                                           and B2 high
+``eco_overrun_next_n``         (no last beat, or not armed) and keep       ``orand0``, OA22 with B2    2.5 um
+                                                                           low
+``eco_overrun_next``           next state                                  ``inverter0``, INV          2.5 um
+``spare_3_1_mux``              the register's ``D``                        ``mux0``, AO22, B2 data,    1.2 um
+                                                                           B1 high
+``eco_overrun_n``              ``OVERRUN`` inverted                        ``clearflop0``,             4.5 um
+                                                                           DFFASRHQNx1
+``eco_overrun_read_n``         bit-5 read term: not (the qualified         ``orand1``, OA21            12.2 um
+                               ``EVENTS`` read decode and ``OVERRUN``),
+                               and release 2.0's term
+=============================  ==========================================  ==========================  ============
+
+The register resets with ``EVENTS`` bits 1, 2 and 4 (their ``RESETN`` net,
+``rst_n`` through the core reset synchronizer), keeps ``SETN`` high, and
+takes the clock net of ``u_csr.events[0]``, which passes only the register
+file's root clock gate, whose enable already takes ``event_done`` and every
+access.
+The read term joins the main-window branch of bit 5 ahead of its last gate,
+at the input where release 2.0's sign-off timing gave the largest slack
+(eco_overrun gives the candidates and the path).
+
+The register is on no scan chain.
+In shift mode the root gate's test enable clocks it every cycle, and it
+takes its next state from scan flops that change as the chains shift, so
+it holds no value that a pattern sets.
+Its hold term keeps its value from before the load unless the shifted data
+sets or clears it, so without ``rst_n`` low before the load its value in
+capture is unknown to a pattern generator.
+It reaches a scan flop only through the bit-5 read term into
+``u_csr.resp_rdata[5]``, so a capture that reads ``EVENTS`` can capture that
+unknown; ``rst_n`` low before the load clears it.
+Its gates and register are therefore untested by scan, and the bench and
+sign-off's gate simulation and equivalence test them instead.
+
+Release 2.1 used 7 of group 3_1's 22 spares and left 1,071 of the 1,078
+free.
+Group 3_1 has no free AO21, AO32, OA21, OA22, clear flop or multiplexer
+left, so the farthest logic cell from a group with a free one of those
+functions now lies 25.70 um away, beyond the 20 um reach; every other
+function keeps its 17.36 um (release_2_1, spare map).
 
 RTL freeze
 ----------
@@ -935,3 +1022,18 @@ locked limits.
 A change that fits the spares is made in metal only (Spare cells and
 metal-only changes), and any other one with new cells in the base layers, as
 release 1.2 was.
+
+Release 2.1 adds ``EVENTS.OVERRUN`` as a metal-only ECO on release 2.0's
+routed database, and release 2.0 stays the base.
+Firmware that polls the block could not tell from one read of ``EVENTS``
+whether ``ERROR`` and ``CLIPPED`` belong to one antenna or to several, and
+took a broken antenna's zero ``LAST_CFO`` as a measured offset.
+The change adds ``EVENTS`` bit 5, set by an antenna's last beat while
+``DONE`` is set (the interface gives the rule and firmware's read sequence);
+every port, every output tone and every other register bit stay as in
+release 2.0, and ``LAST_CFO`` stays as it is.
+Its RTL, model, bench and case changes are a patch (eco/overrun.patch) that
+make applies to a copy of release 2.0's sources, which stay as the lock holds
+them; its netlist change is written by hand in seven spare cells (Spare cells
+and metal-only changes), and no cell is added, removed, moved or resized.
+Its record is the ECO's run (eco_overrun).
