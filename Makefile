@@ -138,14 +138,15 @@ $(FLOW_DIR)/spare/image.sha: $(PLACED_DEF) flow/image.py FORCE
 $(FLOW_DIR)/spare/placed.png: $(FLOW_DIR)/spare/image.sha
 	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# The README's picture is the final layout's
+# The README's picture is the hand-off layout's, the ECO's, with its changed
+# nets and used spares marked
 layout-picture: doc/layout.png
-$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) flow/image.py FORCE
+$(ECO_DIR)/final/image.sha: $(HANDOFF_DEF) $(ECO_LAYERS) flow/image.py FORCE
 	$(call input_hash,klayout)
-doc/layout.png: $(FLOW_DIR)/final/image.sha
+doc/layout.png: $(ECO_DIR)/final/image.sha
 	@echo "picture: doc/layout.png"
-	@DEF=$(FINAL_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
+	@DEF=$(HANDOFF_DEF) CHANGED=$(ECO_LAYERS) IMAGE=$@ $(PICTURE) > $(ECO_DIR)/final/image.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/final/image.log; exit 1; }
 
 # Sign-off of release 2.0's final layout, the base, with every check of the
 # sign-off command; then the metal-only ECO on it, signed off with its own

@@ -1,9 +1,11 @@
 # Layout picture
 
-# doc/layout.png is generated: make layout-picture writes it from the final
-# DEF, and make images writes spare/placed.png from the placed DEF, each with
-# the spare groups marked. The script runs in the KLayout application, whose Qt
-# draws the text.
+# doc/layout.png is generated: make layout-picture writes it from the hand-off
+# layout, the metal-only ECO's, with the spare groups, the used spares and the
+# changed nets marked (CHANGED names the ECO's list of layers and nets), and
+# make images writes spare/placed.png from the placed DEF with the spare
+# groups marked. The script runs in the KLayout application, whose Qt draws
+# the text.
 
 import collections
 import fnmatch
@@ -16,6 +18,7 @@ platform = os.environ["PLATFORM_DIR"]
 def_file = os.environ["DEF"]
 image_file = os.environ["IMAGE"]
 width = int(os.environ.get("WIDTH", "1200"))
+changed_file = os.environ.get("CHANGED", "")
 print(f"picture: {def_file} to {image_file}")
 
 # Stop with an error: the application exits 0 on sys.exit
@@ -51,7 +54,20 @@ for lef in lefs:
                 pin_boxes[macro] += pya.DBox(*map(float, words[1:5]))
 print(f"picture: {len(sizes)} cell sizes, {len(pin_boxes)} SRAM views")
 
-# Read the die, components, pins and signal nets
+# Read the nets that a change rerouted, from its list of layers and nets
+changed = set()
+if changed_file:
+    with open(changed_file) as stream:
+        for line in stream:
+            match = re.match(r"^layers: \d+ nets with changed shapes: (.*)$", line)
+            if match:
+                changed = set(match.group(1).split())
+    if not changed:
+        fail(f"{changed_file} names no changed net")
+
+# Read the die, components, pins and signal nets, and the wires of the
+# changed nets
+wires = []
 components = {}
 pins = []
 nets = []
@@ -97,6 +113,13 @@ with open(def_file) as stream:
                 connecting = "+" not in words and ";" not in words
             if "USE" in words:
                 net["use"] = words[words.index("USE") + 1]
+            if net["name"] in changed:
+                points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
+                for start, end in zip(points, points[1:]):
+                    x1, y1 = float(start[0]) / units, float(start[1]) / units
+                    x2 = x1 if end[0] == "*" else float(end[0]) / units
+                    y2 = y1 if end[1] == "*" else float(end[1]) / units
+                    wires.append(pya.DBox(min(x1, x2) - 0.2, min(y1, y2) - 0.2, max(x1, x2) + 0.2, max(y1, y2) + 0.2))
 if die is None or not components:
     fail(f"{def_file} has no die area or no components")
 print(f"picture: die {die.width():.2f} x {die.height():.2f} um, {len(components)} components, "
@@ -167,6 +190,8 @@ if unknown:
 sram_colour = "#505050"
 channel_colour = "#fbe3b4"
 spare_colour = "#ff00ff"
+changed_colour = "#000000"
+used_colour = "#00e000"
 
 # Build the layers from the bottom up
 layout = pya.Layout()
@@ -234,6 +259,21 @@ if spare_groups:
         squares.insert(to_box(pya.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
     add_layer(squares.merged(), spare_colour, "#000000")
     print(f"picture: {len(spare_groups)} spare groups marked")
+
+# Mark the changed nets' wires and the spares on them
+used = set()
+if changed:
+    ties = re.compile(r"^spare_\d+_\d+_(high|low|mux)$")
+    for net in nets:
+        if net["name"] in changed and not ties.match(net["name"]):
+            used.update(inst for inst, pin in net["pins"] if inst.startswith("spare_"))
+    add_layer(pya.Region([to_box(box) for box in wires]).merged(), changed_colour)
+    marks = pya.Region()
+    for name in sorted(used):
+        centre = placed_box(*cells[name]).center()
+        marks.insert(to_box(pya.DBox(centre.x - 0.9, centre.y - 0.9, centre.x + 0.9, centre.y + 0.9)))
+    add_layer(marks, used_colour, "#000000")
+    print(f"picture: {len(wires)} wire segments of {len(changed)} changed nets, {len(used)} used spares marked")
 
 # Draw the SRAMs, their pin edges and the die
 add_layer(pya.Region([to_box(body) for title, body, edge in srams]), sram_colour, "#000000")
@@ -317,6 +357,8 @@ entries = [(unit, colour) for unit, colour in colours.items() if unit and unit i
 entries += [("clock tree, buffers", colours[""]), ("SRAM, pin edge", sram_colour), ("SRAM channel", channel_colour)]
 if spare_groups:
     entries.append(("spare cell group", spare_colour))
+if changed:
+    entries += [("used spare", used_colour), ("changed net", changed_colour)]
 columns = [entries[start:start + legend_rows] for start in range(0, len(entries), legend_rows)]
 swatch = 0.7 * row_pitch
 widths = [swatch * 1.5 + max(metrics.horizontalAdvance(unit) for unit, colour in column) for column in columns]
