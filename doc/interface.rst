@@ -287,11 +287,14 @@ clearing write
 ``rst_n`` alone while ``OVERRUN`` is set     ``OVERRUN`` reads 0 once the core is
                                              out of reset
 ``aresetn`` alone while ``OVERRUN`` is set   ``OVERRUN`` stays set
-Last beat between the two ``EVENTS`` reads   The second read shows ``DONE``, and
-of the read sequence                         ``OVERRUN`` if ``DONE`` was still set
-                                             at the beat; the values may belong to
-                                             either antenna, and the sequence
-                                             starts again
+Last beat between the two ``EVENTS`` reads   Before the clearing write: the second
+of the read sequence                         read shows ``OVERRUN`` without
+                                             ``DONE``, and the values may belong
+                                             to either antenna. In or after the
+                                             write's cycle: it shows ``DONE``
+                                             without ``OVERRUN``, and the
+                                             sequence starts again for the new
+                                             antenna
 ``COMMIT`` and a start tone taken in one     The antenna takes the set that was
 cycle                                        committed before the write
 Write to a set as it becomes free            Refused if the set is in use in the
