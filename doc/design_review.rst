@@ -449,3 +449,182 @@ once. Rows P1 to P6 are its findings, each with what was done.
      - Neither the kit's Liberty nor the constraints limit fanout; sign-off
        notes the same.
      - Sign-off's ``electrical`` check on release 2.0's layout
+
+Review of release 2.1 (overrun event in metal only)
+---------------------------------------------------
+
+Release 2.1 adds ``EVENTS.OVERRUN`` in spare cells on release 2.0's routed
+database.
+Rows V1 to V5 come from a review of its plan that was given the
+requirements, the plan and the landed design; the plan was corrected for
+each, and row V5 was found while it was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Holding ``LAST_CFO`` on a broken antenna cannot be made at the flops'
+       data pins: synthesis gives ``LAST_CFO`` and ``ANTENNA_COUNT`` one
+       inferred clock gate on ``event_done``, so the 16 flops take the
+       offset straight at ``D``. Gating that enable with ``ERROR`` stops
+       ``ANTENNA_COUNT`` too, a hold multiplexer per bit needs about 32
+       spares over eight groups, and a spare clock gate over the 16 flops
+       moves 16 clock sinks.
+     - high
+     - ``LAST_CFO`` stays as it is; ``OVERRUN`` tells firmware when
+       ``ERROR`` belongs to the last antenna alone, and the interface's
+       read sequence skips a broken antenna's ``LAST_CFO``.
+     - The patched bench's broken antenna after a good one, read by the
+       interface's sequence, on the patched copy and, in sign-off's
+       ``gatesim``, on the ECO's netlist (eco_overrun)
+   * - V2
+     - The procedure clocked a spare flop on the nearest flop whose path
+       passed the named gate, which also took flops behind a second,
+       inferred gate under it. Most of u_csr's flops (2,016 weight bits
+       among them) are behind such gates, so ``OVERRUN`` could land on a
+       weight's leaf that opens only when that weight is written.
+     - high
+     - The change names the flop whose clock net the spare takes
+       (``u_csr.events[0]``); the procedure takes only a leaf whose path
+       passes exactly the named gates, and refuses any other.
+     - The procedure's test, seen failing on a flop behind a second gate
+       with the old rule; ``equiv`` and the bench on the ECO's netlist
+       (eco_overrun)
+   * - V3
+     - The procedure took the wires off every net that it changed and
+       routed them again up to M7, so the clock leaf and the reset net,
+       which only gain a pin, would move their M5 to M7 shapes and V4 cuts,
+       and no mask above M4 could be kept.
+     - high
+     - ``[frozen]`` holds the layers that carry no signal (V7, M8, V8, M9)
+       with the base layers; a net that only gains a pin keeps its wires,
+       and the changed nets are routed with every other wire held, new
+       wires on M2 to M4. The record lists each changed layer and its nets.
+     - The ``frozen`` check of the ECO's configuration; eco/layers.py's
+       list in eco_overrun (M1 to M4 and V1 to V3, 17 nets)
+   * - V4
+     - Bit 5 joined after the read multiplexer's last gate misses setup: the
+       read path had about 33 ps at SS in release 2.0, one gate added there
+       cost 23 ps in release 1.2, and a spare gate up to 20 um away at a
+       fixed master, with the old last gate driving the detour, leaves no
+       margin.
+     - medium
+     - The term joins with the existing qualified ``EVENTS`` read decode at
+       the main-window branch's input with the largest slack in release
+       2.0's sign-off timing (62.4 ps), ahead of the last gate.
+     - Sign-off timing of the ECO's layout at SS in ``func``: the bit-5
+       read path at +4.2 ps (eco_overrun)
+   * - V5
+     - An antenna that ends between firmware's ``EVENTS`` read and its
+       ``LAST_CFO`` read gives the newer offset with the older flags, and a
+       clearing write of every bit erases the ``OVERRUN`` that it sets.
+     - medium
+     - Firmware clears only the bits that it read as set and reads
+       ``EVENTS`` again after ``LAST_CFO``; ``OVERRUN`` set then means the
+       values may belong to either antenna.
+     - The patched bench's last beat between the two reads (eco_overrun)
+
+Review of the change against the requirements
+---------------------------------------------
+
+One reader, given only the requirements and the change (the plan of
+release 2.1 as listed above, before the netlist change was written), reviewed
+it once.
+Rows W1 to W8 are its findings, each with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A spare clear flop whose ``SETN`` stays on a low tie holds the flop
+       set, and an AO22 with both selects low passes nothing; the
+       register's reset must match the other ``EVENTS`` bits' asynchronous
+       one.
+     - high
+     - The spare stage ties ``SETN`` and ``RESETN`` high; the change moves
+       ``RESETN`` to the net of ``EVENTS`` bits 1, 2 and 4 and passes the
+       data on the multiplexer's B side with ``B1`` high; the RTL keeps the
+       bits' asynchronous reset.
+     - ``equiv`` and ``rtl``, the reset X check on the ECO's netlist, and
+       sign-off's recovery and removal slack (eco_overrun)
+   * - W2
+     - A new ``EVENTS`` decode in series on the block's worst ``aclk`` read
+       path, with no budget shown.
+     - high
+     - No new decode: the term takes the qualified ``EVENTS`` read decode
+       that bits 2 and 4 read; the budget is release 2.0's slack at the
+       join (62.4 ps) against the OA21 and its wires (58.2 ps).
+     - Sign-off timing of the ECO's layout, the bit-5 read path's slack in
+       eco_overrun
+   * - W3
+     - The read sequence leaves open what each read means, when firmware
+       starts again, and what "in that cycle" is in ``clk`` cycles.
+     - medium
+     - The interface gives the cycle in which a write takes effect and a
+       table of the two reads' meanings, with a new start when the second
+       read shows ``DONE``.
+     - The patched bench's rows at both ``clk`` phases of an access
+       (eco_overrun)
+   * - W4
+     - ``u_csr.events[0]`` may sit behind its own inferred gate, so that a
+       write of bit 5 alone never clocks ``OVERRUN``; a distant group
+       lengthens the leaf and risks hold.
+     - medium
+     - The procedure checks that the leaf passes exactly the root gate,
+       whose enable takes every access; group 3_1 is 8.9 um from
+       ``u_csr.events[0]``.
+     - The ECO's log (the leaf and its path); hold at FF on the ECO's
+       layout; the bench's write of bit 5 alone (eco_overrun)
+   * - W5
+     - Equivalence with the copy's synthesized netlist alone does not tie
+       the ECO to the RTL, and a clear term taken from a two-cycle
+       ``aclk`` strobe would clear an overrun of the first cycle.
+     - medium
+     - The ECO's configuration runs ``rtl`` against the patched copy's RTL
+       beside ``equiv``; the clear terms take the same one-cycle write
+       decode that clears ``DONE``.
+     - ``equiv`` and ``rtl`` of the ECO's configuration, and ``gatesim``
+       of the patched bench on its netlist (eco_overrun)
+   * - W6
+     - The bench misses a second overrun while ``OVERRUN`` is set, a write
+       of bit 5 alone, partial strobes, a last beat in the reset's release
+       cycle, and a random start state.
+     - medium
+     - The patched bench adds the second overrun and the write of bit 5
+       alone; a partial strobe is refused with SLVERR and writes nothing
+       (interface); the start state is random in sign-off's gate
+       simulation. A last beat in the reset's release cycle is not tested.
+     - The patched bench (eco_overrun); the last beat in the release cycle
+       stays open
+   * - W7
+     - A hand change written against release 2.0's names breaks on a base
+       that differs; jumpers may need M5 to M7; a LEF comparison may pass
+       on nothing.
+     - medium
+     - The rebuilt base's final DEF is checked against release 2.0's
+       SHA-256 and every net that the change reads is checked by its
+       structure; antennas are mended with jumpers in the route's layers;
+       the LEF comparison judges size and pins and lists the obstructions.
+     - ``make signoff`` from a clean clone; the LEF comparison in
+       release_2_1
+   * - W8
+     - ``OVERRUN`` is off the chains, so its gates are untested by scan and
+       its value in capture is unknown unless ``rst_n`` was low before the
+       load.
+     - low
+     - The specification says what it holds in shift and capture and that
+       ``rst_n`` low before the load clears it; scan capture is not
+       simulated (known limit).
+     - The scan shift check on the ECO's layout (release_2_1)
