@@ -752,9 +752,15 @@ The 147 spare flops count among the flops that are not behind a clock gate,
 since their clock pins are on a tie.
 In release 2.0, 11 of the 1,078 spares are SLVT, 642 RVT and 425 LVT
 (release_2_0).
-The spares add leakage and no switching power: 8.40 uW at SS on the final
-layout, 2.8% of the standard cells' leakage and 0.1% of their full-load
-power (``make checks``, release_2_0).
+The spares add leakage and no switching power: 7.49 uW at SS on the final
+layout, 2.5% of the standard cells' leakage and 0.1% of their full-load
+power, the same on release 2.0's and release 2.1's netlists (the spare
+check, release_2_1).
+Release 2.0's record printed 8.40 uW, the last row's total power, since the
+check's sum of the leakage column took the row's total into its own
+variable; the check now sums the column.
+From release 2.1 on, the flop that holds ``OVERRUN`` is behind the register
+file's root gate, and the other 146 spare flops count as ungated.
 
 Changes the spares serve
 ~~~~~~~~~~~~~~~~~~~~~~~~

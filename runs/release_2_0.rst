@@ -68,6 +68,8 @@ Spares                                 49 groups, 1,078 cells, 148.1 um2;
 Spare masters kept                     1,078 of 1,078 (spare map)
 Farthest logic cell from a group       17.36 um for every function
 Spare leakage at SS                    8.40 uW, 2.8% of the cells' 303.1 uW
+                                       as printed; 7.49 uW, 2.5% by the
+                                       mended sum (release_2_1)
 Decaps                                 34,333 cells, 139.0 pF of 139.0 pF
 Gap check at placement                 147 tied pins of spares left out, in
                                        both modes

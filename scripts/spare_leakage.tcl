@@ -17,7 +17,7 @@ proc leakage_of {cells} {
   set total 0.0
   set rows 0
   foreach line [split $report "\n"] {
-    if {[regexp {^\s*([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+(\S+)\s*$} $line -> internal switching leakage total name]} {
+    if {[regexp {^\s*([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+([-+0-9.e]+)\s+(\S+)\s*$} $line -> internal switching leakage row_total name]} {
       set total [expr {$total + $leakage}]
       incr rows
     }
