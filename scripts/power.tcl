@@ -128,8 +128,8 @@ set flops [expr {[dict get $origins gate] + [dict get $origins port] + [dict get
 set gated [expr {100.0 * [dict get $origins gate] / $flops}]
 puts $figures [format "gated_flops_pct %.2f" $gated]
 puts "power: ungated flops by unit: $ungated"
-judge [expr {$gated >= 90.0}] [format "%d of %d flops behind clock gates (%.1f%%), the %d spare flops counted ungated; at least 90%%" \
-  [dict get $origins gate] $flops $gated $spare_flops]
+judge [expr {$gated >= 90.0}] [format "%d of %d flops behind clock gates (%.1f%%), %d of the %d spare flops ungated; at least 90%%" \
+  [dict get $origins gate] $flops $gated [expr {[dict exists $ungated spare] ? [dict get $ungated spare] : 0}] $spare_flops]
 
 # Vt mix and utilization of the core
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
