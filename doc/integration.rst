@@ -2,20 +2,28 @@ Integration notes
 =================
 
 These notes are for you if you place ``focsani`` in the baseband SoC.
-The block is a flat ASAP7 macro of 277.56 x 138.78 um (release_2_0) with
+The block is a flat ASAP7 macro of 277.56 x 138.78 um (release_2_1) with
 one supply, two clocks from one root and three interfaces.
 Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-These notes hand off release 2.0.
-Its function is release 1.2's, ``EVENTS.CLIPPED`` included, now in the
-sources proper, and its layout is new: the whole flow run again on release
-1.1's floorplan, with 1,078 spare cells placed among the logic.
-Every table below comes from release 2.0's final layout (release_2_0): its
-sign-off run (SIGNOFF PASS, 30 checks), the power check of the quarter and
-idle workloads, the project's checks and the floorplan check on that layout,
-and the hand-off views with their read-back.
+These notes hand off release 2.1, a metal-only ECO on release 2.0's routed
+layout, and release 2.0 stays the base (eco_overrun).
+The ECO adds ``EVENTS`` bit 5 ``OVERRUN`` in seven spare cells and rewires 17
+nets on M1 to M4, and no cell is added, removed, moved or resized.
+For you, two things change: the interface document's ``EVENTS`` section
+gains bit 5 and firmware's read sequence, and the timing margins below are
+new, chiefly on the bit-5 read, which runs from ``aclk`` into ``clk``.
+The pins, the LEF abstract's size and pins, the clocks and the power grid
+are release 2.0's.
+Release 2.0 has release 1.2's function, ``EVENTS.CLIPPED`` included, in the
+sources proper, and its own layout on release 1.1's floorplan, with 1,078
+spare cells placed among the logic.
+Every table below comes from release 2.1's final layout, the ECO's
+(release_2_1): its sign-off run (SIGNOFF PASS, 30 checks), the power check
+of the quarter and idle workloads, the project's checks and the floorplan
+check on that layout, and the hand-off views with their read-back.
 Where a figure comes from an earlier layout, the text names that layout and
 its run.
 When the layout changes, ``make views-check`` prints the views' figures
@@ -25,17 +33,20 @@ replaced together.
 Hand-off views
 --------------
 
-``make views`` builds every view from release 2.0's final layout, and
+``make views`` builds every view from release 2.1's final layout, and
 ``make views-check`` reads each one back.
-``make signoff`` runs both after the sign-off run, the project's checks and
-the floorplan check on the final layout.
+``make signoff`` runs both after it has rebuilt release 2.0's layout and
+signed it off, made the ECO on it, and run the ECO's sign-off, the
+project's checks and the floorplan check on the ECO's layout, and then
+compares the LEF abstract with release 2.0's.
 None is committed.
 
 ===============  ===========  ======================================  ===================  ==============================
 View             Target       File                                    Corners              Read back against
 ===============  ===========  ======================================  ===================  ==============================
-GDS              make gds     build/flow/final/final.gds              n/a                  sign-off's DRC and LVS
-LEF abstract     make lef     build/views/focsani.lef                 n/a                  the final DEF, a routed top
+GDS              make eco     build/eco/final/eco.gds                 n/a                  sign-off's DRC and LVS
+LEF abstract     make lef     build/views/focsani.lef                 n/a                  the ECO's DEF, a routed top,
+                                                                                           release 2.0's LEF
 Liberty          make         build/views/focsani_SS.lib,             SS (0.63 V, 100 C),  the flat block, port by port
                  liberty      focsani_FF.lib (func),                  FF (0.77 V, 0 C)
                               focsani_shift_SS.lib,
@@ -49,21 +60,27 @@ SDC              make sdc     build/views/focsani_func_SS.sdc,        one file a
 ===============  ===========  ======================================  ===================  ==============================
 
 Every view built, and the read-back passed all 111 items, with four notes
-on the reset bounds (release_2_0).
-The netlist and SPEF views read setup at SS +21.9 ps against sign-off's
-+24.9 ps, and every other item within 1.3 ps of sign-off.
+on the reset bounds (release_2_1).
+The netlist and SPEF views read setup at SS -3.5 ps against sign-off's
++4.2 ps, both on paths launched by ``aclk``, and every other item within
+2.6 ps of sign-off.
+The read-back times these views in the timer that wrote them, and accepts
+up to 10 ps of difference.
 The SPEF views are extracted as sign-off extracts, in OpenROAD from the
 layout's DEF with the kit's rules and the via resistances of its RC settings
-(views_third); the router's own extraction, which the views used before,
-read the worst path of release 1.0's layout 11.0 ps slower.
+(views_third), and they hold the same parasitics as sign-off's run, so the
+7.7 ps lies in the timers.
+The router's own extraction, which the views used before, read the worst
+path of release 1.0's layout 11.0 ps slower.
 The Liberty views of ``shift`` carry the scan ports' arcs, and read back
-within 0.5 ps of the flat block in ``shift`` at SS and FF (release_2_0).
+within 0.5 ps of the flat block in ``shift`` at SS and FF (release_2_1).
 
 Each view was written in a session with one corner's libraries, so no view
 mixes two corners' delays.
 The kit has one set of RC rules, so the SPEF views of SS and FF are the same
 parasitics, one file for each corner.
-The netlist is the final layout's, with scan and the spare cells.
+The netlist is the ECO's final layout's, with scan and the spare cells,
+seven of which now hold ``EVENTS.OVERRUN``.
 Fillers, taps and decaps appear in it as cells without pins.
 
 The SDC views are the constraints that sign-off reads, with every port budget
@@ -81,15 +98,15 @@ on-chip variation to the cell as to any other.
 Their setup and hold arcs at the inputs already hold the block's 5% derates.
 As a cell with the SDC view of ``func``, each view gives the flat block's
 port slacks within 3.7 ps, the largest difference on the tone inputs' setup
-at SS (+52.0 ps as a cell, +55.7 ps flat) (release_2_0).
+at SS (+52.0 ps as a cell, +55.7 ps flat) (release_2_1).
 
 Pins
 ----
 
-Every signal pin is a 24 x 84 nm shape at the die edge (release_2_0, from
+Every signal pin is a 24 x 84 nm shape at the die edge (release_2_1, from
 the LEF).
-Every signal port meets a buffer before any logic (release_2_0), and each
-clock port drives one cell, the root of its tree (release_2_0's clock report):
+Every signal port meets a buffer before any logic (release_2_1), and each
+clock port drives one cell, the root of its tree (release_2_1's clock report):
 
 =====  =====  ===================================  =====  ==================
 Edge   Layer  Interface                            Pins   Along the edge
@@ -104,13 +121,16 @@ South  M5     Scan (``scan_*``)                    34     x = 143.8 to 206.6 um
 
 The floorplan fixes each interface's stretch of edge, and the pin placer
 sets each pin within it.
+Release 2.1 keeps release 2.0's pins: the ECO's sign-off found no change to
+the ports, the pins or their order, and its LEF abstract has release 2.0's
+size and pins (release_2_1).
 The grid and AXI4-Lite ranges above differ from those that these notes gave
-for earlier layouts, so take the pins from this release's LEF.
+for layouts before release 2.0, so take the pins from this release's LEF.
 The abstract keeps the block's shapes as drawn within 1 um of the edge and
 closes the rest of M1 to M7 over the block.
 M8 and M9 are open between the block's supply straps.
 A top with the block as a macro of the abstract routed to all 279 pins with
-no DRC marker (release_2_0).
+no DRC marker (release_2_1).
 
 Clocks
 ------
@@ -122,18 +142,22 @@ The block times the paths between them as single-cycle paths, and a phase
 flag inside marks the ``clk`` cycle that ends on an ``aclk`` edge, so keep
 ``aclk`` at exactly half the frequency of ``clk`` and in phase with it.
 The skew between the two pins counts against those paths.
-The worst of them, the register read from ``aclk`` request registers into
-``clk``, has +32.7 ps of setup at SS with a ``BUFx2`` driving each pin
-(release_2_0, from sign-off's timing of ``u_axi.req_addr[5]`` to
-``u_csr.resp_rdata[14]``).
+The worst of them is now the read of ``EVENTS`` bit 5 that release 2.1
+adds, from the ``aclk`` request registers into ``clk``: +4.2 ps of setup at
+SS with a ``BUFx2`` driving each pin (release_2_1, from sign-off's timing of
+``u_axi.req_addr[9]`` through the spare OA21 to ``u_csr.resp_rdata[5]``).
+Release 2.0's worst of them, ``u_axi.req_addr[5]`` to
+``u_csr.resp_rdata[14]``, follows at +32.7 ps (release_2_1).
 The SDC views, which have no driving cells, give the worst path launched by
-``aclk`` only +8.4 ps at SS (release_2_0), so the margin depends on how your
-tree drives the two pins.
+``aclk`` -27.6 ps at SS, and -19.9 ps in the flat block's timing of the same
+views (release_2_1, against +8.4 and +8.6 ps in release 2.0).
+So with sharp edges at both pins that path misses setup, and the margin
+depends on how your tree drives the two pins.
 Balance your tree to the two pins, since the block's own trees are balanced
 against each other from there.
 
 The insertion delay from each clock pin to its sinks, nominal and with a
-sharp edge at the pin, comes from the flat block (release_2_0).
+sharp edge at the pin, comes from the flat block (release_2_1).
 The Liberty views' clock tree paths give the same figures within 0.1 ps.
 
 =====  ======  ==========  ==========
@@ -155,10 +179,13 @@ The specification's clock section asks for the two trees' mean insertion
 delays at the registers to lie within 10 ps at SS.
 The tree builder balances each clock alone, so the flow delays ``aclk``'s
 173-register tree with ``BUFx4`` buffers at its root, beside its pin.
-In release 2.0 global routing placed two (``clock_balance_0`` and
-``clock_balance_1``), adding 21.0 and 24.4 ps on the router's estimate at
-SS, and the routed repair read ``aclk`` 1.5 ps ahead on the extracted wires
-and changed nothing (release_2_0, the flow's logs).
+In release 2.0's layout, which release 2.1 keeps, global routing placed two
+(``clock_balance_0`` and ``clock_balance_1``), adding 21.0 and 24.4 ps on
+the router's estimate at SS, and the routed repair read ``aclk`` 1.5 ps
+ahead on the extracted wires and changed nothing (release_2_1, the flow's
+logs of the rebuilt base).
+The ECO adds one sink to the ``clk`` tree, the ``OVERRUN`` register, on the
+leaf net of ``u_csr.events[0]``.
 
 The first three rows come from the project's clock report on the final
 layout's extracted wires, nominal, with the constraints' ``BUFx2`` on each
@@ -167,22 +194,22 @@ clock pin, and the others from sign-off's clock check.
 +--------------------------------------+------------------+------------------+----------------+
 | Figure at the registers              | SS               | FF               | Run            |
 +======================================+==================+==================+================+
-| Mean insertion, ``clk`` (10,171      | 244.7 ps         | 140.8 ps         | release_2_0    |
+| Mean insertion, ``clk`` (10,172      | 244.8 ps         | 140.8 ps         | release_2_1    |
 | registers)                           |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Mean insertion, ``aclk`` (173        | 239.2 ps         | 141.8 ps         | release_2_0    |
+| Mean insertion, ``aclk`` (173        | 239.2 ps         | 141.8 ps         | release_2_1    |
 | registers)                           |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| ``aclk`` mean against that of        | 5.6 ps ahead     | 0.9 ps behind    | release_2_0    |
+| ``aclk`` mean against that of        | 5.6 ps ahead     | 0.9 ps behind    | release_2_1    |
 | ``clk``                              |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Means at the port registers, ``clk`` | 235.7, 233.4 ps  | 136.3, 138.8 ps  | release_2_0    |
+| Means at the port registers, ``clk`` | 235.7, 233.4 ps  | 136.3, 138.8 ps  | release_2_1    |
 | and ``aclk``                         |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``clk``  | 11.6 ps          | 7.5 ps           | release_2_0    |
+| Skew at the port registers, ``clk``  | 11.6 ps          | 7.5 ps           | release_2_1    |
 | (193 registers, limit 45.2 ps)       |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``aclk`` | 2.7 ps           | 3.9 ps           | release_2_0    |
+| Skew at the port registers, ``aclk`` | 2.7 ps           | 3.9 ps           | release_2_1    |
 | (107 registers, limit 90.4 ps)       |                  |                  |                |
 +--------------------------------------+------------------+------------------+----------------+
 
@@ -197,19 +224,20 @@ arrival of its clock, in both directions.
 The SDC views resolve it against the clock edge at the pin, taking that
 register's arrival early for the minimum input delays and the maximum
 output delays, and late otherwise.
-The tables come from release 2.0's SDC views (release_2_0), whose clock
+The tables come from release 2.1's SDC views (release_2_1), whose clock
 arrivals are extracted with the kit's via resistances.
-Release 1.2's views, which these tables gave before, put the reference
-arrivals 17 to 52 ps later (release_1_2), so take every number from this
-release's views.
+At SS they are release 2.0's within 0.001 ps.
+At FF the ``clk`` reference is now ``u_interleaver.fifo_entry[83]``, where
+release 2.0's views took ``u_interleaver.staging[15]`` at 111.1 and 134.3 ps
+(release_2_0), so take every number from this release's views.
 
 ======  ====================================  ====================================
 Corner  ``clk`` reference, early and late     ``aclk`` reference, early and late
 ======  ====================================  ====================================
 SS      ``u_ingress.out_tone[2]``, 184.2 and  ``u_axi.s_axi_rdata[22]``, 210.6
         223.2 ps                              and 245.6 ps
-FF      ``u_interleaver.staging[15]``,        ``u_axi.s_axi_rdata[12]``, 126.5
-        111.1 and 134.3 ps                    and 146.1 ps
+FF      ``u_interleaver.fifo_entry[83]``,     ``u_axi.s_axi_rdata[12]``, 126.5
+        111.6 and 133.9 ps                    and 146.1 ps
 ======  ====================================  ====================================
 
 In ``func`` the port delays are:
@@ -217,11 +245,11 @@ In ``func`` the port delays are:
 =========================  ========  ======  ==================  ==================
 Ports                      Budget    Clock   SS, max and min     FF, max and min
 =========================  ========  ======  ==================  ==================
-Tone inputs                400 ps    clk     623.2, 184.2 ps     534.3, 111.1 ps
-``grid_ready``             360 ps    clk     583.2, 184.2 ps     494.3, 111.1 ps
+Tone inputs                400 ps    clk     623.2, 184.2 ps     533.9, 111.6 ps
+``grid_ready``             360 ps    clk     583.2, 184.2 ps     493.9, 111.6 ps
 AXI4-Lite inputs           900 ps    aclk    1,145.6, 210.6 ps   1,046.1, 126.5 ps
-``tone_ready`` (output)    400 ps    clk     215.8, -223.2 ps    288.9, -134.3 ps
-Grid outputs               360 ps    clk     175.8, -223.2 ps    248.9, -134.3 ps
+``tone_ready`` (output)    400 ps    clk     215.8, -223.2 ps    288.4, -133.9 ps
+Grid outputs               360 ps    clk     175.8, -223.2 ps    248.4, -133.9 ps
 AXI4-Lite outputs          900 ps    aclk    689.4, -245.6 ps    773.5, -146.1 ps
 =========================  ========  ======  ==================  ==================
 
@@ -231,9 +259,9 @@ scan ports join the ``clk`` groups:
 ======================================  ======  ==================  ==================
 Ports                                   Clock   SS, max and min     FF, max and min
 ======================================  ======  ==================  ==================
-Tone, ``grid_ready`` and scan inputs    clk     2,223.2, 184.2 ps   2,134.3, 111.1 ps
+Tone, ``grid_ready`` and scan inputs    clk     2,223.2, 184.2 ps   2,133.9, 111.6 ps
 AXI4-Lite inputs                        aclk    2,245.6, 210.6 ps   2,146.1, 126.5 ps
-Tone, grid and scan outputs             clk     1,815.8, -223.2 ps  1,888.9, -134.3 ps
+Tone, grid and scan outputs             clk     1,815.8, -223.2 ps  1,888.4, -133.9 ps
 AXI4-Lite outputs                       aclk    1,789.4, -245.6 ps  1,873.5, -146.1 ps
 ======================================  ======  ==================  ==================
 
@@ -241,7 +269,7 @@ Inputs are given as input delays and outputs as output delays.
 An output's slack in the view is up to 35.0 ps (SS) and 19.6 ps (FF) worse,
 in both modes, than with the block's own constraints, which give back the
 clock path that the output's register shares with the budget's reference
-register (release_2_0).
+register (release_2_1).
 The largest loss is on the AXI4-Lite output whose register is the reference
 itself.
 The resets are bounded at 904 ps (2,000 ps in ``shift``) from the ``aclk``
@@ -278,13 +306,13 @@ Reset          Minimum length       What it does alone
 
 In ``scan_mode`` both resets are held inactive inside the block.
 No control output is unknown after reset, in the RTL and in the final
-netlist (release_2_0's reset X check).
+netlist (release_2_1's reset X check).
 
 Power
 -----
 
 The block has one supply, VDD and VSS, on M9 straps that run north to south
-over the whole core (release_2_0, from the LEF):
+over the whole core (release_2_1, from the LEF):
 
 ======  ==========================  =====================================================
 Rail    M9 straps, 1.6 um wide      Bumps (16 um pads, 50 um pitch a rail, staggered)
@@ -297,10 +325,10 @@ VSS     x = 37.5 to 237.5 um,       centred at x = 37.5 + 50i, y = 37.5 + 50j: 1
 
 Sign-off feeds each rail only at the points under its pads, up to five
 points 4 um apart along the strap under each pad, as the sign-off
-configuration sets them: 90 points on VDD and 60 on VSS (release_2_0).
+configuration sets them: 90 points on VDD and 60 on VSS (release_2_1).
 Put your bumps there, or expect a different drop.
 The static drop, with ideal supplies at those points, is within the 3% limit
-on both rails (release_2_0):
+on both rails (release_2_1):
 
 ======  ================  ==============================
 Rail    Drop              Worst point
@@ -313,7 +341,7 @@ The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
 Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
-comes from release 2.0's layout (release_2_0): sign-off's power check in the
+comes from release 2.1's layout (release_2_1): sign-off's power check in the
 whole sign-off run for full load and in a run of the power check alone for
 each of the other two, and the project's check_power in ``make checks``.
 Sign-off's power check takes each workload's own window (first tone offered
@@ -321,7 +349,8 @@ to last grid beat, or the idle span) and each pin's time at each level from
 the run.
 The project's check_power counts every net's toggles in the same windows,
 with every signal taken as high half the time.
-The spare cells are in every figure.
+The spare cells are in every figure, the seven that hold ``OVERRUN`` with
+their switching.
 
 ============  ===============  =============  ===========  =============  ===========  ==========
 Workload      Window, ns       Sign-off,      Share of     check_power,   Share of     Limit
@@ -334,10 +363,12 @@ Idle          878 to 8,110     0.65 mW        7.3%         0.46 mW        5.4%  
 
 Release 2.0's own targets are tighter than these limits: at most 10.01 mW
 at full load, 37% at quarter load and 11.9% idle by sign-off's power check,
-and all three hold.
+and all three hold on release 2.1.
+Release 2.1's standard-cell power differs from release 2.0's by less than
+1 uW in each workload, by both checks.
 
 The whole block, from sign-off's power check in the same windows
-(release_2_0):
+(release_2_1):
 
 ==============================  ========  ========  ========
 Figure, mW                      Full      Quarter   Idle
@@ -354,15 +385,15 @@ The SRAM figures are estimates, because the SRAM's Liberty view is typical
 only and the power check adds the 3 mW for each SRAM that the specification
 gives.
 The IR analysis counts the same 3 mW.
-Standard-cell leakage is 0.24 mW in every workload (release_2_0's
+Standard-cell leakage is 0.24 mW in every workload (release_2_1's
 check_power), since the routed cells with slack to spare take a less leaky
 threshold flavour (route_leakage).
 Glitch power is left out of both checks.
 
 The block holds 139 pF of decoupling in its rows, the amount that the
 specification's decoupling section derives from the full-load edge charge
-against a 44.1 mV droop budget at SS (release_2_0, the flow's decap total
-and the final DEF):
+against a 44.1 mV droop budget at SS (release_2_1, the flow's decap total
+for the rebuilt base and the floorplan check on the ECO's layout):
 
 =========================  ================================================
 Figure                     Value
@@ -399,11 +430,11 @@ shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of th
                                  waveform                    period), every port
 =======  ======================  ==========================  ===========================
 
-Sign-off times ``shift`` with +1,684.6 ps of setup at SS and +9.2 ps of hold
-at FF (release_2_0).
+Sign-off times ``shift`` with +1,684.6 ps of setup at SS and +9.4 ps of hold
+at FF (release_2_1).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 16 chains hold 10,334 flops, and a random pattern shifts through every
-chain with both resets inactive and with both asserted (release_2_0).
+chain with both resets inactive and with both asserted (release_2_1).
 Each scan flop has an inverting output, so a chain with an odd number of
 flops inverts.
 A chain that passes from one clock to the other has one lockup latch
@@ -420,10 +451,17 @@ Chains                             Flops   Lockup         Inverts
 
 Chains 1, 13, 14 and 15 hold the AXI front end's ``aclk`` registers as well
 as ``clk`` registers, and the others hold ``clk`` registers only (the chain
-order of release_2_0's scan check).
+order of release_2_1's scan check).
 The reset synchronizers' flops are on no chain, and neither are the 147
-spare flops (98 scan flops and 49 with set and clear), whose clock pins are
-tied low (release_2_0's floorplan check on the final layout).
+spare flops (98 scan flops and 49 with set and clear) (release_2_1's
+floorplan check on the ECO's layout).
+The clock pins of 146 of them are tied low.
+The 147th, group 3_1's flop with set and clear, holds ``EVENTS.OVERRUN`` on
+the clock of ``u_csr``'s ``EVENTS`` register.
+It and its six gates are not tested by scan: in ``shift`` it takes its next
+state from flops that change as the chains shift, so a capture that reads
+``EVENTS`` can take an unknown from it unless ``rst_n`` was low before the
+load, as the specification's section on release 2.1 in the spares gives.
 
 Configuration
 -------------
@@ -435,6 +473,14 @@ before you write the next set.
 The weights are Q3.12, and the reference parameters are 40-bit fractions of a
 turn, as the specification's reference generator section gives.
 
+Release 2.1 adds ``EVENTS`` bit 5 ``OVERRUN``, which tells firmware whether
+``ERROR``, ``CLIPPED`` and ``LAST_CFO`` belong to one antenna, and a read
+sequence for each ``DONE``.
+The interface document gives both in its ``EVENTS`` section, and the
+outcome where a last beat meets a read or a clearing write in its section
+on requests that meet.
+Release 2.0 has no bit 5 and reads 0 there.
+
 Stream interfaces
 -----------------
 
@@ -444,7 +490,7 @@ other bank is free, or in its output pass with at most 1,800 beats still to
 send, as the specification's throughput and latency section gives.
 With equal full-band antennas this never stalls: the bench's workload took an
 antenna every 3,273 cycles, and its worst latency was 1,557 cycles
-(release_2_0).
+(release_2_1).
 Keep ``grid_ready`` high if you rely on the 1,950-cycle latency limit.
 
 Changes after layout
@@ -455,14 +501,16 @@ The block carries 1,078 spare cells in 49 groups of 22, on a grid of about
 Each group holds inverters, buffers, NAND2, NOR2, AND-OR and OR-AND gates,
 XOR2 and XNOR2, two scan flops, a flop with set and clear and its scan
 multiplexer, a clock gate, and its own tie cells.
-Every spare input is tied and every output open, and the spare flops and
-clock gates have their clock pins tied low, so the spares switch nothing,
-load no clock tree and are on no scan chain.
-In the netlist they are the ``spare_*`` cells, outside every logic cone.
+Every free spare input is tied and every free output open, and the free
+spare flops and clock gates have their clock pins tied low, so the free
+spares switch nothing, load no clock tree and are on no scan chain.
+In the netlist they are the ``spare_*`` cells, and the free ones lie outside
+every logic cone.
 Keep them when you process the netlist, because a tool that removes cells
 without loads would remove them.
-They add 8.40 uW of leakage at SS (release_2_0's spare check), which every
-power figure above includes.
+They add 7.49 uW of leakage at SS, 2.5% of the standard cells' leakage, by
+the spare check on release 2.1's netlist (release_2_1, with the check's sum
+mended), and every power figure above includes it.
 
 A fix found after the masks are made, if the spares can build it, then
 costs only the metal and via masks: it wires spares of the functions that it
@@ -478,9 +526,23 @@ with no change to your floorplan or your constraints' structure.
 A used spare flop stays off the scan chains, so the chain list and lengths
 are unchanged, and the flops that a change adds are not scan-tested.
 
-On release 2.0's final layout every logic cell lies within 17.4 um of a
-group that holds each function, against the specification's reach of 20 um
-(release_2_0's spare map check).
+Release 2.1 is such a change.
+It wires seven of group 3_1's spares into ``EVENTS.OVERRUN`` (two AND-OR
+gates, two OR-AND gates, an inverter, and the flop with set and clear with
+its multiplexer), and routes 17 nets anew on M1 to M4 (eco_overrun).
+Its sign-off found no cell added, removed, moved or resized, and no change
+to the ports, pins, outline, placement, base layers, V7, M8, V8 or M9, nor
+to the clock tree but its one new sink (release_2_1).
+Its views keep release 2.0's form, and their figures change where these
+notes say so, chiefly on the bit-5 read and, at FF, in the port budgets'
+``clk`` reference register.
+
+On release 2.1's final layout 1,071 spares are free.
+Group 3_1 has no free AO21, AO32, OA21, OA22, clear flop or multiplexer
+left, so the farthest logic cell from a group with a free one of those lies
+25.7 um away, beyond the specification's reach of 20 um, and every logic
+cell lies within 17.4 um of a group with a free one of each other function
+(release_2_1's spare map check).
 The specification's section on spare cells and metal-only changes gives the
 class of change that the spares serve (about 30 gates and 4 flops inside one
 unit), the procedure, and what a metal-only change cannot do: add a port,
@@ -494,52 +556,62 @@ Known limits
 +------------------------------------------+----------------------------------------------+-----------------+
 | Limit                                    | Figure                                       | Run             |
 +==========================================+==============================================+=================+
-| Hold at FF is the smallest margin, on    | +9.2 ps in ``shift``, from ``scan_in[6]`` to | release_2_0     |
-| scan inputs                              | its chain's first flop, and +9.4 ps in       |                 |
-|                                          | ``func``, between neighbouring flops         |                 |
+| The smallest hold margin is at FF,       | +9.4 ps in ``func`` and ``shift``; from      | release_2_1     |
+| between neighbouring flops               | ``scan_in[6]`` to its chain's first flop     |                 |
+|                                          | +9.8 ps in ``shift``                         |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Setup at SS                              | +24.9 ps, from the tone buffer's SRAM enable | release_2_0     |
-|                                          | register into its clock gate's enable; the   |                 |
-|                                          | descrambler's and derotator's multipliers    |                 |
-|                                          | follow at +26.0 ps                           |                 |
+| Setup at SS is the smallest margin, on   | +4.2 ps, from ``u_axi.req_addr[9]`` through  | release_2_1     |
+| the ``EVENTS`` bit-5 read from ``aclk``  | the spare OA21 into ``u_csr.resp_rdata[5]``; |                 |
+| into ``clk``                             | the tone buffer's SRAM enable register into  |                 |
+|                                          | its clock gate's enable follows at +24.9 ps, |                 |
+|                                          | and the multipliers at +26.0 ps              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SDC views alone, without driving     | setup at SS +8.4 ps, on a path launched by   | release_2_0     |
-| cells, give less margin on the netlist   | ``aclk``, hold in ``shift`` at FF +2.4 ps    |                 |
+| The SDC views alone, without driving     | setup at SS -27.6 ps, on a path launched by  | release_2_1     |
+| cells, give less margin on the netlist   | ``aclk``, hold in ``shift`` at FF +2.9 ps    |                 |
 | and SPEF views than sign-off's           |                                              |                 |
 | constraints                              |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Quarter-load power is 0.7 points inside  | 36.3% of full in sign-off's power check,     | release_2_0     |
+| The netlist and SPEF views read setup    | -3.5 ps against sign-off's +4.2 ps, both on  | release_2_1     |
+| at SS below sign-off                     | paths launched by ``aclk``; with the same    |                 |
+|                                          | parasitics, the 7.7 ps lies in the timers    |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| Quarter-load power is 0.7 points inside  | 36.3% of full in sign-off's power check,     | release_2_1     |
 | release 2.0's 37% target                 | 35.1% in check_power (limit 40%)             |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Workload power in check_power comes from | 8.45, 2.97, 0.46 mW                          | release_2_0     |
+| Workload power in check_power comes from | 8.45, 2.97, 0.46 mW                          | release_2_1     |
 | toggle counts, each signal taken high    |                                              |                 |
 | half the time                            |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Glitch power is left out                 | in both power checks                         | release_2_0,    |
+| Glitch power is left out                 | in both power checks                         | release_2_1,    |
 |                                          |                                              | power_windows   |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM view is typical only            | its delays derated 10%, its 32.43 mW and the | release_2_0     |
+| The SRAM view is typical only            | its delays derated 10%, its 32.43 mW and the | release_2_1     |
 |                                          | IR drop are estimates                        |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_2_0     |
+| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_2_1     |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The decaps' benefit is not measured      | no dynamic analysis was run on release 2.0's | decap_first     |
-| dynamically                              | layout, and the droop is the specification's |                 |
-|                                          | estimate; the static drop was compared with  |                 |
-|                                          | and without the decaps only on release 1.0's |                 |
-|                                          | layout (1.42% both)                          |                 |
+| dynamically                              | or 2.1's layout, and the droop is the        |                 |
+|                                          | specification's estimate; the static drop    |                 |
+|                                          | was compared with and without the decaps     |                 |
+|                                          | only on release 1.0's layout (1.42% both)    |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The decaps' leakage is in no power       | under 2 uW by the specification's figure for | release_2_0,    |
+| The decaps' leakage is in no power       | under 2 uW by the specification's figure for | release_2_1,    |
 | figure                                   | each cell, and the kit's libraries hold no   | decap_first     |
 |                                          | decap                                        |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The spare cells add leakage and no       | 8.40 uW at SS, in every power figure         | release_2_0     |
-| switching power                          |                                              |                 |
+| The spare cells add leakage, and the     | 7.49 uW at SS, in every power figure         | release_2_1     |
+| seven in use switch with ``OVERRUN``     |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The spares serve a small change in one   | about 30 gates and 4 flops; every logic cell | release_2_0     |
-| unit                                     | within 17.4 um of a group holding each       |                 |
-|                                          | function (reach 20 um), and used flops stay  |                 |
-|                                          | off the chains                               |                 |
+| The spares serve a small change in one   | about 30 gates and 4 flops; 1,071 of 1,078   | release_2_1     |
+| unit, and group 3_1 has no free AND-OR,  | free; every logic cell within 17.4 um of a   |                 |
+| OR-AND, clear flop or multiplexer left   | free spare of each function, but 25.7 um     |                 |
+|                                          | for those four (reach 20 um); used flops     |                 |
+|                                          | stay off the chains                          |                 |
++------------------------------------------+----------------------------------------------+-----------------+
+| The ``OVERRUN`` register and its six     | a capture that reads ``EVENTS`` can take an  | release_2_1     |
+| gates are not tested by scan             | unknown from it unless ``rst_n`` was low     |                 |
+|                                          | before the load                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
 | The SRAM channels' INCLUSIVE regions     | the spare groups in the channels moved out   | spare_first     |
 | keep every cell that is not a member out | by up to 27 um until they joined the         |                 |
@@ -548,44 +620,44 @@ Known limits
 | cells may share them (to be mended at    |                                              |                 |
 | the next base)                           |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM clocks lead their input         | 9.1 to 46.5 ps at SS, 2.1 to 28.5 ps at FF;  | release_2_0     |
+| The SRAM clocks lead their input         | 9.1 to 46.5 ps at SS, 2.1 to 28.5 ps at FF;  | release_2_1     |
 | registers by less than the planned 50 ps | sign-off's hold at the SRAM inputs passes by |                 |
 |                                          | 22.8 ps at FF                                |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The Liberty views read the reset bound   | 212.2 ps (SS) and 127.7 ps (FF) looser than  | release_2_0     |
+| The Liberty views read the reset bound   | 212.2 ps (SS) and 127.7 ps (FF) looser than  | release_2_1     |
 | loosely                                  | the flat block                               |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The Liberty views hold no power          | n/a                                          | release_2_0     |
+| The Liberty views hold no power          | n/a                                          | release_2_1     |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The SDC views' outputs are more          | up to 35.0 ps (SS), 19.6 ps (FF)             | release_2_0     |
+| The SDC views' outputs are more          | up to 35.0 ps (SS), 19.6 ps (FF)             | release_2_1     |
 | pessimistic than the block's own         |                                              |                 |
 | constraints                              |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Equivalence is proved with ``scan_en``   | 520 of 32,264 compare points against the RTL | release_2_0     |
+| Equivalence is proved with ``scan_en``   | 520 of 32,267 compare points against the RTL | release_2_1     |
 | at 0 only, and not in full against the   | rest on 20,000 random cycles (0 differences  |                 |
 | RTL                                      | in 64 runs), and ``scan_out`` is not         |                 |
 |                                          | compared                                     |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Scan capture is not simulated            | shift passes on all 16 chains                | release_2_0     |
+| Scan capture is not simulated            | shift passes on all 16 chains                | release_2_1     |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Mutant 111 (SRAM b0_0 enabled off its    | caught by the RTL assertions beside the SRAM | release_2_0,    |
+| Mutant 111 (SRAM b0_0 enabled off its    | caught by the RTL assertions beside the SRAM | release_2_1,    |
 | accesses) survives sign-off's mutant     | enables and by sign-off's fault check        | function_second |
 | draw: no port shows it, and sign-off's   |                                              |                 |
 | proof and its rule for a RAM's idle pins |                                              |                 |
 | reach no verdict on it                   |                                              |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Mutants 31 and 111 survive the default   | 29 of 30 and 19 of 20 caught; no input       | release_2_0,    |
+| Mutants 31 and 111 survive the default   | 29 of 30 and 19 of 20 caught; no input       | release_2_1,    |
 | draw                                     | reaches 31                                   | release_1_0     |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The DRC deck runs on part of the die     | 79 of 392 windows, and 50,358 markers in 15  | release_2_0     |
+| The DRC deck runs on part of the die     | 79 of 392 windows, and 50,358 markers in 15  | release_2_1     |
 |                                          | rules that stock blocks break too are not    |                 |
 |                                          | judged                                       |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_2_0     |
+| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_2_1     |
 |                                          | device extracted                             |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
-| The kit has no antenna rules             | antenna check not applicable                 | release_2_0     |
+| The kit has no antenna rules             | antenna check not applicable                 | release_2_1     |
 +------------------------------------------+----------------------------------------------+-----------------+
-| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_2_0     |
+| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_2_1     |
 |                                          | and ``clk`` left to timing                   |                 |
 +------------------------------------------+----------------------------------------------+-----------------+
