@@ -66,4 +66,6 @@ check_spares          check        2      n/a          n/a         n/a        n/
 spare_first           sign-off     2      +25.1        0           n/a        +8.6  0         n/a       n/a    49,999  Spare groups join the channel regions
 enable_checks         bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Binding bench refused; own check instead
 release_2_0           sign-off     2      +24.9        0           +1,684.6   +9.2  0         8,596     0      53,446  SIGNOFF PASS with 1,078 spares
+eco_overrun           ECO          2      +4.2         0           +1,684.6   +9.4  n/a       8,596     0      53,446  OVERRUN in 7 spares, 17 nets on M1 to M4
+release_2_1           sign-off     2      +4.2         0           +1,684.6   +9.4  0         8,596     0      53,446  Both configurations pass; base byte for byte
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
