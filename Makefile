@@ -8,6 +8,9 @@ PIN = taskset -c $(CPUS)
 
 include flow/config.mk
 export PLATFORM_DIR SLOW_LIBS
+# Python with KLayout's module, for the GDS merge: the machine's PYTHON_EXE
+# where it names one, else python3 on the path
+PYTHON_EXE ?= python3
 RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST))
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/config.mk
 
