@@ -197,6 +197,20 @@ def check_clipping():
           f"{full} tones of symbol 0 reach full scale but are never sent")
 
 
+def check_overrun_antennas():
+    # Run clipped tells antennas apart by LAST_CFO and ERROR in its OVERRUN part
+    case = make_cases.build(make_cases.clipped)
+    antennas = make_cases.simulate(case).antennas
+    first = 7 + make_cases.SWEEP_ANTENNAS
+    reads = antennas[first:first + make_cases.OVERRUN_READ_ANTENNAS]
+    offsets = [antenna.cfo for antenna in reads]
+    pairs = antennas[first + len(reads):first + len(reads) + 2 * make_cases.OVERRUN_ERROR_PAIRS]
+    broken = [antenna.broken for antenna in pairs]
+    check("clipped overrun antennas", len(set(offsets)) == len(offsets) and 0 not in offsets
+          and broken == [False, True] * make_cases.OVERRUN_ERROR_PAIRS,
+          f"offsets {offsets}, broken flags {broken}")
+
+
 def check_cases():
     folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     with tempfile.TemporaryDirectory() as scratch:
@@ -252,6 +266,7 @@ def main():
     check_fullscale()
     check_malformed()
     check_clipping()
+    check_overrun_antennas()
     check_cases()
     check_formats()
     print(f"{len(failures)} failed" if failures else "all checks passed")

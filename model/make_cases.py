@@ -29,6 +29,14 @@ DIAGONAL = 33900
 # Antennas that hold their last beat for the sweep of clearing writes in run clipped
 SWEEP_ANTENNAS = 16
 
+# Antennas of run clipped's EVENTS.OVERRUN part, in order: five for the firmware reads with a last
+# beat between them, a good and a broken one four times, then for each clk phase three sweeps of
+# three clipping antennas between clean ones, and four clipping ones for repeated overruns
+OVERRUN_READ_ANTENNAS = 5
+OVERRUN_ERROR_PAIRS = 4
+OVERRUN_SWEEP_ANTENNAS = 9
+OVERRUN_REPEAT_ANTENNAS = 4
+
 # Sums of symbols 1, 3, 5 and 7, whose imaginary parts and their negations all have bit 1 set
 WAITING_PAIR_SUMS = [
     [(-38, -34), (60, -46), (-50, -14), (-17, -18)],
@@ -434,16 +442,35 @@ def clipped(rng):
     ]
     for _ in range(SWEEP_ANTENNAS):
         plan.append((derotator_clip_antenna(rng, case.configs[3], True), 3))
-    plan.append((broken_antenna(rng, case.configs[3]), 3))
-    plan.append((realistic_antenna(rng, case.configs[3]), 3))
+    ending = [(broken_antenna(rng, case.configs[3]), 3), (realistic_antenna(rng, case.configs[3]), 3)]
+
+    # Draw the OVERRUN part after the ending, so that every earlier antenna stays as it was
+    plan += [(stimulus, 3) for stimulus in overrun_antennas(rng, case.configs[3])]
+    plan += ending
     for stimulus, index in plan:
         case.antennas.append(antenna(stimulus, index))
     return case
 
 
+def overrun_antennas(rng, config):
+    stimuli = [realistic_antenna(rng, config) for _ in range(OVERRUN_READ_ANTENNAS)]
+    for _ in range(OVERRUN_ERROR_PAIRS):
+        stimuli += [realistic_antenna(rng, config), broken_antenna(rng, config)]
+    stimuli.append(realistic_antenna(rng, config))
+    for _ in range(2):
+        stimuli += [derotator_clip_antenna(rng, config, True) for _ in range(OVERRUN_SWEEP_ANTENNAS)]
+        stimuli.append(realistic_antenna(rng, config))
+    stimuli += [derotator_clip_antenna(rng, config, True) for _ in range(OVERRUN_REPEAT_ANTENNAS)]
+    return stimuli
+
+
 # Where each antenna of case clipped is at full scale: descrambler, derotator
+OVERRUN_SOURCES = ([(False, False)] * (OVERRUN_READ_ANTENNAS + 2 * OVERRUN_ERROR_PAIRS + 1)
+                   + ([(True, True)] * OVERRUN_SWEEP_ANTENNAS + [(False, False)]) * 2
+                   + [(True, True)] * OVERRUN_REPEAT_ANTENNAS)
 CLIPPED_SOURCES = ([(True, False), (False, False), (False, True), (False, False), (False, False), (True, True),
-                    (False, False)] + [(True, True)] * SWEEP_ANTENNAS + [(False, False), (False, False)])
+                    (False, False)] + [(True, True)] * SWEEP_ANTENNAS + OVERRUN_SOURCES
+                   + [(False, False), (False, False)])
 
 
 CASES = [workload, quarter, idle, mixed, fullscale, narrow, axi, resets, backpressure, malformed, phase_wrap, clipped]

@@ -101,7 +101,7 @@ module tb_control;
 
   // Reference model of the register file
   logic        m_enable, m_committed, m_valid;
-  logic [4:0]  m_events;
+  logic [5:0]  m_events;
   logic [31:0] m_count;
   logic [15:0] m_cfo;
   logic [1:0]  m_comb [2];
@@ -158,7 +158,7 @@ module tb_control;
         12'h004: read_data = {31'd0, m_enable};
         12'h008: read_data = 0;
         12'h00C: read_data = {28'd0, model_in_use(1, busy), model_in_use(0, busy), m_valid, m_committed};
-        12'h010: read_data = {27'd0, m_events};
+        12'h010: read_data = {26'd0, m_events};
         12'h014: read_data = m_count;
         12'h018: read_data = {{16{m_cfo[15]}}, m_cfo};
         default: mapped = 0;
@@ -208,7 +208,7 @@ module tb_control;
           m_committed = ~m_committed;
           m_valid = 1;
         end
-        12'h010: m_events = m_events & ~data[4:0];
+        12'h010: m_events = m_events & ~data[5:0];
         default: ;
       endcase
     end else if (is_set_register) begin
@@ -260,7 +260,8 @@ module tb_control;
         if (reject)
           act_rejects++;
       end
-      m_events = m_events | {event_clipped, reject, event_discard, event_error, event_done};
+      // DONE here is after the access's clear, so a last beat with DONE cleared sets no OVERRUN
+      m_events = m_events | {event_done & m_events[0], event_clipped, reject, event_discard, event_error, event_done};
       if (event_done) begin
         m_count = m_count + 1;
         m_cfo = event_cfo;
@@ -677,6 +678,7 @@ module tb_control;
       event_done <= 0;
       event_clipped <= 0;
       event_discard <= 0;
+      injected <= 0;
     end
     // CLIPPED comes only with DONE, as the sequencer gives it
     if (random_events) begin
@@ -692,6 +694,14 @@ module tb_control;
     weight_set <= $urandom_range(0, 1);
     weight_index <= 6'($urandom);
   end
+
+  // An event in the cycle in which a write acts
+  task automatic inject_with_write(input logic [11:0] addr, input logic [31:0] data);
+    inject_events = 1;
+    write_reg(addr, data, AXI_OKAY);
+    inject_events = 0;
+    wait (!injected);
+  endtask
 
   // Reset helpers
   task automatic core_reset(input int clk_cycles);
@@ -887,19 +897,33 @@ module tb_control;
     $display("Random traffic with events and busy sets done, %0d accesses, %0d refused as in use", acts, act_rejects);
 
     // Event in the same cycle as its clear
-    fork
-      write_reg(12'h010, 32'h1F, AXI_OKAY);
-      begin
-        inject_events = 1;
-        wait (injected);
-        inject_events = 0;
-      end
-    join
+    inject_with_write(12'h010, 32'h3F);
     read_expect(12'h010, 32'h15);
     read_expect(12'h018, 32'hFFFF8001);
     write_reg(12'h010, 32'h15, AXI_OKAY);
     read_expect(12'h010, 32'h0);
     $display("An event wins over its clear");
+
+    // OVERRUN from a last beat with DONE set, unless the same write clears DONE
+    inject_with_write(12'h004, 32'h1);
+    read_expect(12'h010, 32'h15);
+    inject_with_write(12'h004, 32'h1);
+    read_expect(12'h010, 32'h35);
+    inject_with_write(12'h010, 32'h1);
+    read_expect(12'h010, 32'h35);
+    write_reg(12'h010, 32'h20, AXI_OKAY);
+    read_expect(12'h010, 32'h15);
+    inject_with_write(12'h010, 32'h14);
+    read_expect(12'h010, 32'h35);
+    inject_with_write(12'h010, 32'h3F);
+    read_expect(12'h010, 32'h15);
+    inject_with_write(12'h010, 32'h14);
+    read_expect(12'h010, 32'h35);
+    inject_with_write(12'h010, 32'h20);
+    read_expect(12'h010, 32'h35);
+    inject_with_write(12'h004, 32'h1);
+    read_expect(12'h010, 32'h35);
+    $display("OVERRUN set by a last beat with DONE set and not cleared, and kept over its own clear");
 
     // Core reset alone, at each clk cycle of an access
     for (int offset = 0; offset < 16; offset++) begin
@@ -944,8 +968,11 @@ module tb_control;
                core_release_edge, core_ready_edge);
     end
 
-    // AXI reset alone, at each clk cycle of an access
+    // AXI reset alone, at each clk cycle of an access, with OVERRUN set
     write_reg(12'h004, 32'h1, AXI_OKAY);
+    inject_with_write(12'h004, 32'h1);
+    inject_with_write(12'h004, 32'h1);
+    read_expect(12'h010, 32'h35);
     for (int offset = 0; offset < 16; offset++) begin
       addr = 12'h400 + 12'(4 * (offset % 10));
       if (addr == 12'h40C)
@@ -986,7 +1013,8 @@ module tb_control;
                  axi_release_edge, axi_ready_edge);
       read_all();
     end
-    $display("AXI reset in each cycle of an access: no half-write, configuration kept");
+    read_expect(12'h010, 32'h35);
+    $display("AXI reset in each cycle of an access: no half-write, configuration and events kept");
 
     // Both resets at their minimum lengths, from either clk phase
     for (int offset = 0; offset < 2; offset++) begin
