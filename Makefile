@@ -35,12 +35,28 @@ FINAL_DEF = $(FLOW_DIR)/final/final.def
 FINAL_NETLIST = $(FLOW_DIR)/final/final.v
 FINAL_GDS = $(FLOW_DIR)/final/final.gds
 
-# The hand-off views and the project's checks come from the metal-only ECO's
-# layout (release 2.1) on release 2.0's final layout (eco/eco.mk)
-HANDOFF_DB = $(ECO_DB)
-HANDOFF_DEF = $(ECO_DEF)
-HANDOFF_NETLIST = $(ECO_NETLIST)
-HANDOFF_GDS = $(ECO_GDS)
+# The hand-off views and the project's checks come from the final layout
+HANDOFF_DB = $(FINAL_DB)
+HANDOFF_DEF = $(FINAL_DEF)
+HANDOFF_NETLIST = $(FINAL_NETLIST)
+HANDOFF_GDS = $(FINAL_GDS)
+
+# Grades: the 1.2288 GHz grade, whose period the layout is built at, and the
+# 1.10592 GHz part, each signed off on the one final layout with its own
+# configuration; the grade's design file is the project's with its clocks
+GRADES = $(TOP)_10x $(TOP)
+GRADE_DESIGN = $(BUILD)/designs/$(TOP)_10x.json
+grade_period = $(if $(filter %_10x,$(1)),813.8,904)
+grade_period_ns = $(if $(filter %_10x,$(1)),0.8138,0.904)
+$(GRADE_DESIGN): design.json
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["clocks"][0].update(period_ns=0.8138, target_ns=0.8138); \
+	  design["clocks"][1].update(period_ns=1.6276, target_ns=1.6276); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+	@echo "design of the grade: $@"
+.PHONY: grade-design
+grade-design: $(GRADE_DESIGN)
 
 # Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
 # corner (Liberty of func without the mode's name), the stem of a pattern rule
@@ -66,7 +82,7 @@ all: flow
 # on the content of its inputs and settings, not on their dates
 define input_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1) CLK_PERIOD=$(CLK_PERIOD)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -141,34 +157,37 @@ $(FLOW_DIR)/spare/image.sha: $(PLACED_DEF) flow/image.py FORCE
 $(FLOW_DIR)/spare/placed.png: $(FLOW_DIR)/spare/image.sha
 	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# The README's picture is the hand-off layout's, the ECO's, with its changed
-# nets and used spares marked
+# The README's picture is the final layout's, with the spare groups marked
 layout-picture: doc/layout.png
-$(ECO_DIR)/final/image.sha: $(HANDOFF_DEF) $(ECO_LAYERS) flow/image.py FORCE
+$(FLOW_DIR)/final/image.sha: $(HANDOFF_DEF) flow/image.py FORCE
 	$(call input_hash,klayout)
-doc/layout.png: $(ECO_DIR)/final/image.sha
+doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@echo "picture: doc/layout.png"
-	@DEF=$(HANDOFF_DEF) CHANGED=$(ECO_LAYERS) IMAGE=$@ $(PICTURE) > $(ECO_DIR)/final/image.log 2>&1 \
-	  || { tail -5 $(ECO_DIR)/final/image.log; exit 1; }
+	@DEF=$(HANDOFF_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
-# Sign-off of release 2.0's final layout, the base, with every check of the
-# sign-off command; then the metal-only ECO on it, signed off with its own
-# configuration, the project's checks and the floorplan check on the ECO's
-# layout, and the hand-off views built from it and read back against that run,
-# its LEF against the base's. Run it in a fresh clone, so that every stage is
-# built from the sources; SIGNOFF_ARGS=--record writes new figures to
-# runs/signoff.csv after a change that moves them.
+# Sign-off of the final layout at both grades, each with every check of the
+# sign-off command, then the project's checks at both clocks, the floorplan
+# check on the final layout, the hand-off views read back against the
+# sign-off runs, and the LEF against release 2.0's. Run it in a fresh clone, so
+# that every stage is built from the sources; SIGNOFF_ARGS=--record writes new
+# figures to runs/signoff.csv after a change that moves them.
 SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
-signoff: gds
-	@echo "sign-off of the base: every check, in $(SIGNOFF_OUT)"
+signoff: gds $(GRADE_DESIGN)
 	@status=0; \
-	$(PIN) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_DEF) || status=1; \
-	$(MAKE) views-check VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT)/report.json || status=1; \
+	for grade in $(GRADES); do \
+	  echo "sign-off of $$grade: every check, in $(BUILD)/signoff/$$grade.full"; \
+	  $(PIN) signoff run signoff/$$grade.toml --out $(BUILD)/signoff/$$grade.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_10x CHECK_CLK_PERIOD=$(call grade_period,$(TOP)_10x) \
+	  CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)_10x) || status=1; \
+	$(MAKE) grade-checks CHECK_DIR=$(BUILD)/checks/$(TOP) CHECK_BUILD_DIR=$(BUILD)/checks/$(TOP)_10x \
+	  CHECK_CLK_PERIOD=$(call grade_period,$(TOP)) CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \
 	exit $$status
 
@@ -177,7 +196,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check enable-check eco-function timing equivalence early check-floorplan eco-test eco-check
+ci: tools-check unit function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -3,6 +3,11 @@
 TOP = focsani
 LANES ?= 2
 
+# Core clock period of the layout, in ps: the 1.2288 GHz grade, whose layout
+# also serves the 1.10592 GHz part
+CLK_PERIOD ?= 813.8
+export CLK_PERIOD
+
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

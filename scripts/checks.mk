@@ -8,6 +8,8 @@
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
 CHECK_DIR = $(BUILD)/checks
+# Built simulations and netlist copies, which the second grade's checks share
+CHECK_BUILD_DIR ?= $(CHECK_DIR)
 CHECK_NETLIST ?= $(FLOW_DIR)/final/final.v
 CHECK_CHAINS ?= $(FLOW_DIR)/place/chains.txt
 CHECK_DEF ?= $(FLOW_DIR)/final/final.def
@@ -15,7 +17,8 @@ CHECK_SPEF ?= extract
 CHECK_CLOCK_DEF ?= $(FLOW_DIR)/final/final.def
 CHECK_CLOCK_SPEF ?= extract
 CHECK_SDC ?= constraints/func.sdc
-CHECK_PERIOD_NS ?= 0.904
+CHECK_PERIOD_NS ?= 0.8138
+CHECK_CLK_PERIOD ?= $(CLK_PERIOD)
 
 # Four threads on their own cores
 CHECK_CPUS ?= 8-11
@@ -23,8 +26,8 @@ CHECK_THREADS = 4
 CHECK_PIN = taskset -c $(CHECK_CPUS)
 PYTHON ?= python3
 
-CHECK_MODELS = $(CHECK_DIR)/models/cells.sv
-CHECK_COPY = $(CHECK_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
+CHECK_MODELS = $(CHECK_BUILD_DIR)/models/cells.sv
+CHECK_COPY = $(CHECK_BUILD_DIR)/netlist/$(subst /,_,$(CHECK_NETLIST))
 # Sources of the RTL and bench runs: the project's, or a patched copy of them
 CHECK_SOURCE ?= .
 CHECK_RTL = $(addprefix $(CHECK_SOURCE)/,$(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(CHECK_SOURCE)/rtl/focsani.f))
@@ -99,19 +102,21 @@ check-reset-x: $(CHECK_COPY) $(CHECK_MODELS) scripts/reset_x_tb.sv
 # once for its windows and once counting toggles in them, then the timer's
 # power report
 POWER_DIR = $(CHECK_DIR)/power
-POWER_BENCH = $(POWER_DIR)/verilator/power_bench
+POWER_BUILD = $(CHECK_BUILD_DIR)/power
+POWER_BENCH = $(POWER_BUILD)/verilator/power_bench
 POWER_WORKLOADS = workload quarter idle
 
 $(POWER_BENCH): $(CHECK_COPY) $(CHECK_MODELS) $(CHECK_BENCH) tb/fakeram_256x128.sv scripts/power_trace.cpp scripts/power_trace.vlt
 	@echo "power: building the netlist and the bench in Verilator"
-	@mkdir -p $(POWER_DIR)
+	@mkdir -p $(POWER_BUILD)
 	@$(VERILATE) --cc --exe --build --coverage-toggle --coverage-underscore --top-module focsani_tb \
-	  -Mdir $(POWER_DIR)/verilator -o power_bench scripts/power_trace.vlt \
-	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) $(CHECK_BENCH) scripts/power_trace.cpp > $(POWER_DIR)/build.log 2>&1 \
-	  || { grep -m5 -A3 '%Error' $(POWER_DIR)/build.log; echo "power: FAIL, the simulation did not build"; exit 1; }
+	  -Mdir $(POWER_BUILD)/verilator -o power_bench scripts/power_trace.vlt \
+	  $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_COPY) $(CHECK_BENCH) scripts/power_trace.cpp > $(POWER_BUILD)/build.log 2>&1 \
+	  || { grep -m5 -A3 '%Error' $(POWER_BUILD)/build.log; echo "power: FAIL, the simulation did not build"; exit 1; }
 
 check-power: $(POWER_BENCH)
 	@test -f $(CHECK_DEF) || { echo "power check: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
 	@cp $(CHECK_DEF) $(POWER_DIR)/layout.def
 	@echo "power: bench runs on $(CHECK_NETLIST) for the windows"
 	@for run in $(POWER_WORKLOADS); do \
@@ -137,7 +142,7 @@ check-power: $(POWER_BENCH)
 	    --netlist $(CHECK_COPY) --scope TOP.focsani_tb.dut --output $(POWER_DIR)/$$run.saif || { echo "power check: FAIL, no activity for $$run"; exit 1; }; \
 	done
 	@echo "power: report at SS"
-	@DEF=$(POWER_DIR)/layout.def SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) SAIF_SCOPE=TOP/focsani_tb/dut OUTPUT=$(POWER_DIR)/figures.txt \
+	@DEF=$(POWER_DIR)/layout.def SPEF=$(CHECK_SPEF) SDC=$(CHECK_SDC) CLK_PERIOD=$(CHECK_CLK_PERIOD) SAIF_SCOPE=TOP/focsani_tb/dut OUTPUT=$(POWER_DIR)/figures.txt \
 	WORKLOADS="$(foreach run,$(POWER_WORKLOADS),$(run) $(POWER_DIR)/$(run).saif)" \
 	$(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/power.tcl > $(POWER_DIR)/power.log 2>&1; \
 	status=$$?; grep -E '^(pass|FAIL|power|note)' $(POWER_DIR)/power.log; \
@@ -153,7 +158,7 @@ check-clocks:
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; for corner in SS FF; do \
 	  libraries="$(SLOW_LIBS)"; if [ $$corner = FF ]; then libraries="$(FAST_LIBS)"; fi; \
-	  DEF=$(CHECK_CLOCK_DEF) SPEF=$(CHECK_CLOCK_SPEF) SDC=$(CHECK_SDC) OUTPUT=$(CLOCK_DIR)/figures_$$corner.txt \
+	  DEF=$(CHECK_CLOCK_DEF) SPEF=$(CHECK_CLOCK_SPEF) SDC=$(CHECK_SDC) CLK_PERIOD=$(CHECK_CLK_PERIOD) OUTPUT=$(CLOCK_DIR)/figures_$$corner.txt \
 	  CORNER=$$corner SLOW_LIBS="$$libraries" \
 	  $(CHECK_PIN) openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clocks_$$corner.log 2>&1; \
 	  result=$$?; grep -E '^(pass|FAIL|clock report)' $(CLOCK_DIR)/clocks_$$corner.log; \
@@ -178,6 +183,15 @@ check-spares:
 	NETLIST=$(CHECK_NETLIST) $(CHECK_PIN) sta -no_init -exit scripts/spare_leakage.tcl > $(SPARE_DIR)/leakage.log 2>&1 \
 	  && grep '^spare leakage:' $(SPARE_DIR)/leakage.log || { grep '^FAIL' $(SPARE_DIR)/leakage.log || tail -3 $(SPARE_DIR)/leakage.log; status=1; }; \
 	exit $$status
+
+# The checks that the core clock changes, for the second grade: scan shift
+# runs at 200 MHz, and reset X and the spare map do not depend on the clock
+grade-checks:
+	@failed=""; for check in check-power check-clocks; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks at $(CHECK_PERIOD_NS) ns: FAIL:$$failed"; exit 1; fi; \
+	echo "checks at $(CHECK_PERIOD_NS) ns: PASS"
 
 # Every check, each to its end
 checks:

@@ -118,10 +118,11 @@ bench-clean:
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 FUNCTION_OUT := build/signoff_function
 FUNCTION_THREADS ?= 4
+FUNCTION_CONFIG ?= signoff/focsani.toml
 
 function-check:
 	@echo "Sign-off of $(FUNCTION_CHECKS) in $(FUNCTION_OUT)"
-	@signoff run signoff/focsani.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(FUNCTION_OUT); \
+	@signoff run $(FUNCTION_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_THREADS) --out $(FUNCTION_OUT); \
 	status=$$?; \
 	python3 -c 'import json, sys; \
 	checks = json.load(open(sys.argv[1]))["checks"]; \
@@ -131,6 +132,12 @@ function-check:
 	print("function-check:", "FAIL" if failed else ("OPEN" if "open" in states.values() else "PASS")); \
 	sys.exit(1 if failed else 0)' $(FUNCTION_OUT)/report.json $(FUNCTION_CHECKS) || status=1; \
 	exit $$status
+
+# The design and bench of the 1.2288 GHz grade, with the bench at its period
+.PHONY: grade-function-check
+grade-function-check: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory function-check FUNCTION_CONFIG=signoff/focsani_10x.toml FUNCTION_CHECKS=lock,design,bench \
+	  FUNCTION_OUT=build/signoff_function_10x
 
 # Unit benches
 # Each bench builds in Verilator under build/unit and prints one line: its name,
