@@ -42,6 +42,33 @@ proc route_changes {} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
+# Masters of every cell, to tell the cells that a change adds or resizes
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalize only the cells added or resized since the masters were taken. A
+# free legalization of the routed layout moved 14,785 cells by up to 155 um.
+proc legalize_changes {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Take out the fill cells, never the decaps, before cells move
 proc remove_fill {} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,12 +83,23 @@ report_figures "routed"
 hold_spares
 
 # Balance aclk's tree against clk's on the extracted wires: a buffer at aclk's
-# root added or taken off a round, the changed nets routed again
+# root added or taken off a round, the changed nets routed again. A buffer
+# moves aclk by about 24 ps, so a step that leaves the clocks further apart is
+# taken back, and the balance ends there.
 set lag [clock_lag]
 puts [format "clock balance: aclk %.1f ps ahead of clk on the extracted wires" $lag]
-for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr round} {
+set undo 0
+set last ""
+for {set round 0} {$round < 3 && ($undo || abs($lag) > $clock_balance_tolerance)} {incr round} {
   remove_fill
-  if {$lag > 0} {
+  set masters [cell_masters]
+  set before $lag
+  if {$undo} {
+    set action [expr {$last eq "add" ? "remove" : "add"}]
+  } else {
+    set action [expr {$lag > 0 ? "add" : "remove"}]
+  }
+  if {$action eq "add"} {
     set nets [add_balance_buffer]
   } elseif {[llength [balance_buffers]] > 0} {
     set nets [remove_balance_buffer]
@@ -69,7 +107,8 @@ for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr rou
     puts "clock balance: aclk later than clk with no buffer to take off"
     break
   }
-  detailed_placement
+  set last $action
+  legalize_changes $masters
   foreach name $nets {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -82,6 +121,13 @@ for {set round 0} {$round < 3 && abs($lag) > $clock_balance_tolerance} {incr rou
   set lag [clock_lag]
   puts [format "clock balance: %d buffers, aclk %.1f ps ahead of clk on the extracted wires" [llength [balance_buffers]] $lag]
   report_figures "balanced"
+  if {$undo} {
+    break
+  }
+  if {abs($lag) >= abs($before)} {
+    puts "clock balance: the step left the clocks further apart, taking it back"
+    set undo 1
+  }
 }
 
 # One round of repair where setup, hold or a limit misses: the repaired nets are
@@ -90,12 +136,13 @@ set rounds 0
 while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [limit_misses] > 0)} {
   incr rounds
   remove_fill
+  set masters [cell_masters]
   global_route -start_incremental
   tool_hook repair
   repair_design
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-  detailed_placement
+  legalize_changes $masters
   check_placement -verbose
   global_route -end_incremental
   route_changes
