@@ -150,9 +150,11 @@ while {$rounds < $eco_rounds && ([sta::worst_slack -max] < 0 || [sta::worst_slac
 }
 puts "eco: $rounds rounds"
 
-# Recover leakage where paths have slack to spare
+# Recover leakage where paths have slack to spare: SLVT cells first, each of
+# which leaks about eight times an LVT cell at SS, then LVT
 source [file join [file dirname [info script]] leakage.tcl]
-recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling
+recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling SL
+recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling L
 report_figures "recovered"
 check_antennas
 

@@ -45,6 +45,17 @@ proc output_slew {inst} {
   return $worst
 }
 
+# Input pins that a cell drives: a slower edge slows the cells behind it too
+proc load_pins {cell} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+  }
+  return $loads
+}
+
 proc flavour_counts {} {
   set counts [dict create L 0 R 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,12 +67,12 @@ proc flavour_counts {} {
 }
 
 # Swap cells whose worst slack clears each threshold in turn, then take back
-# every swap that a path under the floors passes through. A slower flavour
+# every swap that a path under the floors passes through or starts behind. A slower flavour
 # drives about a quarter slower edges, so cells whose output edge is already
 # near the slew limit keep theirs.
-proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
-  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin)}]
-  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling flavour} {
+  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - $::leakage_tolerance}]
+  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin) - $::leakage_tolerance}]
   set limit_floor [limit_misses]
   puts [format "leakage: floors setup %.1f ps, hold %.1f ps; %s" $setup_floor $hold_floor [flavour_counts]]
   set block [ord::get_db_block]
@@ -70,7 +81,7 @@ proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
     # Swap every candidate above the threshold
     set swapped {}
     foreach inst [$block getInsts] {
-      if {![leakage_candidate $inst]} continue
+      if {![string match *_75t_$flavour [[$inst getMaster] getName]] || ![leakage_candidate $inst]} continue
       set target [leakage_target [[$inst getMaster] getName]]
       if {$target eq "" || [instance_slack $inst] < $threshold || [output_slew $inst] > $slew_ceiling} continue
       lappend swapped [list $inst [$inst getMaster]]
@@ -87,7 +98,7 @@ proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
         lassign $entry inst master
         set cell [get_cells [$inst getName]]
         set late 0
-        foreach pin [get_pins -quiet -of_objects $cell] {
+        foreach pin [concat [get_pins -quiet -of_objects $cell] [load_pins $cell]] {
           set slack [get_property $pin slack_max]
           set early [get_property $pin slack_min]
           if {($slack ne "" && $slack < $setup_floor) || ($early ne "" && $early < $hold_floor)} { set late 1 }
@@ -105,13 +116,15 @@ proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling} {
     # capacitance or fanout limit newly misses
     if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor
         || [limit_misses] > $limit_floor} {
+      puts [format "leakage: %s above %s ps taken back whole: setup %.1f ps, hold %.1f ps, %d limit misses" $flavour $threshold \
+        [sta::worst_slack -max] [sta::worst_slack -min] [limit_misses]]
       foreach entry $swapped {
         lassign $entry inst master
         $inst swapMaster $master
       }
       set swapped {}
     }
-    puts [format "leakage: above %s ps, %d cells swapped; setup %.1f ps, hold %.1f ps; %s" $threshold \
+    puts [format "leakage: %s above %s ps, %d cells swapped; setup %.1f ps, hold %.1f ps; %s" $flavour $threshold \
       [llength $swapped] [sta::worst_slack -max] [sta::worst_slack -min] [flavour_counts]]
   }
 }

@@ -119,8 +119,13 @@ set eco_rounds 2
 # threshold in turn, in ps, take the next threshold flavour up, so long as
 # setup keeps this margin on the extracted wires (the router's extraction reads
 # the worst paths about 11 ps slower than sign-off's) and hold its own
-set leakage_thresholds {150 100 70 50 35}
+set leakage_thresholds {150 100 70 50 35 25}
 set leakage_setup_margin 20
+
+# Slack, in ps, that a recovery pass may take from the worst paths where they
+# are already under the margins: a slower edge reaches cells beyond the
+# swapped one, and without it whole passes were taken back for 0.02 ps
+set leakage_tolerance 1.0
 
 # Slowest output edge, in ps, of a cell that may take a slower flavour: RVT
 # drives edges up to a quarter slower than LVT, and sign-off's extraction read
