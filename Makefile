@@ -58,20 +58,27 @@ $(GRADE_DESIGN): design.json
 .PHONY: grade-design
 grade-design: $(GRADE_DESIGN)
 
-# Hand-off views: SPEF at each corner, Liberty and SDC for each mode and
-# corner (Liberty of func without the mode's name), the stem of a pattern rule
-# naming the mode and corner (func_SS)
+# Hand-off views: SPEF at each corner, Liberty for each mode and corner
+# (Liberty of func without the mode's name), and SDC for each mode and corner,
+# of func for each grade (focsani_10x_func_SS, focsani_func_SS) and of shift
+# once, since its 5 ns clock serves both grades (focsani_shift_SS). A pattern
+# rule's stem is the view's name after the top's (10x_func_SS, shift_SS), and
+# names its grade, mode and corner.
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
 view_liberty = $(VIEWS_DIR)/$(TOP)_$(if $(filter shift,$(1)),shift_)$(2).lib
 VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,$(mode),$(corner))))
+VIEW_SDCS = $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(grade)_func_$(corner).sdc)) \
+            $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_shift_$(corner).sdc)
+VIEW_STEMS = $(patsubst $(VIEWS_DIR)/$(TOP)_%.sdc,%,$(VIEW_SDCS))
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_CHECK = $(VIEWS_DIR)/check
 view_libs = $(if $(filter FF,$(1)),$(FAST_LIBS),$(SLOW_LIBS))
-view_mode = $(word 1,$(subst _, ,$*))
-view_corner = $(word 2,$(subst _, ,$*))
+view_corner = $(lastword $(subst _, ,$*))
+view_mode = $(word $(words $(subst _, ,$*)),x $(subst _, ,$*))
+view_grade = $(subst $(space),_,$(strip $(TOP) $(filter-out $(view_mode) $(view_corner),$(subst _, ,$*))))
 
 .PHONY: all ci bench-check synth floorplan pdn scan place spare cts groute decap route final gds lef liberty sdc spef netlist views layout-picture signoff timing flow early check-floorplan images clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -108,7 +115,7 @@ gds: $(FINAL_GDS)
 # Hand-off views and their read-back (scripts/views.mk)
 lef: $(VIEWS_DIR)/$(TOP).lef
 liberty: $(VIEW_LIBERTY)
-sdc: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+sdc: $(VIEW_SDCS)
 spef: $(VIEW_SPEFS)
 netlist: $(VIEWS_DIR)/$(TOP).v
 views: $(HANDOFF_GDS) lef liberty sdc spef netlist
@@ -168,11 +175,11 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 
 # Sign-off of the final layout at both grades, each with every check of the
 # sign-off command, then the project's checks at both clocks, the floorplan
-# check on the final layout, the hand-off views read back against the
-# sign-off runs, and the LEF against release 2.0's. Run it in a fresh clone, so
-# that every stage is built from the sources; SIGNOFF_ARGS=--record writes new
-# figures to runs/signoff.csv after a change that moves them.
-SIGNOFF_OUT = $(BUILD)/signoff/$(TOP).full
+# check on the final layout, the hand-off views read back against both
+# sign-off runs with the clock-edge check, and the LEF against release 2.0's.
+# Run it in a fresh clone, so that every stage is built from the sources;
+# SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
+# that moves them.
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk

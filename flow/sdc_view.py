@@ -21,6 +21,9 @@ DELAYS = {"set_input_delay", "set_output_delay"}
 OBJECT = re.compile(r"get_(ports|pins|clocks|cells|nets|lib_cells)\s+(\{[^}]*\}|[^\s\]]+)")
 
 
+VARIABLE = object()
+
+
 class ViewError(Exception):
     pass
 
@@ -129,7 +132,9 @@ def split_exception(tokens, variables):
         elif command == "set_case_analysis" and value is None:
             value = token
         elif command in ("set_max_delay", "set_min_delay", "set_multicycle_path") and value is None:
-            value = number(token)
+            # A value that the source takes from a variable (the grade's period)
+            # pairs with any number
+            value = VARIABLE if token.startswith("$") else number(token)
         else:
             targets.setdefault("objects", []).extend(resolve(token, variables))
         index += 1
@@ -202,7 +207,7 @@ def pair(tokens, entries):
     for entry in entries:
         if entry["command"] != command or entry["flags"] != flags:
             continue
-        if isinstance(value, float) and abs(value - entry["value"]) > 1e-6:
+        if isinstance(value, float) and entry["value"] is not VARIABLE and abs(value - entry["value"]) > 1e-6:
             continue
         if isinstance(value, str) and value != entry["value"]:
             continue
@@ -298,6 +303,8 @@ def main():
         clocks = []
         delays = {}
         environment = []
+        drivers = []
+        driven = set()
         derates = []
         paired = {}
         references = {}
@@ -320,8 +327,8 @@ def main():
             elif name in ENVIRONMENT:
                 environment.append(text)
             elif name == "set_driving_cell":
-                raise ViewError("a driving cell in the written constraints: the reference arrivals would "
-                                "count it, so the timer must read the source without its driving cells")
+                drivers.append(text)
+                driven.update(port for kind, port in objects(tokens[-1]) if kind == "ports")
             elif name == "set_timing_derate":
                 derates.append(text)
             elif name in EXCEPTIONS:
@@ -336,6 +343,18 @@ def main():
                             + "; ".join(f"line {entry['line']}: {entry['text']}" for entry in lost))
         if design is None or not clocks or not delays:
             raise ViewError("the written constraints have no design, clocks or port delays")
+
+        # Check that every input, the clock ports included, keeps its driving cell
+        inputs = {port for (command, _, _), ports in delays.items() if command == "set_input_delay" for port in ports}
+        for text in clocks:
+            if text.startswith("create_clock"):
+                inputs.update(port for kind, port in objects(words(text)[-1]) if kind == "ports")
+        undriven = sorted(inputs - driven)
+        if undriven:
+            raise ViewError(f"inputs without a driving cell: {' '.join(undriven[:5])}")
+        masters = {re.search(r"-lib_cell (\S+)", text).group(1) for text in drivers}
+        if len(masters) != 1:
+            raise ViewError(f"driving cells of more than one master: {' '.join(sorted(masters))}")
 
         # Write the view: clocks, port delays, loads, derates, exceptions
         with open(arguments.output, "w") as view:
@@ -352,7 +371,9 @@ def main():
             for (command, options, delay), ports in sorted(delays.items(), key=lambda item: (item[0][0], item[1][0], item[0][1])):
                 view.write(f"{command} {delay} {options} [get_ports {{{' '.join(ports)}}}]\n")
 
-            view.write("\n# Loads\n")
+            view.write("\n# Drivers and loads. The clock ports keep the driving cell of every input,\n"
+                       "# since the clock arrivals that the port delays count from include it.\n")
+            view.write("\n".join(grouped(drivers)) + "\n")
             view.write("\n".join(grouped(environment)) + "\n")
             view.write("\n# On-chip variation\n")
             view.write("\n".join(derates) + "\n")
@@ -366,7 +387,8 @@ def main():
                 view.write("\n" + "\n".join(comment) + "\n")
                 view.write("\n".join(grouped(texts)) + "\n")
 
-        print(f"sdc view: {arguments.output}: {sum(len(p) for p in delays.values())} port delays, "
+        print(f"sdc view: {arguments.output}: {len(driven)} inputs with a driving cell, "
+              f"{sum(len(p) for p in delays.values())} port delays, "
               f"{sum(len(t) for _, t in paired.values())} exceptions paired with {len(paired)} source lines")
     except (ViewError, OSError) as error:
         print(f"sdc view: FAIL, {error}")

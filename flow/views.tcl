@@ -37,18 +37,12 @@ switch $view {
     # budgets count from the clock arrivals on the routed wires
     read_spef $::env(SPEF)
 
-    # The project's constraints after the tree, as sign-off reads them, but
-    # without the driving cells, which the view leaves out: the clock ports'
-    # drivers would shift every arrival that the port budgets count from
-    set channel [open $::env(SDC)]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set constraints [file rootname $output].source.sdc
-    set channel [open $constraints w]
-    puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
-    close $channel
+    # The project's constraints after the tree, as sign-off reads them, with
+    # the grade's period from CLK_PERIOD and the driving cells on every input,
+    # the clock ports included, so that the clock arrivals that the port
+    # budgets count from are sign-off's
     set ::clock_tree_built 1
-    read_sdc $constraints
+    read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     write_sdc -digits 3 $output
 
@@ -71,11 +65,19 @@ switch $view {
     puts "view: [llength $pins] reference pins"
   }
   liberty {
-    # Parasitics of the SPEF view, and the SDC view of one mode, which has no
-    # driving cells: those would count into every arc. The library takes the
-    # file's name (focsani_SS, focsani_shift_SS).
+    # Parasitics of the SPEF view, and the SDC view of one mode without its
+    # driving cells: the top drives the cell's pins from the shipped SDC, so a
+    # driver that the writer counted into the arcs would count twice. The
+    # library takes the file's name (focsani_SS, focsani_shift_SS).
     read_spef $::env(SPEF)
-    read_sdc $::env(SDC)
+    set channel [open $::env(SDC)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set constraints [file join [file dirname $output] work [file rootname [file tail $output]]_liberty.sdc]
+    set channel [open $constraints w]
+    puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+    close $channel
+    read_sdc $constraints
     write_timing_model -library_name [file rootname [file tail $output]] $output
   }
   spef {

@@ -1,56 +1,86 @@
 # Read-back of the hand-off views
 
-# The sign-off run of the same layout, whose slack the netlist and SPEF views
-# must give again
-VIEWS_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+# The sign-off run of each grade on the same layout, whose slack the netlist,
+# SPEF and Liberty views must give again; VIEWS_SIGNOFF_<grade> names another
+views_signoff = $(or $(VIEWS_SIGNOFF_$(1)),$(BUILD)/signoff/$(1).full/report.json)
 VIEWS_JOBS ?= 4
 STA_RUN = $(PIN) sta -no_splash -threads 1 -exit scripts/views_timing.tcl
 
-VIEWS_CHECKS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_source.txt $(VIEWS_CHECK)/sdc_$(mode)_$(corner)_view.txt \
-  $(VIEWS_CHECK)/signoff_$(mode)_$(corner).txt)) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/flat_$(mode)_$(corner).txt \
-  $(VIEWS_CHECK)/top_$(mode)_$(corner).txt)) \
-  $(VIEWS_CHECK)/route.def
+# Clock-edge sessions: a grade, a corner and the edge at clk (sharp, or the
+# driving cell's), named focsani_10x_SS_sharp
+CLOCK_EDGES = sharp buffer
+EDGE_CHECKS = $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(foreach edge,$(CLOCK_EDGES),\
+  $(VIEWS_CHECK)/edges_$(grade)_$(corner)_$(edge).txt)))
+edge_words = $(subst _, ,$*)
+edge_kind = $(lastword $(edge_words))
+edge_corner = $(word $(words $(edge_words)),x $(edge_words))
+edge_grade = $(subst $(space),_,$(strip $(filter-out $(edge_corner) $(edge_kind),$(edge_words))))
 
-.PHONY: views-timing
+VIEWS_CHECKS = $(foreach stem,$(VIEW_STEMS),$(VIEWS_CHECK)/sdc_$(stem)_source.txt $(VIEWS_CHECK)/sdc_$(stem)_view.txt \
+  $(VIEWS_CHECK)/flat_$(stem).txt $(VIEWS_CHECK)/top_$(stem).txt) $(EDGE_CHECKS) $(VIEWS_CHECK)/route.def
 
-# Flat timing of the netlist and SPEF views with an SDC view, as the Liberty
-# view's reference. The timer is sta, other than the one that wrote the views,
-# except in shift: sta passes no clock edge through a clock gate whose test
-# enable is held at 1, so it leaves the gated registers untimed there, and both
-# sides of the shift check run in the timer that wrote the views.
+.PHONY: views-timing clock-edge-check lef-compare
+
+# Flat timing of the netlist and SPEF views with an SDC view, against sign-off
+# and as the Liberty view's reference. The timer is sta, sign-off's, except in
+# shift: sta passes no clock edge through a clock gate whose test enable is
+# held at 1, so it leaves the gated registers untimed there, and both sides of
+# the shift check run in the timer that wrote the views.
 liberty_run = $(if $(filter shift,$(view_mode)),$(CHECK_RUN),$(STA_RUN))
 $(VIEWS_CHECK)/flat_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
 	@mkdir -p $(@D)
-	@echo "views check: netlist and SPEF, $(subst _, at ,$*)"
+	@echo "views check: netlist and SPEF, $(view_mode) at $(view_corner)$(if $(filter shift,$(view_mode)),, for $(view_grade))"
 	@LIBS="$(call view_libs,$(view_corner))" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) \
 	  SPEF=$(VIEWS_DIR)/$(TOP)_$(view_corner).spef SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
 	  $(liberty_run) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
 # The block as one cell of a mode's Liberty view in a wrapper with the same
-# ports, timed with that mode's SDC view; the view's units (ps, fF) hold, since
-# it is read first
+# ports, timed with the shipped SDC view, whose driving cells come from the
+# corner's cell libraries; the view's units (ps, fF) hold, since it is read
+# first
 $(VIEWS_CHECK)/wrapper.v: $(VIEWS_DIR)/$(TOP).v scripts/views_check.py
 	@mkdir -p $(@D)
 	@python3 scripts/views_check.py --netlist $< --wrapper $@
 $(VIEWS_CHECK)/top_%.txt: $(VIEW_LIBERTY) $(VIEWS_CHECK)/wrapper.v $(VIEWS_DIR)/$(TOP)_%.sdc scripts/views_timing.tcl
-	@echo "views check: Liberty of $(subst _, at ,$*) as a cell"
-	@LIBS="$(call view_liberty,$(view_mode),$(view_corner)) $(LIB_DIR)/fakeram_256x128.lib" NETLIST=$(VIEWS_CHECK)/wrapper.v \
+	@echo "views check: Liberty of $(view_mode) at $(view_corner) as a cell$(if $(filter shift,$(view_mode)),, for $(view_grade))"
+	@LIBS="$(call view_liberty,$(view_mode),$(view_corner)) $(call view_libs,$(view_corner))" NETLIST=$(VIEWS_CHECK)/wrapper.v \
 	  TOP=$(TOP)_top SDC=$(VIEWS_DIR)/$(TOP)_$*.sdc OUTPUT=$@ \
 	  $(liberty_run) > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
 
+# The paths between aclk and clk in sign-off's timer and constraints at the
+# grade's period, with each clock pin driven from a sharp edge or from the
+# driving cell's
+$(VIEWS_CHECK)/edges_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) $(SDC_FUNC) scripts/clock_edges.tcl
+	@mkdir -p $(@D)
+	@echo "views check: clock edges of $(edge_grade) at $(edge_corner), clk $(edge_kind)"
+	@LIBS="$(call view_libs,$(edge_corner))" NETLIST=$(VIEWS_DIR)/$(TOP).v TOP=$(TOP) SPEF=$(VIEWS_DIR)/$(TOP)_$(edge_corner).spef \
+	  SDC=$(SDC_FUNC) SIGNOFF_MODE=func CLK_PERIOD=$(call grade_period,$(edge_grade)) CLK_EDGE=$(edge_kind) OUTPUT=$@ \
+	  $(PIN) sta -no_splash -threads 1 -exit scripts/clock_edges.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+
 views-timing: $(VIEWS_CHECKS)
 
-# Every comparison, after the timing sessions, four at a time
-views-check: views
-	@test -f $(VIEWS_SIGNOFF) || { echo "views check: FAIL, no sign-off report $(VIEWS_SIGNOFF)"; exit 1; }
-	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-timing
-	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --views $(VIEWS_DIR) \
-	  --route $(VIEWS_CHECK)/route.def --route-drc $(VIEWS_CHECK)/route.drc \
-	  --check $(VIEWS_CHECK) --signoff $(VIEWS_SIGNOFF) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
+# Setup and hold between the clocks for every edge at the clock pins, from
+# sharp to the driving cell's, at both grades and corners
+clock-edge-check: $(EDGE_CHECKS)
+	@python3 scripts/views_check.py --edges $(VIEWS_CHECK) --grades "$(GRADES)" --corners "$(VIEW_CORNERS)"
 
-# The abstract against the base's: size and pins equal, obstructions listed
-.PHONY: lef-compare
-lef-compare: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/base/$(TOP).lef
-	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --base-lef $(VIEWS_DIR)/base/$(TOP).lef
+# Every comparison, after the timing sessions, four at a time: the clock
+# edges, then every view against the layout, its source and sign-off
+views-check: views
+	@$(foreach grade,$(GRADES),test -f $(call views_signoff,$(grade)) || \
+	  { echo "views check: FAIL, no sign-off report of $(grade), $(call views_signoff,$(grade))"; exit 1; };)
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-timing
+	@status=0; \
+	$(MAKE) --no-print-directory clock-edge-check || status=1; \
+	python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --views $(VIEWS_DIR) \
+	  --route $(VIEWS_CHECK)/route.def --route-drc $(VIEWS_CHECK)/route.drc --check $(VIEWS_CHECK) \
+	  $(foreach grade,$(GRADES),--signoff $(grade)=$(call views_signoff,$(grade))) \
+	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" || status=1; \
+	exit $$status
+
+# The abstract against release 2.0's, from a reference that scripts/views_check.py
+# --lef-reference wrote from that release's LEF: size, pins and pin layers
+# equal, shapes and obstructions listed
+LEF_REFERENCE = scripts/lef_release_2_0.txt
+lef-compare: $(VIEWS_DIR)/$(TOP).lef $(LEF_REFERENCE)
+	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --lef-compare $(LEF_REFERENCE)
