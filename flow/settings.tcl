@@ -119,7 +119,7 @@ set eco_rounds 2
 # threshold in turn, in ps, take the next threshold flavour up, so long as
 # setup keeps this margin on the extracted wires (the router's extraction reads
 # the worst paths about 11 ps slower than sign-off's) and hold its own
-set leakage_thresholds {150 100 70 50 35 25}
+set leakage_thresholds {150 100 70 50 35 25 18}
 set leakage_setup_margin 20
 
 # Slack, in ps, that a recovery pass may take from the worst paths where they
@@ -146,8 +146,10 @@ set setup_margin 15
 # Balance of aclk's tree against clk's: buffers at aclk's root, at most this
 # many. Global routing's estimate puts clk's mean 15 ps later against aclk's
 # than extraction does (route_clock_balance), so it leaves aclk that far ahead;
-# the routed repair then balances on the extracted wires to within the tolerance
-set clock_balance_buffer BUFx4_ASAP7_75t_L
+# the routed repair then balances on the extracted wires to within the tolerance.
+# The buffers are clk's root buffer, so that both clock pins drive the same
+# cell and an edge slower than sharp delays both trees alike.
+set clock_balance_buffer $clock_root_buffer
 set clock_balance_limit 8
 set clock_balance_estimate_lag 15.0
 set clock_balance_tolerance 8.0
