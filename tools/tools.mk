@@ -38,12 +38,12 @@ HOOKS = tools/hooks
 export HOOKS
 PNR_RUN = $(PIN) $(PNR) -threads $(THREADS) -exit
 
-$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
+$(FLOW_DIR)/floorplan/inputs.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(PIN_REFERENCE) $(FLOW_COMMON) $(SDC_FUNC) FORCE
 	$(call input_hash,$(PNR_VERSION))
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan/inputs.sha
 	@echo "floorplan"
-	@NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
-	@grep -h "^cells\|^die" $(@D)/floorplan.log
+	@NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) PINS=$(PIN_REFERENCE) OUTPUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	@grep -h "^cells\|^die\|^pins" $(@D)/floorplan.log
 
 $(FLOW_DIR)/pdn/inputs.sha: $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call input_hash,$(PNR_VERSION))
