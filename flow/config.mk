@@ -24,6 +24,10 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subs
 FAST_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_KINDS))))) \
             $(LIB_DIR)/fakeram_256x128.lib
 
+# Pins of release 2.0's abstract, which the floorplan places again and the
+# hand-off abstract is compared with
+PIN_REFERENCE = scripts/lef_release_2_0.txt
+
 # Sources and constraints
 RTL_LIST = rtl/$(TOP).f
 SDC_FUNC = constraints/func.sdc

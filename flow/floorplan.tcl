@@ -127,29 +127,28 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins by interface: tone input west and grid output east beneath the SRAM row,
-# AXI4-Lite and scan south on either side of the clocks and resets in the middle
-proc ports_like {patterns} {
-  global block
-  set names {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# Pins where release 2.0's abstract has them, shape for shape, so that the
+# block drops into the slot that a top level keeps for it: tone input west and
+# grid output east beneath the SRAM row, AXI4-Lite and scan south on either
+# side of the clocks and resets in the middle. The supply pins come with the grid.
+set reference [open $::env(PINS)]
+set placed 0
+foreach line [split [read $reference] "\n"] {
+  if {![regexp {^pin (\S+) (\S+) (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name direction use layer left bottom right top]} continue
+  if {$use in {POWER GROUND}} continue
+  if {[$block findBTerm $name] eq "NULL"} {
+    fail "pin $name of release 2.0 is not a port of the netlist"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($left + $right) / 2000.0}] [expr {($bottom + $top) / 2000.0}]] \
+    -pin_size [list [expr {($right - $left) / 1000.0}] [expr {($top - $bottom) / 1000.0}]]
+  incr placed
 }
-set lower_band [expr {$sram_bottom - $macro_halo}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports_like tone_*] -region left:[format %.3f-%.3f $core_bottom $lower_band]
-set_io_pin_constraint -pin_names [ports_like grid_*] -region right:[format %.3f-%.3f $core_bottom $lower_band]
-set_io_pin_constraint -pin_names [ports_like {clk aclk rst_n aresetn}] -region bottom:[format %.3f-%.3f [expr {$middle - 4}] [expr {$middle + 4}]]
-set_io_pin_constraint -pin_names [ports_like s_axi_*] -region bottom:[format %.3f-%.3f [expr {0.25 * $die_width}] [expr {$middle - 5}]]
-set_io_pin_constraint -pin_names [ports_like scan_*] -region bottom:[format %.3f-%.3f [expr {$middle + 5}] [expr {0.75 * $die_width}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $reference
+if {$placed != [llength [$block getBTerms]]} {
+  fail "$placed pins placed from $::env(PINS), [llength [$block getBTerms]] ports"
+}
+puts "pins: $placed placed as in release 2.0"
 
 # Save
 write_db $::env(OUTPUT)

@@ -41,7 +41,10 @@ proc sram_registers {sram} {
 }
 
 # Keep each SRAM pair's address, write data and read capture registers in the
-# channel between its pin edges; other cells may share it
+# channel between its pin edges, and every other cell out of it, so that the
+# channel's rows serve the paths to the SRAM pins alone. The spare groups of
+# the channel join the region in the spare stage. Detailed placement keeps
+# non-members out of an inclusive region too, so the region is exclusive.
 set pairs {}
 foreach inst [$block getInsts] {
   if {[regexp {u_sram_b([01])_([0-9]+)[./]u_macro$} [$inst getName] -> bank index]} {
@@ -53,7 +56,7 @@ dict for {index banks} $pairs {
   set east [[dict get $banks 1] getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
   set region [odb::dbRegion_create $block "sram_channel_$index"]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {[$west xMax] + $halo}] [$west yMin] [expr {[$east xMin] - $halo}] [$west yMax]
   set group [odb::dbGroup_create $region "sram_channel_$index"]
   set members [lsort -unique [concat [sram_registers [dict get $banks 0]] [sram_registers [dict get $banks 1]]]]
@@ -65,9 +68,6 @@ dict for {index banks} $pairs {
 
 # Rough placement to find where the registers lie
 global_placement -skip_io -density $place_density
-
-# Pins again, now that the cells they serve are placed
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Scan chains by location
 set chains [stitch_chains $scan_chains]

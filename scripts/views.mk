@@ -81,6 +81,6 @@ views-check: views
 # The abstract against release 2.0's, from a reference that scripts/views_check.py
 # --lef-reference wrote from that release's LEF: size, pins and pin layers
 # equal, shapes and obstructions listed
-LEF_REFERENCE = scripts/lef_release_2_0.txt
+LEF_REFERENCE = $(PIN_REFERENCE)
 lef-compare: $(VIEWS_DIR)/$(TOP).lef $(LEF_REFERENCE)
 	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --lef-compare $(LEF_REFERENCE)
