@@ -159,7 +159,7 @@ def read_lef_reference(path):
 
 def compare_lef(lef_path, reference_path):
     """The abstract against a release's reference: the same size, pins,
-    directions, uses and pin layers. The pins' shapes and the obstructions
+    directions, uses, pin layers, pin shapes and pin order. The obstructions
     are listed where they differ."""
     print(f"views check: LEF {lef_path} against {reference_path}")
     abstract = read_lef(lef_path)
@@ -184,18 +184,15 @@ def compare_lef(lef_path, reference_path):
           + (", differ: " + ", ".join(f"{name} {layers(abstract['pins'][name])}" for name in moved_layer[:5])
              if moved_layer else ""))
 
-    # List the shapes and the order along each edge without judging them:
-    # the abstract must equal the reference in size, pins and pin layers
+    # Shapes and the order along each edge
     shapes = lambda pin: sorted((layer, *(nanometres(value) for value in box)) for layer, *box in pin["shapes"])
     moved = [name for name in common if shapes(abstract["pins"][name]) != sorted(reference["pins"][name]["shapes"])]
     sized = [name for name in moved
              if sorted((box[3] - box[1], box[4] - box[2]) for box in shapes(abstract["pins"][name]))
              != sorted((box[3] - box[1], box[4] - box[2]) for box in reference["pins"][name]["shapes"])]
-    if moved:
-        note(f"pin shapes: {len(moved)} of {len(common)} pins stand elsewhere, {len(sized)} of them with "
-             f"another size, such as {', '.join(moved[:3])}")
-    else:
-        print("pass  pin shapes: every pin's shapes equal")
+    judge(not moved, f"pin shapes: {len(common) - len(moved)} of {len(common)} equal"
+          + (f"; {len(moved)} stand elsewhere, {len(sized)} of them with another size, such as "
+             f"{', '.join(moved[:3])}" if moved else ""))
     order = {}
     for key, shapes_of in (("new", lambda name: shapes(abstract["pins"][name])),
                            ("reference", lambda name: sorted(reference["pins"][name]["shapes"]))):
@@ -208,9 +205,8 @@ def compare_lef(lef_path, reference_path):
             order.setdefault(edge, {}).setdefault(key, []).append((left if edge in ("south", "north") else bottom, name))
     for edge, sides in sorted(order.items()):
         sequences = [[name for _, name in sorted(sides.get(key, []))] for key in ("new", "reference")]
-        if sequences[0] != sequences[1]:
-            note(f"pin order on the {edge} edge: {sum(1 for a, b in zip(*sequences) if a != b)} of "
-                 f"{len(sequences[0])} places hold another pin")
+        judge(sequences[0] == sequences[1], f"pin order on the {edge} edge: "
+              f"{sum(1 for a, b in zip(*sequences) if a == b)} of {len(sequences[1])} places hold the same pin")
 
     same = []
     for layer in sorted(set(abstract["obstructions"]) | set(reference["obstructions"])):
