@@ -185,12 +185,16 @@ SIGNOFF_ARGS ?=
 -include scripts/views.mk
 signoff: gds $(GRADE_DESIGN)
 	@status=0; \
+	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
+	mkdir -p $(BUILD)/checks; \
+	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_10x CHECK_CLK_PERIOD=$(call grade_period,$(TOP)_10x) \
+	  CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)_10x) > $(BUILD)/checks/$(TOP)_10x.log 2>&1 & checks=$$!; \
 	for grade in $(GRADES); do \
 	  echo "sign-off of $$grade: every check, in $(BUILD)/signoff/$$grade.full"; \
 	  $(PIN) signoff run signoff/$$grade.toml --out $(BUILD)/signoff/$$grade.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	done; \
-	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_10x CHECK_CLK_PERIOD=$(call grade_period,$(TOP)_10x) \
-	  CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)_10x) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks/$(TOP)_10x.log; \
 	$(MAKE) grade-checks CHECK_DIR=$(BUILD)/checks/$(TOP) CHECK_BUILD_DIR=$(BUILD)/checks/$(TOP)_10x \
 	  CHECK_CLK_PERIOD=$(call grade_period,$(TOP)) CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \

@@ -328,12 +328,21 @@ error grid can leave later than that.
 Clocks
 ------
 
-========  ========  ===============================  =======================
-Clock     Port      Period                           Domain
-========  ========  ===============================  =======================
-``clk``   ``clk``   904 ps (1.10592 GHz)             Everything but AXI
-``aclk``  ``aclk``  1,808 ps (552.96 MHz)            AXI4-Lite front end
-========  ========  ===============================  =======================
+========  ========  =====================  =====================  =====================
+Clock     Port      Period, 1.2288 GHz     Period, 1.10592 GHz    Domain
+                    grade                  part
+========  ========  =====================  =====================  =====================
+``clk``   ``clk``   813.8 ps               904 ps                 Everything but AXI
+``aclk``  ``aclk``  1,627.6 ps             1,808 ps               AXI4-Lite front end
+========  ========  =====================  =====================  =====================
+
+One layout serves both.
+It is built at the grade's periods and signed off at both, with the grade's
+limits (``signoff/focsani_10x.toml``) and with the specification's
+(``signoff/focsani.toml``).
+The constraints take the core period from ``CLK_PERIOD`` (904 ps unless it is
+set), and every other figure in them, port delays and uncertainty included,
+stays in picoseconds at both.
 
 The two clocks come from one root, and every rising edge of ``aclk`` coincides
 with a rising edge of ``clk`` at the ports.

@@ -67,7 +67,8 @@ proc flavour_counts {} {
 }
 
 # Swap cells whose worst slack clears each threshold in turn, then take back
-# every swap that a path under the floors passes through or starts behind. A slower flavour
+# every swap that a path within the tolerance of the floors passes through or
+# starts behind, so that the rounds end above the floors. A slower flavour
 # drives about a quarter slower edges, so cells whose output edge is already
 # near the slew limit keep theirs.
 proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling flavour} {
@@ -101,7 +102,8 @@ proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling flavour} 
         foreach pin [concat [get_pins -quiet -of_objects $cell] [load_pins $cell]] {
           set slack [get_property $pin slack_max]
           set early [get_property $pin slack_min]
-          if {($slack ne "" && $slack < $setup_floor) || ($early ne "" && $early < $hold_floor)} { set late 1 }
+          if {($slack ne "" && $slack < $setup_floor + $::leakage_tolerance)
+              || ($early ne "" && $early < $hold_floor + $::leakage_tolerance)} { set late 1 }
         }
         if {$late} {
           $inst swapMaster $master

@@ -21,8 +21,8 @@ CHECK_PERIOD_NS ?= 0.8138
 CHECK_CLK_PERIOD ?= $(CLK_PERIOD)
 
 # Four threads on their own cores
-CHECK_CPUS ?= 8-11
-CHECK_THREADS = 4
+CHECK_CPUS ?= 8-14
+CHECK_THREADS = 7
 CHECK_PIN = taskset -c $(CHECK_CPUS)
 PYTHON ?= python3
 
