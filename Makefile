@@ -143,9 +143,11 @@ $(FINAL_GDS): $(FLOW_DIR)/final/gds.sha
 flow: timing images
 
 # Sign-off before routing: constraints and taps of the placed design
-early: $(PLACED_DEF)
-	@echo "early sign-off"
-	@signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+early: $(PLACED_DEF) $(GRADE_DESIGN)
+	@status=0; for grade in $(GRADES); do \
+	  echo "early sign-off of $$grade"; \
+	  signoff run signoff/$$grade.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/$$grade.early || status=1; \
+	done; exit $$status
 
 # Floorplan and scan targets on the placed design, or on the layout that
 # FLOORPLAN_DEF names (make signoff gives the final layout)
@@ -188,7 +190,7 @@ signoff: gds $(GRADE_DESIGN)
 	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
 	mkdir -p $(BUILD)/checks; \
 	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_10x CHECK_CLK_PERIOD=$(call grade_period,$(TOP)_10x) \
-	  CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)_10x) > $(BUILD)/checks/$(TOP)_10x.log 2>&1 & checks=$$!; \
+	  > $(BUILD)/checks/$(TOP)_10x.log 2>&1 & checks=$$!; \
 	for grade in $(GRADES); do \
 	  echo "sign-off of $$grade: every check, in $(BUILD)/signoff/$$grade.full"; \
 	  $(PIN) signoff run signoff/$$grade.toml --out $(BUILD)/signoff/$$grade.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
@@ -196,7 +198,7 @@ signoff: gds $(GRADE_DESIGN)
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks/$(TOP)_10x.log; \
 	$(MAKE) grade-checks CHECK_DIR=$(BUILD)/checks/$(TOP) CHECK_BUILD_DIR=$(BUILD)/checks/$(TOP)_10x \
-	  CHECK_CLK_PERIOD=$(call grade_period,$(TOP)) CHECK_PERIOD_NS=$(call grade_period_ns,$(TOP)) || status=1; \
+	  CHECK_CLK_PERIOD=$(call grade_period,$(TOP)) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \

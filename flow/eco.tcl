@@ -90,7 +90,7 @@ set lag [clock_lag]
 puts [format "clock balance: aclk %.1f ps ahead of clk on the extracted wires" $lag]
 set undo 0
 set last ""
-for {set round 0} {$round < 3 && ($undo || abs($lag) > $clock_balance_tolerance)} {incr round} {
+for {set round 0} {($round < 3 || $undo) && ($undo || abs($lag) > $clock_balance_tolerance)} {incr round} {
   remove_fill
   set masters [cell_masters]
   set before $lag
@@ -153,8 +153,14 @@ puts "eco: $rounds rounds"
 # Recover leakage where paths have slack to spare: SLVT cells first, each of
 # which leaks about eight times an LVT cell at SS, then LVT
 source [file join [file dirname [info script]] leakage.tcl]
-recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling SL
-recover_leakage $leakage_thresholds $leakage_setup_margin $hold_margin $leakage_slew_ceiling L
+# Both passes keep the same floors, so that the tolerance is spent once, and
+# never below zero
+set setup_floor [expr {min([sta::worst_slack -max], $leakage_setup_margin)}]
+set hold_floor [expr {min([sta::worst_slack -min], $hold_margin)}]
+set setup_floor [expr {$setup_floor - $leakage_tolerance >= 0 ? $setup_floor - $leakage_tolerance : $setup_floor}]
+set hold_floor [expr {$hold_floor - $leakage_tolerance >= 0 ? $hold_floor - $leakage_tolerance : $hold_floor}]
+recover_leakage $leakage_thresholds $setup_floor $hold_floor $leakage_slew_ceiling SL
+recover_leakage $leakage_thresholds $setup_floor $hold_floor $leakage_slew_ceiling L
 report_figures "recovered"
 check_antennas
 

@@ -45,12 +45,15 @@ proc output_slew {inst} {
   return $worst
 }
 
-# Input pins that a cell drives: a slower edge slows the cells behind it too
+# Pins of the cells that a cell drives: a slower edge at one input slows the
+# paths through their other inputs too
 proc load_pins {cell} {
   set loads {}
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     foreach net [get_nets -quiet -of_objects $pin] {
-      lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lappend loads {*}[get_pins -quiet -of_objects [get_cells -of_objects $load]]
+      }
     }
   }
   return $loads
@@ -71,9 +74,7 @@ proc flavour_counts {} {
 # starts behind, so that the rounds end above the floors. A slower flavour
 # drives about a quarter slower edges, so cells whose output edge is already
 # near the slew limit keep theirs.
-proc recover_leakage {thresholds setup_margin hold_margin slew_ceiling flavour} {
-  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - $::leakage_tolerance}]
-  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin) - $::leakage_tolerance}]
+proc recover_leakage {thresholds setup_floor hold_floor slew_ceiling flavour} {
   set limit_floor [limit_misses]
   puts [format "leakage: floors setup %.1f ps, hold %.1f ps; %s" $setup_floor $hold_floor [flavour_counts]]
   set block [ord::get_db_block]

@@ -17,8 +17,8 @@ CHECK_SPEF ?= extract
 CHECK_CLOCK_DEF ?= $(FLOW_DIR)/final/final.def
 CHECK_CLOCK_SPEF ?= extract
 CHECK_SDC ?= constraints/func.sdc
-CHECK_PERIOD_NS ?= 0.8138
 CHECK_CLK_PERIOD ?= $(CLK_PERIOD)
+CHECK_PERIOD_NS = $(shell awk 'BEGIN {print $(CHECK_CLK_PERIOD) / 1000}')
 
 # Four threads on their own cores
 CHECK_CPUS ?= 8-14
