@@ -666,7 +666,39 @@ module tb_control;
   logic injected = 0;
   logic done_draw;
 
+  // Last beats placed by the tests: one a cycle after beat_pending is set between edges, or at offsets
+  // -1 to 2 from the clk edge that releases the core reset (release_beats bit offset + 1)
+  logic beat_pending = 0;
+  logic [3:0] release_beats = 0;
+  logic release_beat;
+  int since_release = 1000;
+  longint clk_cycle = 0;
+  longint beat_cycles [$];
+  longint events_access_cycle = 0;
+  longint write_access_cycle = 0;
+  longint busy_change_cycle = 0;
+  logic [1:0] busy_seen = 0;
+
   always @(posedge clk) begin
+    // Number the cycle that ends here, and record its last beat and EVENTS access
+    clk_cycle++;
+    if (event_done === 1'b1)
+      beat_cycles.push_back(clk_cycle);
+    if (req_valid === 1'b1 && phase === 1'b1 && req_addr == 12'h010)
+      events_access_cycle = clk_cycle;
+    if (req_valid === 1'b1 && phase === 1'b1 && req_write === 1'b1)
+      write_access_cycle = clk_cycle;
+    if (set_busy !== busy_seen)
+      busy_change_cycle = clk_cycle;
+    busy_seen = set_busy;
+
+    // The aclk edge at which a3 rises starts the last cycle of the core reset
+    if (u_reset.core_a2 === 1'b1 && u_reset.core_a3 === 1'b0 && aclk)
+      since_release = -1;
+    else if (since_release < 1000)
+      since_release++;
+    release_beat = (since_release >= -1 && since_release <= 2) ? release_beats[since_release + 1] : 1'b0;
+
     if (inject_events) begin
       event_done <= req_valid && !phase && req_write && !injected;
       event_clipped <= req_valid && !phase && req_write && !injected;
@@ -675,10 +707,13 @@ module tb_control;
       if (req_valid && !phase && req_write)
         injected <= 1;
     end else if (!random_events) begin
-      event_done <= 0;
+      event_done <= beat_pending | release_beat;
       event_clipped <= 0;
       event_discard <= 0;
       injected <= 0;
+      if (beat_pending | release_beat)
+        event_cfo <= 16'(clk_cycle);
+      beat_pending = 0;
     end
     // CLIPPED comes only with DONE, as the sequencer gives it
     if (random_events) begin
@@ -701,6 +736,243 @@ module tb_control;
     write_reg(addr, data, AXI_OKAY);
     inject_events = 0;
     wait (!injected);
+  endtask
+
+  // Read a register and compare, naming the check
+  task automatic check_register(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // DONE and OVERRUN by the interface's rules, in bits 0 and 5 of a value
+
+  // A last beat sets DONE, and OVERRUN if DONE was set
+  function automatic logic [5:0] after_beat(input logic [5:0] value);
+    return {value[5] | value[0], 4'd0, 1'b1};
+  endfunction
+
+  // A write of 1 clears the bit
+  function automatic logic [5:0] after_clear(input logic [5:0] value, input logic [5:0] bits);
+    return value & ~bits;
+  endfunction
+
+  // A last beat in the cycle of the write: DONE stays set, and OVERRUN is set only if the write leaves
+  // DONE; an overrun in the cycle of OVERRUN's clear keeps it
+  function automatic logic [5:0] after_beat_in_write(input logic [5:0] value, input logic [5:0] bits);
+    return {(value[5] & ~bits[5]) | (value[0] & ~bits[0]), 4'd0, 1'b1};
+  endfunction
+
+  // Apply the write and the last beats at their offsets from the write's cycle, in order
+  function automatic logic [5:0] events_after_write(input logic [5:0] value, input logic [5:0] bits,
+                                                    input longint offsets [$]);
+    logic written;
+    written = 0;
+    foreach (offsets[index]) begin
+      if (offsets[index] > 0 && !written) begin
+        value = after_clear(value, bits);
+        written = 1;
+      end
+      if (offsets[index] == 0) begin
+        value = after_beat_in_write(value, bits);
+        written = 1;
+      end else begin
+        value = after_beat(value);
+      end
+    end
+    if (!written)
+      value = after_clear(value, bits);
+    return value;
+  endfunction
+
+  function automatic string offsets_text(input longint offsets [$]);
+    string text;
+    text = "";
+    foreach (offsets[index])
+      text = {text, (index == 0) ? "" : " and ", $sformatf("%0d", offsets[index])};
+    return text;
+  endfunction
+
+  // A read shows the last beats of earlier cycles only
+  function automatic logic [5:0] events_at_read(input logic [5:0] value, input longint offsets [$]);
+    foreach (offsets[index]) begin
+      if (offsets[index] < 0)
+        value = after_beat(value);
+    end
+    return value;
+  endfunction
+
+  // One last beat between accesses
+  task automatic last_beat();
+    @(negedge clk);
+    beat_pending = 1;
+    wait_clk(3);
+  endtask
+
+  // Set DONE and OVERRUN with last beats and clears, and read them back
+  task automatic set_done_overrun(input logic done, input logic overrun);
+    write_reg(12'h010, 32'h3F, AXI_OKAY);
+    if (done || overrun)
+      last_beat();
+    if (overrun)
+      last_beat();
+    if (overrun && !done)
+      write_reg(12'h010, 32'h1, AXI_OKAY);
+    check_register(12'h010, {26'd0, overrun, 4'd0, done}, "EVENTS set up by last beats and clears");
+  endtask
+
+  // An access to EVENTS with last beats offered delay and delay + 3 clk cycles after it starts;
+  // gives the beats' cycles less the access's
+  task automatic access_with_beats(input logic write, input logic [31:0] bits, input int delay, input int beats,
+                                   output longint offsets [$], output logic [31:0] data);
+    logic [1:0] resp;
+    logic answered;
+    @(negedge clk);
+    beat_cycles.delete();
+    fork
+      if (write)
+        axi_write(12'h010, bits, 4'hF, 0, 0, resp, answered);
+      else
+        axi_read(12'h010, 0, data, resp, answered);
+      begin
+        repeat (delay) @(negedge clk);
+        beat_pending = 1;
+        if (beats > 1) begin
+          repeat (3) @(negedge clk);
+          beat_pending = 1;
+        end
+      end
+    join
+    wait_clk(3);
+    if (beat_cycles.size() != beats)
+      fail($sformatf("%0d last beats seen, %0d placed", beat_cycles.size(), beats));
+    offsets.delete();
+    foreach (beat_cycles[index])
+      offsets.push_back(beat_cycles[index] - events_access_cycle);
+  endtask
+
+  int sweep_writes = 0;
+  int sweep_reads = 0;
+  longint sweep_first = 0;
+  longint sweep_last = 0;
+
+  // Writes of bits to EVENTS with last beats swept over the cycles around the write's cycle
+  task automatic sweep_write_against_beats(input logic done, input logic overrun, input logic [5:0] bits,
+                                           input int beats);
+    longint offsets [$];
+    logic [31:0] data;
+    logic [5:0] start;
+    logic [5:0] expected;
+    bit seen [longint];
+    start = {overrun, 4'd0, done};
+    for (int delay = 0; delay < 12; delay++) begin
+      set_done_overrun(done, overrun);
+      access_with_beats(1, 32'(bits), delay, beats, offsets, data);
+      expected = events_after_write(start, bits, offsets);
+      read_reg(12'h010, data);
+      if (data !== 32'(expected))
+        fail($sformatf("write %h to EVENTS %h with last beats at %s: reads %h, expected %h", bits, start,
+                       offsets_text(offsets), data, expected));
+      seen[offsets[0]] = 1;
+      sweep_first = (offsets[0] < sweep_first) ? offsets[0] : sweep_first;
+      sweep_last = (offsets[0] > sweep_last) ? offsets[0] : sweep_last;
+      sweep_writes++;
+    end
+    for (longint offset = -3; offset <= 3; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("write %h to EVENTS %h: no last beat at offset %0d", bits, start, offset));
+    end
+  endtask
+
+  // Reads of EVENTS with last beats swept over the cycles around the read's cycle
+  task automatic sweep_read_against_beats(input logic done, input logic overrun, input int beats);
+    longint offsets [$];
+    logic [31:0] data;
+    logic [5:0] start;
+    logic [5:0] expected;
+    bit seen [longint];
+    start = {overrun, 4'd0, done};
+    for (int delay = 0; delay < 12; delay++) begin
+      set_done_overrun(done, overrun);
+      access_with_beats(0, 32'h0, delay, beats, offsets, data);
+      expected = events_at_read(start, offsets);
+      if (data !== 32'(expected))
+        fail($sformatf("read of EVENTS %h with last beats at %s gave %h, expected %h", start, offsets_text(offsets),
+                       data, expected));
+      expected = start;
+      repeat (beats)
+        expected = after_beat(expected);
+      check_register(12'h010, 32'(expected), "EVENTS after a read with last beats");
+      seen[offsets[0]] = 1;
+      sweep_reads++;
+    end
+    for (longint offset = -3; offset <= 3; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("read of EVENTS %h: no last beat at offset %0d", start, offset));
+    end
+  endtask
+
+  // Writes to the set that is not committed as set_busy frees or takes it, swept over the cycles around
+  // the write's cycle. The write is refused if the set is in use in that cycle.
+  task automatic sweep_write_against_busy(input logic becomes_busy);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic answered;
+    logic [11:0] addr;
+    logic [15:0] weight;
+    longint offset;
+    logic refused;
+    bit seen [longint];
+    read_reg(12'h00C, data);
+    addr = data[0] ? 12'h500 : 12'h900;
+    for (int delay = 0; delay < 12; delay++) begin
+      set_busy = becomes_busy ? 2'b00 : 2'b11;
+      write_reg(12'h010, 32'h3F, AXI_OKAY);
+      weight = 16'($urandom);
+      @(negedge clk);
+      fork
+        axi_write(addr, 32'(weight), 4'hF, 0, 0, resp, answered);
+        begin
+          repeat (delay) @(negedge clk);
+          set_busy = becomes_busy ? 2'b11 : 2'b00;
+        end
+      join
+      wait_clk(3);
+      offset = busy_change_cycle - write_access_cycle;
+      refused = becomes_busy ? (offset <= 0) : (offset > 0);
+      set_busy = 2'b00;
+      if (resp !== (refused ? AXI_SLVERR : AXI_OKAY))
+        fail($sformatf("write as set_busy %s at offset %0d answered %b", becomes_busy ? "rises" : "falls", offset,
+                       resp));
+      check_register(12'h010, refused ? 32'h8 : 32'h0, $sformatf("EVENTS after a write as set_busy changes (%0d)",
+                                                                 offset));
+      if (!refused)
+        check_register(addr, {{16{weight[15]}}, weight}, $sformatf("WEIGHT[0] after a write as set_busy changes (%0d)",
+                                                                    offset));
+      seen[offset] = 1;
+    end
+    for (longint offset = -3; offset <= 3; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("set_busy never changed at offset %0d from a write", offset));
+    end
+  endtask
+
+  // Last beats at offsets -1 to 2 from the clk edge that releases the core reset, with DONE and OVERRUN
+  // set before it
+  task automatic beats_at_release(input logic [3:0] beats, input logic [31:0] expected_events,
+                                  input logic [31:0] expected_count);
+    write_reg(12'h010, 32'h3F, AXI_OKAY);
+    last_beat();
+    last_beat();
+    check_register(12'h010, 32'h21, "EVENTS before the core reset");
+    release_beats = beats;
+    core_reset(core_reset_clk);
+    wait_open();
+    wait_clk(4);
+    release_beats = 0;
+    check_register(12'h010, expected_events, $sformatf("EVENTS after last beats %b around the release", beats));
+    check_register(12'h014, expected_count, $sformatf("ANTENNA_COUNT after last beats %b around the release", beats));
   endtask
 
   // Reset helpers
@@ -925,6 +1197,25 @@ module tb_control;
     read_expect(12'h010, 32'h35);
     $display("OVERRUN set by a last beat with DONE set and not cleared, and kept over its own clear");
 
+    // Last beats in each cycle around EVENTS writes and reads, at both clk phases, from each state of
+    // DONE and OVERRUN
+    for (int state = 0; state < 4; state++) begin
+      for (int beats = 1; beats <= 2; beats++) begin
+        sweep_write_against_beats(1'(state), 1'(state >> 1), 6'h01, beats);
+        sweep_write_against_beats(1'(state), 1'(state >> 1), 6'h20, beats);
+        sweep_write_against_beats(1'(state), 1'(state >> 1), 6'h21, beats);
+        sweep_write_against_beats(1'(state), 1'(state >> 1), 6'h10, beats);
+        sweep_read_against_beats(1'(state), 1'(state >> 1), beats);
+      end
+    end
+    $display("DONE and OVERRUN with a last beat at offsets %0d to %0d from %0d EVENTS writes, and around %0d reads",
+             sweep_first, sweep_last, sweep_writes, sweep_reads);
+
+    // Writes to a set as it becomes free or in use
+    sweep_write_against_busy(1'b0);
+    sweep_write_against_busy(1'b1);
+    $display("Writes to a set refused exactly when it is in use in the write's cycle");
+
     // Core reset alone, at each clk cycle of an access
     for (int offset = 0; offset < 16; offset++) begin
       addr = 12'h400 + 12'h100 + 12'(4 * offset);
@@ -967,6 +1258,17 @@ module tb_control;
       $display("Core reset released: rst_n seen high at aclk edge %0d, first acceptance possible at edge %0d",
                core_release_edge, core_ready_edge);
     end
+
+    // Last beats as the core reset is released. The register file holds its reset up to and including
+    // the clk edge that releases it, so a beat in the cycle ending there is lost. The reset cleared
+    // DONE, so the first beat after the edge sets DONE alone, and a second sets OVERRUN.
+    beats_at_release(4'b0001, 32'h00, 32'd0);
+    beats_at_release(4'b0010, 32'h01, 32'd1);
+    beats_at_release(4'b0011, 32'h01, 32'd1);
+    beats_at_release(4'b0110, 32'h21, 32'd2);
+    beats_at_release(4'b0100, 32'h01, 32'd1);
+    beats_at_release(4'b1010, 32'h21, 32'd2);
+    $display("Last beats around the release of the core reset: lost before it, DONE then OVERRUN after it");
 
     // AXI reset alone, at each clk cycle of an access, with OVERRUN set
     write_reg(12'h004, 32'h1, AXI_OKAY);
