@@ -628,3 +628,142 @@ Rows W1 to W8 are its findings, each with what was done.
        ``rst_n`` low before the load clears it; scan capture is not
        simulated (known limit).
      - The scan shift check on the ECO's layout (release_2_1)
+
+Review of release 3.0 (the 1.2288 GHz grade)
+--------------------------------------------
+
+Release 3.0 lays the block out again as a 1.2288 GHz grade that drops into
+release 2.x's slot, and signs the one layout off at 813.8 and 904 ps.
+Rows G1 to G4 come from a review of its plan that was given the
+requirements, the plan and the released project; the plan was corrected for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The layout closed at 813.8 ps misses the quarter-load ratio at
+       904 ps: paths that had 100 ps of slack and went to RVT have about
+       90 ps less and stay LVT, and every pipeline flop leaks, so about
+       88 uW more leakage takes quarter load past 37%.
+     - high
+     - The trial reports leakage at SS and the quarter-load ratio at 904 ps
+       against release 2.0's leakage plus 80 uW; more slack from the RTL
+       comes before more LVT cells.
+     - Leakage and power at both clocks in grade_trial and grade_closure;
+       sign-off's power check of the three workloads at both periods
+       (release_3_0)
+   * - G2
+     - The added registers do not fit the fixed outline: release 2.0 placed
+       53.5% of the core against the floorplan check's point of 53%, which
+       leaves about 184 um2, and carry-save registers in five complex
+       multipliers alone take about 223 um2.
+     - high
+     - The RTL changes share about 180 um2; fixes that add no flops come
+       first, and carry-save registers go only where endpoints still fail.
+     - Placed utilization at each step (grade_trial, grade_closure) and the
+       floorplan check on the final layout (release_3_0)
+   * - G3
+     - Registering the read select adds a cycle that the access does not
+       need: a read registered a cycle later samples ``EVENTS`` a cycle
+       late and returns ``DONE`` and ``OVERRUN`` set where release 2.1
+       returns them clear, and the write decode stays a single-cycle path.
+     - medium
+     - The whole request decode is registered at the ``clk`` edge in the
+       middle of the request's ``aclk`` cycle and combined with the live
+       terms in the second cycle, for reads and writes alike.
+     - The control unit bench's sweeps of last beats, writes and
+       ``set_busy`` around each access, which fail on a read or write a
+       cycle off; the locked bench's ``EVENTS`` rows pass but do not see
+       such a fault (csr_decode); sign-off timing of the register paths
+       (release_3_0)
+   * - G4
+     - An isolation gate after a new SRAM read register sits at the start of
+       a multiplier stage, adds 10 to 15 ps, needs a lane-idle net to 64 to
+       128 gates, and toggles the multiplier each time a lane goes idle.
+     - medium
+     - Nothing sits between the read register and the multiplier; the
+       register's own clock gate holds the operands.
+     - No multiplier stage failed at 813.8 ps (grade_trial), so no read
+       register was added; each multiplier's operand registers already
+       load only on their lane's enable (specification, Power); quarter and
+       idle power in release_3_0
+
+Review of the change against the requirements
+---------------------------------------------
+
+One reader, given only the requirements and the change (the diff of the
+RTL, constraints, flow, sign-off configurations and make files against
+release 2.1), reviewed it once.
+The reader simulated release 2.1's register file beside release 3.0's for
+200,002 ``clk`` cycles of random accesses, event inputs, ``set_busy``
+changes and ``rst_n`` edges, and found no difference in any output
+(a forced ``phase`` in a request's first cycle made the comparison fail, so
+it can fail).
+Rows H1 to H8 are its findings, each with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The clock balance's take-back never runs when the bad step falls in
+       the last round, so a lag past the tolerance can stay.
+     - medium
+     - The loop runs a further round to take the step back.
+     - The routed repair's log in grade_closure
+   * - H2
+     - Each leakage pass took its floor from the current worst slack less
+       1 ps, so two passes took 2 ps, and the floors could go below zero.
+     - medium
+     - The floors are taken once for both passes, the tolerance only above
+       zero.
+     - The routed repair's log in grade_closure
+   * - H3
+     - A cell that repair adds to an SRAM channel net is not a member of
+       the channel's exclusive region and is legalized outside it, up to
+       84 um away.
+     - low
+     - Not changed. The largest move of an added cell is not reported.
+     - Known limit
+   * - H4
+     - Checking a swapped cell's load pins adds nothing to checking its
+       output, and misses paths through the loads' other inputs.
+     - low
+     - The take-back checks every pin of the cells that a swap drives.
+     - The routed repair's log in grade_closure
+   * - H5
+     - The early sign-off ran only at 904 ps, so a constraint that lost the
+       grade's period would pass CI.
+     - low
+     - ``make early`` runs both configurations.
+     - ``make ci``
+   * - H6
+     - The SDC view check pairs a source value written as a variable with
+       any number, so a view with the wrong reset bound would pass.
+     - low
+     - Not changed.
+     - Known limit
+   * - H7
+     - ``signoff/focsani_10x.toml`` reads its design file and layout under
+       build/, so a run with another build folder reads stale files.
+     - low
+     - Not changed: make signoff and CI use build/.
+     - Known limit
+   * - H8
+     - The checks' bench period and clock period were set apart, so a
+       power check could time one period and simulate another.
+     - low
+     - The bench period is derived from the clock period.
+     - ``make signoff``'s checks at both periods

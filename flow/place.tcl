@@ -41,10 +41,12 @@ proc sram_registers {sram} {
 }
 
 # Keep each SRAM pair's address, write data and read capture registers in the
-# channel between its pin edges, and every other cell out of it, so that the
-# channel's rows serve the paths to the SRAM pins alone. The spare groups of
-# the channel join the region in the spare stage. Detailed placement keeps
-# non-members out of an inclusive region too, so the region is exclusive.
+# channel between its pin edges, so that their paths to the SRAM pins stay
+# short. The region is inclusive: its members must stay inside, and detailed
+# placement keeps the placed logic out, but the cells that the clock tree and
+# repair add for the members may stand in it. An exclusive region pushed
+# those out and took the clock tree from about 370 to 670 buffers. The spare
+# groups of the channel join the region in the spare stage.
 set pairs {}
 foreach inst [$block getInsts] {
   if {[regexp {u_sram_b([01])_([0-9]+)[./]u_macro$} [$inst getName] -> bank index]} {
@@ -56,7 +58,7 @@ dict for {index banks} $pairs {
   set east [[dict get $banks 1] getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
   set region [odb::dbRegion_create $block "sram_channel_$index"]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {[$west xMax] + $halo}] [$west yMin] [expr {[$east xMin] - $halo}] [$west yMax]
   set group [odb::dbGroup_create $region "sram_channel_$index"]
   set members [lsort -unique [concat [sram_registers [dict get $banks 0]] [sram_registers [dict get $banks 1]]]]
