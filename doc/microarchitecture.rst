@@ -75,6 +75,13 @@ The register file acts on it at the end of that cycle (a phase cycle) and
 loads ``resp_rdata[31:0]`` and ``resp_error`` there.
 They hold until the next phase cycle ends, and the front end takes them at
 the next ``aclk`` edge.
+The ``clk`` cycle before the phase cycle is free, so the register file
+registers the whole decode of the request there (27 flops behind a gate
+opened by ``req_valid``): legal read, legal write, set, weight number and a
+one-hot select for each register.
+The phase cycle combines that decode with the live terms alone: the sets in
+use, ``EVENTS`` and the event inputs, and the values read.
+Every access keeps the cycles that it had before the decode was registered.
 
 The register file gives every unit both configuration sets as packed arrays
 indexed by set, which never change while a unit uses them:

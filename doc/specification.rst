@@ -196,6 +196,9 @@ and ``z_signed`` is z read as a 24-bit two's complement number.
 The magnitude grows by at most 1.647 x 1.414 = 2.33, which the two guard bits
 hold.
 The angle of pair s is the phase advance from symbol s-1 to symbol s.
+The iteration count is a one-hot register, and the next iteration's ``T(i)``
+and direction are registered a cycle ahead, so each step's shifts are one
+level of AND-OR logic and its angle adder reads a register.
 
 Fit
 ---
