@@ -1055,3 +1055,16 @@ make applies to a copy of release 2.0's sources, which stay as the lock holds
 them; its netlist change is written by hand in seven spare cells (Spare cells
 and metal-only changes), and no cell is added, removed, moved or resized.
 Its record is the ECO's run (eco_overrun).
+
+Release 3.0 is a new base, the 1.2288 GHz grade.
+Release 2.1's change is in the sources proper, so ``OVERRUN`` is an ordinary
+register on a scan chain, and the bench and cases are release 2.1's.
+Two RTL changes take logic depth off the paths that held cells at SLVT at
+813.8 ps, and neither moves a port or register by a cycle: the register
+file registers its request decode in the free first ``clk`` cycle of each
+access (Clocks), and the CORDIC prepares its shift selects, angle step and
+direction a cycle ahead (CORDIC).
+The block is laid out anew at 813.8 ps with release 2.0's outline, pins,
+pin order, SRAMs, channels and power grid, and with spare cells as release
+2.0 placed them, and the one layout is signed off at both grades.
+Release 2.1 stays buildable from its commit (6c63f18).
