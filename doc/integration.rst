@@ -2,103 +2,108 @@ Integration notes
 =================
 
 These notes are for you if you place ``focsani`` in the baseband SoC.
-The block is a flat ASAP7 macro of 277.56 x 138.78 um (release_2_1) with
-one supply, two clocks from one root and three interfaces.
+The block is a flat ASAP7 macro of 277.56 x 138.78 um with one supply, two
+clocks from one root and three interfaces.
 Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-These notes hand off release 2.1, a metal-only ECO on release 2.0's routed
-layout, and release 2.0 stays the base (eco_overrun).
-The ECO adds ``EVENTS`` bit 5 ``OVERRUN`` in seven spare cells and rewires 17
-nets on M1 to M4, and no cell is added, removed, moved or resized.
-For you, two things change: the interface document's ``EVENTS`` section
-gains bit 5 and firmware's read sequence, and the timing margins below are
-new, chiefly on the bit-5 read, which runs from ``aclk`` into ``clk``.
-The pins, the LEF abstract's size and pins, the clocks and the power grid
-are release 2.0's.
-Release 2.0 has release 1.2's function, ``EVENTS.CLIPPED`` included, in the
-sources proper, and its own layout on release 1.1's floorplan, with 1,078
-spare cells placed among the logic.
-Every table below comes from release 2.1's final layout, the ECO's
-(release_2_1): its sign-off run (SIGNOFF PASS, 30 checks), the power check
-of the quarter and idle workloads, the project's checks and the floorplan
-check on that layout, and the hand-off views with their read-back.
-Where a figure comes from an earlier layout, the text names that layout and
-its run.
-When the layout changes, ``make views-check`` prints the views' figures
-again, and each table below holds one topic, so that its figures can be
-replaced together.
+These notes hand off release 3.0, one layout in two grades: the 1.2288 GHz
+grade (``clk`` 813.8 ps, ``aclk`` 1,627.6 ps, sign-off configuration
+``focsani_10x``) and the 1.10592 GHz part (904 and 1,808 ps,
+``focsani``).
+It drops into the slot that you keep for release 2.x: the outline, the pins
+with their shapes and order, the pin layers, the M8 and M9 grid with its bump
+landing points, the function and the register map are release 2.1's, so your
+top level and firmware stay as they are.
+For you, three things change: the block's timing margins, the clock pins'
+edge range below, and the SDC views, one for each grade, which now carry the
+clock ports' driving cell.
+The tables of Hand-off views, Clocks and Power come from release 3.0's final
+layout (release_3_0).
+The tables of Port budgets, Resets, Scan and Changes after layout come from
+release 2.1's layout and were not rerun for release 3.0; its port
+registers and trees are built the same way, but take their figures as
+release 2.1's.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from release 2.1's final layout, and
-``make views-check`` reads each one back.
-``make signoff`` runs both after it has rebuilt release 2.0's layout and
-signed it off, made the ECO on it, and run the ECO's sign-off, the
-project's checks and the floorplan check on the ECO's layout, and then
-compares the LEF abstract with release 2.0's.
+Every view below serves both grades, except the SDC views of ``func``,
+which come once for each grade.
+Take the SDC views of your part's grade.
+Scan shift runs at 200 MHz at both grades, so its SDC views serve both.
+``make views`` builds every view from the final layout, and ``make
+views-check`` reads each one back against the sign-off runs of both grades.
+``make signoff`` runs both after it has signed the layout off at both
+grades.
 None is committed.
 
-===============  ===========  ======================================  ===================  ==============================
-View             Target       File                                    Corners              Read back against
-===============  ===========  ======================================  ===================  ==============================
-GDS              make eco     build/eco/final/eco.gds                 n/a                  sign-off's DRC and LVS
-LEF abstract     make lef     build/views/focsani.lef                 n/a                  the ECO's DEF, a routed top,
-                                                                                           release 2.0's LEF
-Liberty          make         build/views/focsani_SS.lib,             SS (0.63 V, 100 C),  the flat block, port by port
-                 liberty      focsani_FF.lib (func),                  FF (0.77 V, 0 C)
-                              focsani_shift_SS.lib,
-                              focsani_shift_FF.lib (shift)
-Netlist          make         build/views/focsani.v                   n/a                  sign-off's slack, with the
-                 netlist                                                                   SPEF
-SPEF             make spef    build/views/focsani_SS.spef,            one file a corner    sign-off's slack
-                              focsani_FF.spef
-SDC              make sdc     build/views/focsani_func_SS.sdc,        one file a mode and  the project's constraints
-                              _func_FF, _shift_SS, _shift_FF          corner
-===============  ===========  ======================================  ===================  ==============================
+==============  ===========  ==================================  ============  ===================
+View            Target       File in build/                      Grade         Corners
+==============  ===========  ==================================  ============  ===================
+GDS             make gds     flow/final/final.gds                both          n/a
+LEF abstract    make lef     views/focsani.lef                   both          n/a
+Netlist         make         views/focsani.v                     both          n/a
+                netlist
+SPEF            make spef    views/focsani_SS.spef, _FF.spef     both          one file a corner
+Liberty,        make         views/focsani_SS.lib, _FF.lib       both          SS (0.63 V, 100 C),
+``func``        liberty                                                        FF (0.77 V, 0 C)
+Liberty,        make         views/focsani_shift_SS.lib,         both          SS, FF
+``shift``       liberty      _shift_FF.lib
+SDC, ``func``   make sdc     views/focsani_10x_func_SS.sdc,      focsani_10x   SS, FF
+                             _10x_func_FF.sdc
+SDC, ``func``   make sdc     views/focsani_func_SS.sdc,          focsani       SS, FF
+                             _func_FF.sdc
+SDC, ``shift``  make sdc     views/focsani_shift_SS.sdc,         both (5 ns)   SS, FF
+                             _shift_FF.sdc
+==============  ===========  ==================================  ============  ===================
 
-Every view built, and the read-back passed all 111 items, with four notes
-on the reset bounds (release_2_1).
-The netlist and SPEF views read setup at SS -3.5 ps against sign-off's
-+4.2 ps, both on paths launched by ``aclk``, and every other item within
-2.6 ps of sign-off.
-The read-back times these views in the timer that wrote them, and accepts
-up to 10 ps of difference.
-The SPEF views are extracted as sign-off extracts, in OpenROAD from the
-layout's DEF with the kit's rules and the via resistances of its RC settings
-(views_third), and they hold the same parasitics as sign-off's run, so the
-7.7 ps lies in the timers.
-The router's own extraction, which the views used before, read the worst
-path of release 1.0's layout 11.0 ps slower.
-The Liberty views of ``shift`` carry the scan ports' arcs, and read back
-within 0.5 ps of the flat block in ``shift`` at SS and FF (release_2_1).
+Every SDC view keeps the driving cell that sign-off uses, a
+``BUFx2_ASAP7_75t_L``, on every input, ``clk`` and ``aclk`` included, and the
+5 fF loads.
+The port delays are numbers against the clock edge at the clock's port.
+The views are in ps and fF, so read a library in those units first.
+The Liberty views are written from the SDC view without its driving cells,
+since your timer drives the cell's pins from the SDC view that you read with
+it; a writer that counts the driver into the arcs would count it twice.
+The arcs do not depend on the period, so one set serves both grades.
 
-Each view was written in a session with one corner's libraries, so no view
-mixes two corners' delays.
-The kit has one set of RC rules, so the SPEF views of SS and FF are the same
-parasitics, one file for each corner.
-The netlist is the ECO's final layout's, with scan and the spare cells,
-seven of which now hold ``EVENTS.OVERRUN``.
-Fillers, taps and decaps appear in it as cells without pins.
+The read-back times the netlist and SPEF views with each SDC view, and the
+Liberty view as one cell with the same SDC view, against the sign-off run of
+the same grade (release_3_0):
 
-The SDC views are the constraints that sign-off reads, with every port budget
-written as a number against the clock edge at the clock's port, and every
-exception under its reason.
-They are in ps and fF, so read a library in those units first.
-They have no driving cells, because a driver on a clock port would count into
-every arc of the Liberty views, and they keep the 5 fF loads.
-A budget counts from one register's clock arrival, and that arrival differs
-by corner, so each corner has its own file.
+===========  ======  ======  =====  ===============  ============  ==========
+Grade        Mode    Corner  Check  Netlist and      Liberty as a  Sign-off
+                                    SPEF             cell
+===========  ======  ======  =====  ===============  ============  ==========
+focsani_10x  func    SS      setup  -0.9 ps          -2.0 ps       +15.8 ps
+focsani_10x  func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
+focsani_10x  func    FF      setup  +198.3 ps        +198.4 ps     +197.2 ps
+focsani_10x  func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
+focsani      func    SS      setup  +89.3 ps         +88.2 ps      +106.0 ps
+focsani      func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
+focsani      func    FF      setup  +288.5 ps        +288.6 ps     +287.4 ps
+focsani      func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
+both         shift   SS      setup  +1,697.4 ps      +1,903.6 ps   +1,697.0 ps
+both         shift   SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
+both         shift   FF      setup  +1,825.0 ps      +1,949.8 ps   +1,824.9 ps
+both         shift   FF      hold   +9.2 ps          +12.9 ps      +9.1 ps
+===========  ======  ======  =====  ===============  ============  ==========
 
-The Liberty views model ``func``.
-Their clock-to-output arcs and clock tree paths are nominal, so apply your
-on-chip variation to the cell as to any other.
-Their setup and hold arcs at the inputs already hold the block's 5% derates.
-As a cell with the SDC view of ``func``, each view gives the flat block's
-port slacks within 3.7 ps, the largest difference on the tone inputs' setup
-at SS (+52.0 ps as a cell, +55.7 ps flat) (release_2_1).
+Setup at SS in ``func`` is a miss: the worst path in the views is the grid
+outputs, at -0.9 ps flat and -2.0 ps as a cell at 813.8 ps.
+The SDC view writes each output budget as a number against the clock
+port's edge, while sign-off counts it from the mean arrival at the
+registers with a reference pin, which gives the clock path that the
+output's register shares with that reference its reconvergence credit.
+An output's slack in the SDC view is up to 21.6 ps worse than with the
+block's own constraints for that reason.
+If your timer reads the grid outputs against the budget with the block's
+own constraints, they meet it; with the SDC view as it is, leave 2 ps on
+the grid outputs' budget at 813.8 ps.
+Port group by port group, the cell reads within 1.1 ps of the flat block,
+and its clock tree paths within 0.2 ps of the flat block's insertion.
 
 Pins
 ----
@@ -119,13 +124,10 @@ South  M5     Clocks and resets (``aclk``,         4      x = 134.8 to 135.1 um
 South  M5     Scan (``scan_*``)                    34     x = 143.8 to 206.6 um
 =====  =====  ===================================  =====  ==================
 
-The floorplan fixes each interface's stretch of edge, and the pin placer
-sets each pin within it.
-Release 2.1 keeps release 2.0's pins: the ECO's sign-off found no change to
-the ports, the pins or their order, and its LEF abstract has release 2.0's
-size and pins (release_2_1).
-The grid and AXI4-Lite ranges above differ from those that these notes gave
-for layouts before release 2.0, so take the pins from this release's LEF.
+The floorplan places every pin where release 2.0's abstract has it, shape
+for shape, and ``make lef-compare`` judges release 3.0's abstract against a
+reference taken from release 2.0's: size, pins, directions, layers, shapes
+and the order on each edge are equal (release_3_0).
 The abstract keeps the block's shapes as drawn within 1 um of the edge and
 closes the rest of M1 to M7 over the block.
 M8 and M9 are open between the block's supply straps.
@@ -135,86 +137,60 @@ no DRC marker (release_2_1).
 Clocks
 ------
 
-Drive ``clk`` (904 ps) and ``aclk`` (1,808 ps) from one root, so that every
-rising edge of ``aclk`` falls on a rising edge of ``clk`` at the block's
-pins.
+Drive ``clk`` and ``aclk`` from one root, so that every rising edge of
+``aclk`` falls on a rising edge of ``clk`` at the block's pins: 813.8 and
+1,627.6 ps for the 1.2288 GHz grade, 904 and 1,808 ps for the 1.10592 GHz
+part.
 The block times the paths between them as single-cycle paths, and a phase
 flag inside marks the ``clk`` cycle that ends on an ``aclk`` edge, so keep
 ``aclk`` at exactly half the frequency of ``clk`` and in phase with it.
-The skew between the two pins counts against those paths.
-The worst of them is now the read of ``EVENTS`` bit 5 that release 2.1
-adds, from the ``aclk`` request registers into ``clk``: +4.2 ps of setup at
-SS with a ``BUFx2`` driving each pin (release_2_1, from sign-off's timing of
-``u_axi.req_addr[9]`` through the spare OA21 to ``u_csr.resp_rdata[5]``).
-Release 2.0's worst of them, ``u_axi.req_addr[5]`` to
-``u_csr.resp_rdata[14]``, follows at +32.7 ps (release_2_1).
-The SDC views, which have no driving cells, give the worst path launched by
-``aclk`` -27.6 ps at SS, and -19.9 ps in the flat block's timing of the same
-views (release_2_1, against +8.4 and +8.6 ps in release 2.0).
-So with sharp edges at both pins that path misses setup, and the margin
-depends on how your tree drives the two pins.
-Balance your tree to the two pins, since the block's own trees are balanced
-against each other from there.
 
-The insertion delay from each clock pin to its sinks, nominal and with a
-sharp edge at the pin, comes from the flat block (release_2_1).
-The Liberty views' clock tree paths give the same figures within 0.1 ps.
+The paths between ``aclk`` and ``clk`` hold at both grades and both corners
+for any edge at the two clock pins from sharp (0 ps transition) to a
+``BUFx2_ASAP7_75t_L``'s, in all four combinations (release_3_0, ``make
+clock-edge-check``).
+Keep the edges at your two pins within that range.
+The smallest margins:
 
-=====  ======  ==========  ==========
-Clock  Corner  Min         Max
-=====  ======  ==========  ==========
-clk    SS      167.0 ps    261.7 ps
-clk    FF      99.7 ps     162.1 ps
-aclk   SS      215.8 ps    235.5 ps
-aclk   FF      128.2 ps    141.6 ps
-=====  ======  ==========  ==========
+===========  ======  ===========  ======  ==========  ====================
+Grade        Corner  Paths        Check   Worst       Edge at clk, aclk
+===========  ======  ===========  ======  ==========  ====================
+focsani_10x  SS      aclk to clk  setup   +10.9 ps    sharp, BUFx2
+focsani_10x  SS      clk to aclk  hold    +38.0 ps    sharp, BUFx2
+focsani_10x  FF      aclk to clk  hold    +70.1 ps    BUFx2, sharp
+focsani_10x  FF      clk to aclk  hold    +11.2 ps    sharp, BUFx2
+focsani      SS      aclk to clk  setup   +101.1 ps   sharp, BUFx2
+===========  ======  ===========  ======  ==========  ====================
 
+The worst setup path from ``aclk`` into ``clk`` runs from
+``u_axi.req_wdata[4]`` into ``u_csr.decode_read``, the register file's
+decode, which it registers in the free first ``clk`` cycle of each access.
+Its margin falls as ``clk``'s edge gets sharper or ``aclk``'s slower.
+Both pins drive the same cell, a ``BUFx12f_ASAP7_75t_L`` (the root of the
+``clk`` tree, and the first of the balance buffers at ``aclk``), so an edge
+slower than sharp delays both trees alike.
+
+The insertion delay from each clock pin to its registers, nominal, with
+the constraints' ``BUFx2`` on each pin, from the project's clock report on
+the final layout's extracted wires (release_3_0):
+
+=====  ======  ==========  ==========  ==========  ==========
+Clock  Corner  Min         Mean        Max         Registers
+=====  ======  ==========  ==========  ==========  ==========
+clk    SS      221.1 ps    238.1 ps    283.2 ps    10,236
+aclk   SS      228.2 ps    236.0 ps    239.1 ps    173
+clk    FF      125.3 ps    138.1 ps    171.2 ps    10,236
+aclk   FF      136.6 ps    141.1 ps    142.9 ps    173
+=====  ======  ==========  ==========  ==========  ==========
+
+The insertion delays do not depend on the grade.
+The two trees' means lie 2.1 ps apart at SS, within the specification's
+10 ps; sign-off's clock check reads their means at the port registers
+0.9 ps apart at SS.
+The SRAM clock pins of ``clk`` arrive at 211.3 to 231.2 ps at SS, ahead of
+their input registers.
 With the block's 5% derates the early figure is 0.95 times the minimum and
 the late one 1.05 times the maximum.
-The minimum of ``clk`` is an SRAM clock pin, which the flow taps early, and
-``aclk`` drives no SRAM, so its minimum lies 48.8 ps above that of ``clk``
-at SS.
-
-The specification's clock section asks for the two trees' mean insertion
-delays at the registers to lie within 10 ps at SS.
-The tree builder balances each clock alone, so the flow delays ``aclk``'s
-173-register tree with ``BUFx4`` buffers at its root, beside its pin.
-In release 2.0's layout, which release 2.1 keeps, global routing placed two
-(``clock_balance_0`` and ``clock_balance_1``), adding 21.0 and 24.4 ps on
-the router's estimate at SS, and the routed repair read ``aclk`` 1.5 ps
-ahead on the extracted wires and changed nothing (release_2_1, the flow's
-logs of the rebuilt base).
-The ECO adds one sink to the ``clk`` tree, the ``OVERRUN`` register, on the
-leaf net of ``u_csr.events[0]``.
-
-The first three rows come from the project's clock report on the final
-layout's extracted wires, nominal, with the constraints' ``BUFx2`` on each
-clock pin, and the others from sign-off's clock check.
-
-+--------------------------------------+------------------+------------------+----------------+
-| Figure at the registers              | SS               | FF               | Run            |
-+======================================+==================+==================+================+
-| Mean insertion, ``clk`` (10,172      | 244.8 ps         | 140.8 ps         | release_2_1    |
-| registers)                           |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-| Mean insertion, ``aclk`` (173        | 239.2 ps         | 141.8 ps         | release_2_1    |
-| registers)                           |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-| ``aclk`` mean against that of        | 5.6 ps ahead     | 0.9 ps behind    | release_2_1    |
-| ``clk``                              |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-| Means at the port registers, ``clk`` | 235.7, 233.4 ps  | 136.3, 138.8 ps  | release_2_1    |
-| and ``aclk``                         |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``clk``  | 11.6 ps          | 7.5 ps           | release_2_1    |
-| (193 registers, limit 45.2 ps)       |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-| Skew at the port registers, ``aclk`` | 2.7 ps           | 3.9 ps           | release_2_1    |
-| (107 registers, limit 90.4 ps)       |                  |                  |                |
-+--------------------------------------+------------------+------------------+----------------+
-
-Skew at the port registers is the largest distance of one register's
-arrival from its clock's mean there.
 
 Port budgets
 ------------
@@ -328,47 +304,31 @@ points 4 um apart along the strap under each pad, as the sign-off
 configuration sets them: 90 points on VDD and 60 on VSS (release_2_1).
 Put your bumps there, or expect a different drop.
 The static drop, with ideal supplies at those points, is within the 3% limit
-on both rails (release_2_1):
-
-======  ================  ==============================
-Rail    Drop              Worst point
-======  ================  ==============================
-VDD     1.46% (9.18 mV)   (62.6, 83.4) um
-VSS     1.46% (9.22 mV)   (62.5, 133.9) um
-======  ================  ==============================
+on both rails.
+The drop reads 1.55% at 813.8 ps, with 3.34 mW for each SRAM, and 1.40% at
+904 ps, with 3 mW, both within the 3% limit (release_3_0).
 
 The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
 Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
-comes from release 2.1's layout (release_2_1): sign-off's power check in the
-whole sign-off run for full load and in a run of the power check alone for
-each of the other two, and the project's check_power in ``make checks``.
-Sign-off's power check takes each workload's own window (first tone offered
-to last grid beat, or the idle span) and each pin's time at each level from
-the run.
-The project's check_power counts every net's toggles in the same windows,
-with every signal taken as high half the time.
-The spare cells are in every figure, the seven that hold ``OVERRUN`` with
-their switching.
+comes from release 3.0's layout at both periods (release_3_0): sign-off's
+power check of each workload's window and the project's check_power, which
+counts every net's toggles in the same windows.
+The spare cells are in every figure.
 
-============  ===============  =============  ===========  =============  ===========  ==========
-Workload      Window, ns       Sign-off,      Share of     check_power,   Share of     Limit
-                               cells          full         cells          full
-============  ===============  =============  ===========  =============  ===========  ==========
-Full load     833 to 21,461    8.88 mW        100%         8.45 mW        100%         reference
-Quarter load  833 to 11,509    3.23 mW        36.3%        2.97 mW        35.1%        40%
-Idle          878 to 8,110     0.65 mW        7.3%         0.46 mW        5.4%         15%
-============  ===============  =============  ===========  =============  ===========  ==========
+============  ============  ============  ============  ============  ==========
+Workload      Sign-off,     check_power,  Sign-off,     check_power,  Limit
+              813.8 ps      813.8 ps      904 ps        904 ps
+============  ============  ============  ============  ============  ==========
+Full load     10.34 mW      9.87 mW       9.34 mW       8.91 mW       11.12 mW;
+                                                                      10.01 mW
+Quarter load  36.4%         35.3%         36.7%         35.5%         37%
+Idle          7.4%          5.5%          7.9%          5.8%          11.9%
+============  ============  ============  ============  ============  ==========
 
-Release 2.0's own targets are tighter than these limits: at most 10.01 mW
-at full load, 37% at quarter load and 11.9% idle by sign-off's power check,
-and all three hold on release 2.1.
-Release 2.1's standard-cell power differs from release 2.0's by less than
-1 uW in each workload, by both checks.
-
-The whole block, from sign-off's power check in the same windows
-(release_2_1):
+The whole block, from sign-off's power check in the same windows on release
+2.1's layout at 904 ps, not rerun for release 3.0 (release_2_1):
 
 ==============================  ========  ========  ========
 Figure, mW                      Full      Quarter   Idle
@@ -385,8 +345,8 @@ The SRAM figures are estimates, because the SRAM's Liberty view is typical
 only and the power check adds the 3 mW for each SRAM that the specification
 gives.
 The IR analysis counts the same 3 mW.
-Standard-cell leakage is 0.24 mW in every workload (release_2_1's
-check_power), since the routed cells with slack to spare take a less leaky
+Standard-cell leakage is 0.27 mW in every workload on release 3.0's layout
+(release_3_0, check_power), since the routed cells with slack to spare take a less leaky
 threshold flavour (route_leakage).
 Glitch power is left out of both checks.
 

@@ -68,4 +68,9 @@ enable_checks         bench        2      n/a          n/a         n/a        n/
 release_2_0           sign-off     2      +24.9        0           +1,684.6   +9.2  0         8,596     0      53,446  SIGNOFF PASS with 1,078 spares
 eco_overrun           ECO          2      +4.2         0           +1,684.6   +9.4  n/a       8,596     0      53,446  OVERRUN in 7 spares, 17 nets on M1 to M4
 release_2_1           sign-off     2      +4.2         0           +1,684.6   +9.4  0         8,596     0      53,446  Both configurations pass; base byte for byte
+grade_trial           sign-off     2      +13.6        0           n/a        +9.3  0         n/a       n/a    50,844  Met at 813.8 ps; leakage, quarter over
+csr_decode            bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Decode in the free cycle; cycles kept
+cordic_steps          bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     One-hot step; proved equal to the old
+grade_closure         sign-off     2      +19.5        0           n/a        n/a   0         n/a       n/a    53,955  SLVT first; leakage 324.8 uW
+release_3_0           sign-off     2      +15.8        0           +1,697.0   +9.1  0         n/a       0      53,955  Both grades pass; views miss at SS
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
