@@ -943,6 +943,8 @@ release 1.2 was, or on a new base.
 Release 2.1 in the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This subsection describes release 2.1's layout (commit 6c63f18), whose
+script and patch left the build with release 3.0.
 Release 2.1 (RTL freeze) makes ``EVENTS.OVERRUN`` in group 3_1, the group
 nearest ``u_csr``'s ``EVENTS`` registers and the bit-5 read term (8.9 um
 from ``u_csr.events[0]``, 11.9 um from the read term).
@@ -1050,8 +1052,8 @@ The change adds ``EVENTS`` bit 5, set by an antenna's last beat while
 ``DONE`` is set (the interface gives the rule and firmware's read sequence);
 every port, every output tone and every other register bit stay as in
 release 2.0, and ``LAST_CFO`` stays as it is.
-Its RTL, model, bench and case changes are a patch (eco/overrun.patch) that
-make applies to a copy of release 2.0's sources, which stay as the lock holds
+Its RTL, model, bench and case changes were a patch (eco/overrun.patch, now
+in the sources) that make applied to a copy of release 2.0's sources, which stay as the lock holds
 them; its netlist change is written by hand in seven spare cells (Spare cells
 and metal-only changes), and no cell is added, removed, moved or resized.
 Its record is the ECO's run (eco_overrun).
