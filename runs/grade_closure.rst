@@ -26,8 +26,8 @@ Step    Change                                              Leakage   SLVT     S
 3       Recovery down to 18 ps of slack                     363.9 uW  2,167    n/a         n/a      53.7%
 4       Register file decode registered (csr_decode), pins  341.6 uW  1,932    +19.5 ps    36.96%   53.5%
         from release 2.0, exclusive channel regions
-5       CORDIC step one-hot (cordic_steps), inclusive       324.8 uW  2,069    see         see      53.7%
-        regions again, the review's take-back fixes                            release_3_0  below
+5       CORDIC step one-hot (cordic_steps), inclusive       324.8 uW  2,069    +15.8 ps    36.7%    53.7%
+        regions again, the review's take-back fixes
 ======  ==================================================  ========  =======  ==========  =======  ========
 
 Step 2.
@@ -70,5 +70,5 @@ failed, so no carry-save register was added (review row G2).
 What was not run
 ----------------
 
-Steps 3 and 5 were not timed in sign-off apart from release_3_0.
+Step 3 was not timed in sign-off; step 5's figures are release_3_0's.
 Step 3 had no power run.

@@ -27,7 +27,7 @@ Routed WNS func, router's extraction   +29.6 ps      +10.0 ps
 Sign-off setup at 813.8 ps             n/a           +13.6 ps
 Sign-off setup at 904 ps               +24.9 ps      +103.8 ps
 Sign-off hold                          +9.2 ps       +9.3 ps
-SLVT cells after leakage recovery      4.0% of cells 4,623 (9.1%)
+SLVT after leakage recovery            4.0%          4,623 (9.1%)
 Cell leakage at SS                     303.1 uW      451.4 uW
 Cells power at 904 ps, full load       8.88 mW       9.53 mW
 Quarter load at 904 ps                 36.3%         37.8%
@@ -36,16 +36,16 @@ Quarter load at 904 ps                 36.3%         37.8%
 No endpoint fails at SS at 813.8 ps in sign-off.
 The endpoints within 50 ps of their bar, by the plan's classes:
 
-===================================  ======  ===========  ===========  ==========
-Class                                Failing  Under 25 ps  Under 50 ps  Worst
-===================================  ======  ===========  ===========  ==========
-Clock-gate and SRAM enables          0       1            3            +13.6 ps
-Register read and write decode       0       0            69           +32.1 ps
-CORDIC shifts                        0       0            66           +25.7 ps
-Multipliers                          0       1            377          +24.6 ps
-SRAM and table reads into multiplies 0       0            206          +25.1 ps
-Other                                0       1            238          +24.8 ps
-===================================  ======  ===========  ===========  ==========
+====================================  =======  ===========  ===========  ==========
+Class                                 Failing  Under 25 ps  Under 50 ps  Worst
+====================================  =======  ===========  ===========  ==========
+Clock-gate and SRAM enables           0        1            3            +13.6 ps
+Register read and write decode        0        0            69           +32.1 ps
+CORDIC shifts                         0        0            66           +25.7 ps
+Multipliers                           0        1            377          +24.6 ps
+SRAM and table reads into multiplies  0        0            206          +25.1 ps
+Other                                 0        1            238          +24.8 ps
+====================================  =======  ===========  ===========  ==========
 
 Timing is met, but the budgets are not.
 Leakage is 451.4 uW against release 2.0's 303.1 uW plus 80 uW, and quarter

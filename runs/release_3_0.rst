@@ -104,4 +104,22 @@ So ``make signoff`` exits with an error on the views.
 Release bars and other draws
 ----------------------------
 
-@RELEASE_RESULTS@
+In the same clone, after ``make signoff``:
+
+=====================================  ===================================
+Run of ``signoff run``                 Result
+=====================================  ===================================
+``focsani`` with ``--release``         SIGNOFF PASS, 30 checks, record 23
+                                       of 23
+``focsani_10x`` with ``--release``     @REL10X@
+``focsani_10x``, DRC and mutants,      DRC 0; 30 of 30, 19 of 20
+``--seed 2``                           (survivor 103)
+``focsani_10x``, DRC and mutants,      DRC 0; 28 of 30, 20 of 20
+``--seed 3``                           (survivors 4, 15)
+=====================================  ===================================
+
+Survivor 103 of seed 2 holds bit 1 of the phase fitter's condition for
+loading ``cfo`` at 1; survivors 4 (``gate_open`` stuck at 0 at the top) and
+15 (``u_writer.fill_done`` never reset) are those of seed 3.
+All three lie in units that release 3.0 did not change, and none was given
+a new test in this release.
