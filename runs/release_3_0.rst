@@ -111,7 +111,7 @@ Run of ``signoff run``                 Result
 =====================================  ===================================
 ``focsani`` with ``--release``         SIGNOFF PASS, 30 checks, record 23
                                        of 23
-``focsani_10x`` with ``--release``     @REL10X@
+``focsani_10x`` with ``--release``     SIGNOFF PASS, 30 checks, record 23 of 23
 ``focsani_10x``, DRC and mutants,      DRC 0; 30 of 30, 19 of 20
 ``--seed 2``                           (survivor 103)
 ``focsani_10x``, DRC and mutants,      DRC 0; 28 of 30, 20 of 20
