@@ -63,7 +63,9 @@ proc legalize_changes {masters} {
       lappend locked $inst
     }
   }
+  set before [channel_cells]
   detailed_placement
+  report_channel_moves $before "the routed repair"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -76,6 +78,35 @@ proc remove_fill {} {
       odb::dbInst_destroy $inst
     }
   }
+}
+
+# Time every output also as the hand-off views do. A view gives an output's
+# budget as a number against the clock port, counted from the reference
+# register's early arrival at SS, and so loses the reconvergence credit that
+# the reference pin earns here (about 20 ps at SS). Repair and leakage
+# recovery then keep that credit and a margin on every output path, so that no
+# view reads an output below the floors.
+proc time_outputs_as_views {} {
+  set written [file rootname $::env(OUTPUT)].written.sdc
+  write_sdc -digits 3 $written
+  set channel [open $written]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set count 0
+  foreach line $lines {
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+          $line -> budget clock reference ports]} continue
+    with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $reference]}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):" $text -> early]} {
+      fail "no arrival of $clock at $reference"
+    }
+    set_output_delay [expr {$budget - $early + $::view_output_margin}] -clock [get_clocks $clock] -max -add_delay [get_ports $ports]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no output budget with a reference pin in $written"
+  }
+  puts [format "outputs as the views time them, %.0f ps over: %d budgets; setup WNS %.1f ps" $::view_output_margin $count [sta::worst_slack -max]]
 }
 
 read_parasitics
@@ -129,6 +160,9 @@ for {set round 0} {($round < 3 || $undo) && ($undo || abs($lag) > $clock_balance
     set undo 1
   }
 }
+
+# The views' budgets after the balance, which moves aclk's arrivals
+time_outputs_as_views
 
 # One round of repair where setup, hold or a limit misses: the repaired nets are
 # routed again from what is left of their wires, and the rows filled anew

@@ -127,6 +127,12 @@ set leakage_setup_margin 20
 # swapped one, and without it whole passes were taken back for 0.02 ps
 set leakage_tolerance 1.0
 
+# Margin, in ps, that every output keeps over its budget as the views give
+# it, in repair and leakage recovery: the router's extraction read the longest
+# output wire (grid_cfo[11], 163 um from its register) 15 ps faster than
+# sign-off's
+set view_output_margin 10
+
 # Slowest output edge, in ps, of a cell that may take a slower flavour: RVT
 # drives edges up to a quarter slower than LVT, and sign-off's extraction read
 # one edge 3 ps over the 320 ps limit that the router's put under it
