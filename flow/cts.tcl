@@ -91,7 +91,9 @@ hold_spares
 tool_hook repair
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set channel_before [channel_cells]
 detailed_placement
+report_channel_moves $channel_before "the clock tree stage"
 check_placement -verbose
 estimate_parasitics -placement
 

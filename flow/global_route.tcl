@@ -34,7 +34,9 @@ tool_hook repair
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set channel_before [channel_cells]
 detailed_placement
+report_channel_moves $channel_before "global routing"
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report.congestion_final.rpt
 estimate_parasitics -global_routing

@@ -101,6 +101,60 @@ proc is_spare {inst} {
   return [string match spare_* [$inst getName]]
 }
 
+# Cells that stand in an SRAM channel region, with their places, ahead of a
+# legalization
+proc channel_cells {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set inside {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[in_boxes $boxes $x $y]} {
+      dict set inside [$inst getName] [list $x $y]
+    }
+  }
+  return [list $boxes $inside]
+}
+
+proc in_boxes {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+# Report the cells that a legalization took out of the channel regions.
+# Repair's cells join no region, so a buffer that serves a channel net can be
+# placed out of the channel.
+proc report_channel_moves {before stage} {
+  lassign $before boxes inside
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set largest 0.0
+  set farthest ""
+  dict for {name place} $inside {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    if {[in_boxes $boxes $x $y]} continue
+    incr count
+    set move [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)}]
+    if {$move > $largest} {
+      set largest $move
+      set farthest $name
+    }
+  }
+  puts [format "channel regions: %d cells moved out in %s, the largest move %.1f um%s" \
+    $count $stage $largest [expr {$count ? " ($farthest)" : ""}]]
+}
+
 # Capacitance of the decaps in the layout, in fF, by the specification's
 # figure for each cell
 proc decap_capacitance {} {

@@ -315,7 +315,9 @@ puts [format "spares: %d groups, %d cells, %.1f um2, %.1f%% of %d placed cells; 
   [llength $groups] $spare_cells $spare_area [expr {100.0 * $spare_cells / $logic_cells}] $logic_cells $farthest]
 
 # Legal sites for every cell; the spares should stay where they were put
+set channel_before [channel_cells]
 detailed_placement
+report_channel_moves $channel_before "detailed placement"
 check_placement -verbose
 set moved 0.0
 foreach {inst px py} $spare_places {
