@@ -71,7 +71,7 @@ $(FLOW_DIR)/spare/inputs.sha: $(GLOBAL_DB) flow/spare.tcl $(FLOW_COMMON) $(SDC_F
 $(PLACED_DB): $(FLOW_DIR)/spare/inputs.sha
 	@echo "spare cells"
 	@INPUT=$(GLOBAL_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/spare.tcl > $(@D)/spare.log 2>&1 || { tail -20 $(@D)/spare.log; exit 1; }
-	@grep -h "^spares:\|^placed:" $(@D)/spare.log
+	@grep -h "^spares:\|^placed:\|^channel regions:" $(@D)/spare.log
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 # Clock tree, with hold repaired at both corners
@@ -80,7 +80,7 @@ $(FLOW_DIR)/cts/inputs.sha: $(PLACED_DB) flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(CTS_DB): $(FLOW_DIR)/cts/inputs.sha
 	@echo "clock tree"
 	@INPUT=$(PLACED_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
-	@grep -h "CTS-0901\|^worst\|^tns" $(@D)/cts.log
+	@grep -h "CTS-0901\|^worst\|^tns\|^channel regions:" $(@D)/cts.log
 
 # Global routing, with slew, setup and hold repaired on the routes' wires
 $(FLOW_DIR)/groute/inputs.sha: $(CTS_DB) flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(SDC_FUNC) $(HOOKS)/repair.tcl FORCE
@@ -88,7 +88,7 @@ $(FLOW_DIR)/groute/inputs.sha: $(CTS_DB) flow/global_route.tcl flow/clock_balanc
 $(GROUTE_DB): $(FLOW_DIR)/groute/inputs.sha
 	@echo "global routing"
 	@INPUT=$(CTS_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(PNR_RUN) flow/global_route.tcl > $(@D)/groute.log 2>&1 || { tail -20 $(@D)/groute.log; exit 1; }
-	@grep -h "GRT-9010\|GRT-9011\|^routed:\|^worst\|^tns" $(@D)/groute.log
+	@grep -h "GRT-9010\|GRT-9011\|^routed:\|^worst\|^tns\|^channel regions:" $(@D)/groute.log
 
 # Decoupling capacitors, where the drop is largest
 $(FLOW_DIR)/decap/inputs.sha: $(GROUTE_DB) flow/decap.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
@@ -116,7 +116,7 @@ $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	@echo "routed repair"
 	@INPUT=$(ROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -h "^parasitics:\|^routed:\|^round\|^eco:\|^leakage:\|^recovered:\|^decaps:" $(@D)/eco.log
+	@grep -h "^parasitics:\|^routed:\|^outputs\|^channel regions:\|^round\|^eco:\|^leakage:\|^recovered:\|^decaps:" $(@D)/eco.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
