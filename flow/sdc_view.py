@@ -21,9 +21,6 @@ DELAYS = {"set_input_delay", "set_output_delay"}
 OBJECT = re.compile(r"get_(ports|pins|clocks|cells|nets|lib_cells)\s+(\{[^}]*\}|[^\s\]]+)")
 
 
-VARIABLE = object()
-
-
 class ViewError(Exception):
     pass
 
@@ -113,7 +110,7 @@ def glob_match(name, pattern):
     return re.fullmatch(expression, name) is not None
 
 
-def split_exception(tokens, variables):
+def split_exception(tokens, variables, values):
     """Command, flags, value and object lists of one exception."""
     command = tokens[0]
     flags = set()
@@ -132,9 +129,15 @@ def split_exception(tokens, variables):
         elif command == "set_case_analysis" and value is None:
             value = token
         elif command in ("set_max_delay", "set_min_delay", "set_multicycle_path") and value is None:
-            # A value that the source takes from a variable (the grade's period)
-            # pairs with any number
-            value = VARIABLE if token.startswith("$") else number(token)
+            # Take a variable's value as sign-off sets it, not the source's default,
+            # since the grade's period comes from the environment
+            if token.startswith("$"):
+                name = token[1:].strip("{}")
+                if name not in values:
+                    raise ViewError(f"{command}: no value given for {token}, pass --value {name}=NUMBER")
+                value = values[name]
+            else:
+                value = number(token)
         else:
             targets.setdefault("objects", []).extend(resolve(token, variables))
         index += 1
@@ -154,7 +157,7 @@ def resolve(word, variables):
     return found
 
 
-def source_exceptions(path):
+def source_exceptions(path, values):
     """Each exception of the source constraints with the comment above it."""
     lines = open(path).read().split("\n")
     variables = {}
@@ -183,7 +186,7 @@ def source_exceptions(path):
             above -= 1
         if not comment:
             raise ViewError(f"{path}:{line_number}: {name} has no comment above it")
-        command, flags, value, targets = split_exception(tokens, variables)
+        command, flags, value, targets = split_exception(tokens, variables, values)
         entries.append({"line": line_number, "text": text, "comment": comment, "command": command,
                         "flags": flags, "value": value, "targets": targets, "used": 0})
     return entries
@@ -202,17 +205,21 @@ def covers(source_targets, written_targets):
 
 def pair(tokens, entries):
     """The one source exception that a written exception comes from."""
-    command, flags, value, targets = split_exception(tokens, {})
+    command, flags, value, targets = split_exception(tokens, {}, {})
     matches = []
+    others = []
     for entry in entries:
-        if entry["command"] != command or entry["flags"] != flags:
+        if entry["command"] != command or entry["flags"] != flags or not covers(entry["targets"], targets):
             continue
-        if isinstance(value, float) and entry["value"] is not VARIABLE and abs(value - entry["value"]) > 1e-6:
-            continue
-        if isinstance(value, str) and value != entry["value"]:
-            continue
-        if covers(entry["targets"], targets):
-            matches.append(entry)
+        if isinstance(value, float) and isinstance(entry["value"], float):
+            same = abs(value - entry["value"]) <= 1e-6
+        else:
+            same = value == entry["value"]
+        (matches if same else others).append(entry)
+    if not matches and others:
+        raise ViewError(f"value {value} differs from the source's "
+                        + ", ".join(f"{entry['value']} on line {entry['line']}" for entry in others)
+                        + f": {' '.join(tokens)}")
     if len(matches) != 1:
         raise ViewError(f"{len(matches)} source exceptions match: {' '.join(tokens)}")
     matches[0]["used"] += 1
@@ -285,20 +292,30 @@ def main():
     parser.add_argument("--source", required=True, help="the project's constraints of the mode")
     parser.add_argument("--title", required=True, help="title line of the view")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--value", action="append", default=[], metavar="NAME=NUMBER",
+                        help="value of a source variable as sign-off sets it, such as clk_period=813.8")
     arguments = parser.parse_args()
 
     try:
+        # Read the values of the source's variables
+        values = {}
+        for setting in arguments.value:
+            name, _, text = setting.partition("=")
+            if not name or not text:
+                raise ViewError(f"--value {setting}: not NAME=NUMBER")
+            values[name] = number(text)
+
         # Read the arrivals, the source's exceptions and the written constraints
         arrivals = {}
         for line in open(arguments.arrivals):
-            if not line.strip():
+            if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 raise ViewError(f"{arguments.arrivals}: unparsed line: {line.strip()}")
             arrivals[(fields[0], fields[1])] = (number(fields[2]), number(fields[3]))
 
-        entries = source_exceptions(arguments.source)
+        entries = source_exceptions(arguments.source, values)
         design = None
         clocks = []
         delays = {}

@@ -84,3 +84,36 @@ views-check: views
 LEF_REFERENCE = $(PIN_REFERENCE)
 lef-compare: $(VIEWS_DIR)/$(TOP).lef $(LEF_REFERENCE)
 	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --lef-compare $(LEF_REFERENCE)
+
+# The view script on small hand-made constraints in tests/views: the reset bound
+# that the source takes from clk_period must equal the value given for it, and a
+# wrong or missing value must stop the script with its reason and no view
+SDC_VIEW = flow/sdc_view.py
+VIEWS_TEST_DIR = $(BUILD)/views_test
+views_test_run = $(PIN) python3 $(SDC_VIEW) --source tests/views/source.sdc --arrivals tests/views/arrivals.txt \
+  --title "SDC view test" --written $(1) $(2) --output $(VIEWS_TEST_DIR)/$(3).sdc > $(VIEWS_TEST_DIR)/$(3).log 2>&1
+define views_test_refused
+echo "sdc view test: $(4), must fail"; \
+if $(call views_test_run,$(1),$(2),$(3)); then \
+  echo "sdc view test: FAIL, $(4) passed"; status=1; \
+elif ! grep -q '^sdc view: FAIL' $(VIEWS_TEST_DIR)/$(3).log || ! grep -qF "$(5)" $(VIEWS_TEST_DIR)/$(3).log || [ -e $(VIEWS_TEST_DIR)/$(3).sdc ]; then \
+  echo "sdc view test: FAIL, expected \"$(5)\" and no view"; status=1; \
+fi; \
+sed 's/^/  /' $(VIEWS_TEST_DIR)/$(3).log
+endef
+
+.PHONY: views-unit-test
+views-unit-test:
+	@rm -rf $(VIEWS_TEST_DIR)
+	@mkdir -p $(VIEWS_TEST_DIR)
+	@status=0; \
+	echo "sdc view test: bound 813.800 with clk_period=813.8, must pass"; \
+	$(call views_test_run,tests/views/written.sdc,--value clk_period=813.8,right) \
+	  && grep -q '^set_max_delay .* 813.800$$' $(VIEWS_TEST_DIR)/right.sdc \
+	  || { echo "sdc view test: FAIL, the right bound was refused or lost"; status=1; }; \
+	sed 's/^/  /' $(VIEWS_TEST_DIR)/right.log; \
+	sed 's/\]\] 813\.800$$/]] 904.000/' tests/views/written.sdc > $(VIEWS_TEST_DIR)/wrong_bound.sdc; \
+	grep -q '\]\] 904\.000$$' $(VIEWS_TEST_DIR)/wrong_bound.sdc || { echo "sdc view test: FAIL, no wrong bound planted"; status=1; }; \
+	$(call views_test_refused,$(VIEWS_TEST_DIR)/wrong_bound.sdc,--value clk_period=813.8,wrong,bound 904.000 with clk_period=813.8,value 904.0 differs from the source's 813.8 on line 32); \
+	$(call views_test_refused,tests/views/written.sdc,,missing,bound 813.800 with no value given,no value given for \$$clk_period); \
+	if [ $$status -eq 0 ]; then echo "sdc view test: PASS"; else echo "sdc view test: FAIL"; exit 1; fi
