@@ -185,7 +185,11 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
+# The configurations read their design files and layout under build/, so a
+# sign-off from another build folder would judge stale files
 signoff: gds $(GRADE_DESIGN)
+	@test "$(abspath $(BUILD))" = "$(abspath build)" \
+	  || { echo "signoff: FAIL, BUILD is $(BUILD), and the configurations read build/"; exit 1; }
 	@status=0; \
 	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
 	mkdir -p $(BUILD)/checks; \
@@ -209,7 +213,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test
+ci: tools-check unit views-unit-test function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
