@@ -111,6 +111,59 @@ if {[dict exists $means clk] && [dict exists $means aclk]} {
   }
 }
 
+# Registers on the data ports against their clock's mean arrival. Sign-off
+# holds them within 5% of the clock's period of the mean; this report holds
+# them within three quarters of that, so that the next layout's tree has room.
+set period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 904.0}]
+set windows [dict create clk [expr {0.05 * $period}] aclk [expr {0.05 * 2 * $period}]]
+set names [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]
+set data_ports [lsearch -all -inline -not -regexp $names {^(clk|aclk|rst_n|aresetn|scan_.*)$}]
+set port_pins {}
+foreach port $data_ports {
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set side endpoint
+  } else {
+    set paths [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100000 -unique_paths_to_endpoint]
+    set side startpoint
+  }
+  foreach path $paths {
+    set cell [get_cells -quiet -of_objects [get_property $path $side]]
+    if {$cell eq "" || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    dict lappend port_pins [get_full_name $cell] $port
+  }
+}
+set table [open [file join [file dirname $::env(OUTPUT)] port_registers_$corner.txt] w]
+puts $table "register\tclock\tarrival_ps\toffset_ps\tports"
+dict for {clock window} $windows {
+  if {![dict exists $means $clock]} continue
+  set worst 0.0
+  set worst_name ""
+  set count 0
+  foreach name [lsort [dict keys $port_pins]] {
+    set pin [get_pins -of_objects [get_cells $name] -filter "name == CLK"]
+    if {$clock ni [lmap object [get_property $pin clocks] {get_full_name $object}]} continue
+    set value [arrival $pin]
+    if {$value eq ""} {
+      judge 0 "$name: a port register without a $clock arrival"
+      continue
+    }
+    set offset [expr {$value - [dict get $means $clock]}]
+    puts $table [format "%s\t%s\t%.1f\t%+.1f\t%s" $name $clock $value $offset [join [lsort -unique [dict get $port_pins $name]] " "]]
+    incr count
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  puts $figures [format "%s_port_register_offset_ps %.1f" $clock $worst]
+  judge [expr {$count > 0 && abs($worst) <= 0.75 * $window}] [format \
+    "%s: %d port registers, farthest %s at %+.1f ps from the mean, at most %.1f ps (sign-off's window %.1f ps)" \
+    $clock $count $worst_name $worst [expr {0.75 * $window}] $window]
+}
+close $table
+
 # Each SRAM's clock against the registers on its pins: those that drive its
 # inputs (hold at the SRAM) and those that capture its read data
 set block [ord::get_db_block]
