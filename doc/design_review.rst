@@ -767,3 +767,74 @@ Rows H1 to H8 are its findings, each with what was done.
      - low
      - The bench period is derived from the clock period.
      - ``make signoff``'s checks at both periods
+
+Review of release 3.1 (hand-off views that read as sign-off does)
+-----------------------------------------------------------------
+
+Release 3.1 lays release 3.0 out again so that every hand-off view reads at
+or above zero and within the read-back tolerance of sign-off, with release
+3.0's function, outline, pins and grades.
+Rows K1 to K5 come from a review of its plan that was given the
+requirements, the plan and the released project; the plan was corrected for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The grid outputs lost about 87 ps since the first views to leakage
+       recovery, not to placement: recovery swaps cells down to about
+       19 ps of slack in timing that counts the reference pin's credit,
+       which the views lose, so moving registers would leave recovery free
+       to take the new margin back.
+     - high
+     - The path was read piece by piece first. Routed repair and recovery
+       time every output also as the views do, from the reference
+       register's early arrival, 10 ps over it for the router's
+       extraction; no register moved.
+     - ``grid_cfo[11]`` by piece and the three timers' budgets in
+       views_cause; every view's worst path at both grades and corners in
+       release_3_1
+   * - K2
+     - Holding every port-path register by its pin drags ``antenna_error``,
+       ``antenna_cfo`` and the registers that take ``grid_ready`` to the
+       east edge and lengthens the clock-gate enable paths, the class with
+       the least margin at 813.8 ps.
+     - high
+     - No register moved and none was added: the recovery change alone
+       gave the outputs their margin.
+     - Sign-off at SS and 813.8 ps: the worst clock-gate enable
+       (``u_buffer``'s root gate) at +15.8 ps, as in release 3.0
+       (release_3_1)
+   * - K3
+     - Input registers held behind one buffer at their pins fail hold at
+       FF by 10 to 35 ps.
+     - medium
+     - Inputs keep their placement and their hold margin; nothing moved.
+     - Sign-off's hold at FF in ``func`` and ``shift``; input groups at FF
+       in ``func``: tone +24.5 ps, ``grid_ready`` +19.6 ps, AXI4-Lite
+       +11.4 ps (release_3_1)
+   * - K4
+     - Registers at the die edge become the tree's latest leaves and can
+       leave sign-off's port-register window.
+     - medium
+     - The clock report lists each port register's arrival against its
+       clock's mean at SS and FF and holds the farthest within three
+       quarters of sign-off's window.
+     - ``make check-clocks`` (seen failing with a 300 ps period) and
+       sign-off's clock check (release_3_1)
+   * - K5
+     - An SDC view with a reference pin cannot be timed by an open timer,
+       since the reference register sits behind a clock gate and in
+       ``shift`` no edge passes a gate whose test enable is held.
+     - medium
+     - Every SDC view keeps the number form; the outputs' margin covers
+       what the number form loses.
+     - ``make views-check`` at both grades, corners and modes
+       (release_3_1)
