@@ -71,17 +71,18 @@ The arcs do not depend on the period, so one set serves both grades.
 
 The read-back times the netlist and SPEF views with each SDC view, and the
 Liberty view as one cell with the same SDC view, against the sign-off run of
-the same grade (release_3_0):
+the same grade (release_3_1).
+Every view reads at or above zero and within 10 ps of sign-off, or above it:
 
 ===========  ======  ======  =====  ===============  ============  ==========
 Grade        Mode    Corner  Check  Netlist and      Liberty as a  Sign-off
                                     SPEF             cell
 ===========  ======  ======  =====  ===============  ============  ==========
-focsani_10x  func    SS      setup  -0.9 ps          -2.0 ps       +15.8 ps
+focsani_10x  func    SS      setup  +15.8 ps         +21.1 ps      +15.8 ps
 focsani_10x  func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
 focsani_10x  func    FF      setup  +198.3 ps        +198.4 ps     +197.2 ps
 focsani_10x  func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
-focsani      func    SS      setup  +89.3 ps         +88.2 ps      +106.0 ps
+focsani      func    SS      setup  +106.0 ps        +111.3 ps     +106.0 ps
 focsani      func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
 focsani      func    FF      setup  +288.5 ps        +288.6 ps     +287.4 ps
 focsani      func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
@@ -91,17 +92,43 @@ both         shift   FF      setup  +1,825.0 ps      +1,949.8 ps   +1,824.9 ps
 both         shift   FF      hold   +9.2 ps          +12.9 ps      +9.1 ps
 ===========  ======  ======  =====  ===============  ============  ==========
 
-Setup at SS in ``func`` is a miss: the worst path in the views is the grid
-outputs, at -0.9 ps flat and -2.0 ps as a cell at 813.8 ps.
-The SDC view writes each output budget as a number against the clock
-port's edge, while sign-off counts it from the mean arrival at the
-registers with a reference pin, which gives the clock path that the
-output's register shares with that reference its reconvergence credit.
-An output's slack in the SDC view is up to 21.6 ps worse than with the
-block's own constraints for that reason.
-If your timer reads the grid outputs against the budget with the block's
-own constraints, they meet it; with the SDC view as it is, leave 2 ps on
-the grid outputs' budget at 813.8 ps.
+The worst path in the netlist and SPEF views is the block's own worst path,
+inside it; the Liberty view as a cell has no inside paths, so its worst is
+the grid outputs.
+Port group by port group, the views read as follows against sign-off at 813.8 ps
+(``func``, flat netlist and SPEF with the SDC view):
+
+==================  ======  ==============  ==========  ==============  ==========
+Ports               Check   SS, view less   SS, view    FF, view less   FF, view
+                            sign-off                    sign-off
+==================  ======  ==============  ==========  ==============  ==========
+Tone inputs         setup   -1.8 ps         +24.2 ps    +1.1 ps         +198.3 ps
+``grid_ready``      setup   -1.8 ps         +28.2 ps    +1.2 ps         +217.7 ps
+AXI4-Lite inputs    setup   +0.4 ps         +384.7 ps   0.0 ps          +546.2 ps
+``tone_ready``      setup   -41.4 ps        +83.0 ps    -22.9 ps        +239.7 ps
+Grid outputs        setup   -41.4 ps        +22.2 ps    -22.9 ps        +235.6 ps
+AXI4-Lite outputs   setup   -36.9 ps        +457.2 ps   -20.1 ps        +587.4 ps
+Tone inputs         hold    -1.8 ps         +72.2 ps    +1.1 ps         +25.6 ps
+``grid_ready``      hold    -1.8 ps         +64.9 ps    +1.1 ps         +20.7 ps
+AXI4-Lite inputs    hold    -0.3 ps         +38.3 ps    -0.1 ps         +11.3 ps
+``tone_ready``      hold    -41.5 ps        +169.2 ps   -22.8 ps        +77.4 ps
+Grid outputs        hold    -41.5 ps        +81.8 ps    -22.7 ps        +31.8 ps
+AXI4-Lite outputs   hold    -36.2 ps        +85.6 ps    -20.0 ps        +34.9 ps
+==================  ======  ==============  ==========  ==============  ==========
+
+Inputs read within 2 ps of sign-off: an input delay is the budget plus the
+reference register's arrival in both, and the views take their reference
+register on their own SPEF, a few picoseconds from sign-off's.
+Outputs read 36 to 42 ps lower at SS and 20 to 23 ps lower at FF.
+Sign-off counts an output's budget from its reference register's clock
+arrival with a reference pin, and the timer then gives back the clock path
+that the register and the output's launching register share.
+The SDC view, as a number against the clock port, can give nothing back, so
+it takes the reference register's early arrival for setup and its late
+arrival for hold, and the difference is that arrival's spread under the 5%
+derates.
+The block's routed repair and leakage recovery time every output the
+view's way, so the outputs keep their margin in the views too (views_cause).
 Port group by port group, the cell reads within 1.1 ps of the flat block,
 and its clock tree paths within 0.2 ps of the flat block's insertion.
 
@@ -200,33 +227,35 @@ arrival of its clock, in both directions.
 The SDC views resolve it against the clock edge at the pin, taking that
 register's arrival early for the minimum input delays and the maximum
 output delays, and late otherwise.
-The tables come from release 2.1's SDC views (release_2_1), whose clock
-arrivals are extracted with the kit's via resistances.
-At SS they are release 2.0's within 0.001 ps.
-At FF the ``clk`` reference is now ``u_interleaver.fifo_entry[83]``, where
-release 2.0's views took ``u_interleaver.staging[15]`` at 111.1 and 134.3 ps
-(release_2_0), so take every number from this release's views.
+The tables come from the SDC views of this release's final layout
+(release_3_1), whose clock arrivals are extracted with the kit's via
+resistances.
+Both grades' views take the same reference registers.
+Every reference register differs from release 2.1's, so take every number
+from this release's views.
 
 ======  ====================================  ====================================
 Corner  ``clk`` reference, early and late     ``aclk`` reference, early and late
 ======  ====================================  ====================================
-SS      ``u_ingress.out_tone[2]``, 184.2 and  ``u_axi.s_axi_rdata[22]``, 210.6
-        223.2 ps                              and 245.6 ps
-FF      ``u_interleaver.fifo_entry[83]``,     ``u_axi.s_axi_rdata[12]``, 126.5
-        111.6 and 133.9 ps                    and 146.1 ps
+SS      ``u_derotator.entry_sine[39]``,       ``u_axi.req_wstrb[2]``, 211.4 and
+        207.5 and 250.8 ps                    247.9 ps
+FF      ``u_interleaver.staging[1235]``,      ``u_axi.req_wdata[8]``, 128.1 and
+        122.9 and 144.5 ps                    148.1 ps
 ======  ====================================  ====================================
 
-In ``func`` the port delays are:
+The ``func`` views of the two grades differ only in the clock periods and
+the reset bound, so ``focsani_10x_func_SS.sdc`` and ``focsani_func_SS.sdc``
+carry the same port delays, and so do the two FF views:
 
 =========================  ========  ======  ==================  ==================
 Ports                      Budget    Clock   SS, max and min     FF, max and min
 =========================  ========  ======  ==================  ==================
-Tone inputs                400 ps    clk     623.2, 184.2 ps     533.9, 111.6 ps
-``grid_ready``             360 ps    clk     583.2, 184.2 ps     493.9, 111.6 ps
-AXI4-Lite inputs           900 ps    aclk    1,145.6, 210.6 ps   1,046.1, 126.5 ps
-``tone_ready`` (output)    400 ps    clk     215.8, -223.2 ps    288.4, -133.9 ps
-Grid outputs               360 ps    clk     175.8, -223.2 ps    248.4, -133.9 ps
-AXI4-Lite outputs          900 ps    aclk    689.4, -245.6 ps    773.5, -146.1 ps
+Tone inputs                400 ps    clk     650.8, 207.5 ps     544.5, 122.9 ps
+``grid_ready``             360 ps    clk     610.8, 207.5 ps     504.5, 122.9 ps
+AXI4-Lite inputs           900 ps    aclk    1,147.9, 211.4 ps   1,048.1, 128.1 ps
+``tone_ready`` (output)    400 ps    clk     192.5, -250.8 ps    277.1, -144.5 ps
+Grid outputs               360 ps    clk     152.5, -250.8 ps    237.1, -144.5 ps
+AXI4-Lite outputs          900 ps    aclk    688.6, -247.9 ps    771.9, -148.1 ps
 =========================  ========  ======  ==================  ==================
 
 In ``shift`` every port has 2,000 ps (40% of the 5,000 ps period), and the
@@ -235,21 +264,16 @@ scan ports join the ``clk`` groups:
 ======================================  ======  ==================  ==================
 Ports                                   Clock   SS, max and min     FF, max and min
 ======================================  ======  ==================  ==================
-Tone, ``grid_ready`` and scan inputs    clk     2,223.2, 184.2 ps   2,133.9, 111.6 ps
-AXI4-Lite inputs                        aclk    2,245.6, 210.6 ps   2,146.1, 126.5 ps
-Tone, grid and scan outputs             clk     1,815.8, -223.2 ps  1,888.4, -133.9 ps
-AXI4-Lite outputs                       aclk    1,789.4, -245.6 ps  1,873.5, -146.1 ps
+Tone, ``grid_ready`` and scan inputs    clk     2,250.8, 207.5 ps   2,144.5, 122.9 ps
+AXI4-Lite inputs                        aclk    2,247.9, 211.4 ps   2,148.1, 128.1 ps
+Tone, grid and scan outputs             clk     1,792.5, -250.8 ps  1,877.1, -144.5 ps
+AXI4-Lite outputs                       aclk    1,788.6, -247.9 ps  1,871.9, -148.1 ps
 ======================================  ======  ==================  ==================
 
 Inputs are given as input delays and outputs as output delays.
-An output's slack in the view is up to 35.0 ps (SS) and 19.6 ps (FF) worse,
-in both modes, than with the block's own constraints, which give back the
-clock path that the output's register shares with the budget's reference
-register (release_2_1).
-The largest loss is on the AXI4-Lite output whose register is the reference
-itself.
-The resets are bounded at 904 ps (2,000 ps in ``shift``) from the ``aclk``
-arrival, with no hold check.
+The resets are bounded from the ``aclk`` arrival, with no hold check, at
+813.8 ps in the ``focsani_10x`` views of ``func``, 904 ps in the
+``focsani`` views and 2,000 ps in ``shift``.
 
 Resets
 ------
@@ -282,7 +306,7 @@ Reset          Minimum length       What it does alone
 
 In ``scan_mode`` both resets are held inactive inside the block.
 No control output is unknown after reset, in the RTL and in the final
-netlist (release_2_1's reset X check).
+netlist (release_3_1's reset X check).
 
 Power
 -----
@@ -390,11 +414,11 @@ shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of th
                                  waveform                    period), every port
 =======  ======================  ==========================  ===========================
 
-Sign-off times ``shift`` with +1,684.6 ps of setup at SS and +9.4 ps of hold
-at FF (release_2_1).
+Sign-off times ``shift`` with +1,697.0 ps of setup at SS and +9.1 ps of hold
+at FF, at both grades (release_3_1).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The 16 chains hold 10,334 flops, and a random pattern shifts through every
-chain with both resets inactive and with both asserted (release_2_1).
+The 16 chains hold 10,399 flops, and a random pattern shifts through every
+chain with both resets inactive and with both asserted (release_3_1).
 Each scan flop has an inverting output, so a chain with an odd number of
 flops inverts.
 A chain that passes from one clock to the other has one lockup latch
@@ -404,24 +428,23 @@ A chain that passes from one clock to the other has one lockup latch
 Chains                             Flops   Lockup         Inverts
                                            latches
 =================================  ======  =============  =========
-0, 2, 4, 5, 6, 7, 8, 9, 11, 12     646     0              no
-3, 10                              645     0              yes
-1, 13, 14, 15                      646     1              no
+0, 3 to 9, 11, 12, 13              650     0              no
+10                                 649     0              yes
+1, 2, 14, 15                       650     1              no
 =================================  ======  =============  =========
 
-Chains 1, 13, 14 and 15 hold the AXI front end's ``aclk`` registers as well
-as ``clk`` registers, and the others hold ``clk`` registers only (the chain
-order of release_2_1's scan check).
+Chains 1, 2, 14 and 15 hold ``aclk`` registers as well as ``clk``
+registers, and the others hold ``clk`` registers only (the chain order of
+release_3_1's scan check).
 The reset synchronizers' flops are on no chain, and neither are the 147
-spare flops (98 scan flops and 49 with set and clear) (release_2_1's
-floorplan check on the ECO's layout).
-The clock pins of 146 of them are tied low.
-The 147th, group 3_1's flop with set and clear, holds ``EVENTS.OVERRUN`` on
-the clock of ``u_csr``'s ``EVENTS`` register.
-It and its six gates are not tested by scan: in ``shift`` it takes its next
-state from flops that change as the chains shift, so a capture that reads
-``EVENTS`` can take an unknown from it unless ``rst_n`` was low before the
-load, as the specification's section on release 2.1 in the spares gives.
+spare flops (98 scan flops and 49 with set and clear) (release_3_1's scan
+check).
+All 147 are free, so their clock pins are tied low (release_3_1's spare map
+check).
+``EVENTS.OVERRUN`` is an ordinary register of ``u_csr`` in this release, on
+chain 14.
+
+.. Scan capture: the sentence on make check-scan-capture (release_3_1) goes here.
 
 Configuration
 -------------
@@ -468,9 +491,9 @@ In the netlist they are the ``spare_*`` cells, and the free ones lie outside
 every logic cone.
 Keep them when you process the netlist, because a tool that removes cells
 without loads would remove them.
-They add 7.49 uW of leakage at SS, 2.5% of the standard cells' leakage, by
-the spare check on release 2.1's netlist (release_2_1, with the check's sum
-mended), and every power figure above includes it.
+They add 10.84 uW of leakage at SS, 3.3% of the standard cells' 324.8 uW,
+by the spare check on the final netlist (release_3_1), and every power
+figure above includes it.
 
 A fix found after the masks are made, if the spares can build it, then
 costs only the metal and via masks: it wires spares of the functions that it
@@ -497,12 +520,9 @@ Its views keep release 2.0's form, and their figures change where these
 notes say so, chiefly on the bit-5 read and, at FF, in the port budgets'
 ``clk`` reference register.
 
-On release 2.1's final layout 1,071 spares are free.
-Group 3_1 has no free AO21, AO32, OA21, OA22, clear flop or multiplexer
-left, so the farthest logic cell from a group with a free one of those lies
-25.7 um away, beyond the specification's reach of 20 um, and every logic
-cell lies within 17.4 um of a group with a free one of each other function
-(release_2_1's spare map check).
+On this release's final layout all 1,078 spares are free, and every logic
+cell lies within 17.4 um of a group with a free one of each function, inside
+the specification's reach of 20 um (release_3_1's spare map check).
 The specification's section on spare cells and metal-only changes gives the
 class of change that the spares serve (about 30 gates and 4 flops inside one
 unit), the procedure, and what a metal-only change cannot do: add a port,
