@@ -35,7 +35,7 @@ CHECK_BENCH = $(CHECK_SOURCE)/tb/focsani_tb.sv
 CHECK_CASES = +cases=$(CHECK_SOURCE)/tests/cases
 VERILATE = $(CHECK_PIN) verilator --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(CHECK_THREADS)
 
-.PHONY: checks check-scan check-reset-x check-power check-clocks check-spares check-always
+.PHONY: checks check-scan check-scan-capture check-reset-x check-power check-clocks check-spares check-always
 
 # Kit cell models from the slow Liberty files; the SRAM has its own model
 $(CHECK_MODELS): scripts/cell_models.py
@@ -78,6 +78,59 @@ check-scan: $(CHECK_COPY) $(CHECK_MODELS) $(SCAN_BENCH)
 	if [ $$traced -ne 0 ]; then echo "scan shift: FAIL, the chains do not trace"; exit 1; fi; \
 	if ! grep -q '^scan shift: PASS' $(SCAN_DIR)/shift.log; then echo "scan shift: FAIL"; exit 1; fi; \
 	echo "scan shift: PASS"
+
+# Scan capture: random state shifted into every chain, one capture cycle with
+# random inputs, and every flop shifted out and compared with two RTL copies
+# loaded by register name and stepped one cycle, in the four-state simulator,
+# because the RTL leaves some values open that a two-state one would fix
+CAPTURE_DIR = $(CHECK_DIR)/capture
+CAPTURE_NETLIST = $(CAPTURE_DIR)/netlist.v
+CAPTURE_TASKS = $(CAPTURE_DIR)/scan_capture_tasks.svh
+CAPTURE_FLOPS = $(CAPTURE_DIR)/flops.txt
+CAPTURE_PATTERNS ?= 32
+CAPTURE_SEED ?= 1
+CAPTURE_SECONDS = 900
+
+# The netlist's top renamed, so that it builds beside the RTL
+$(CAPTURE_NETLIST): $(CHECK_COPY)
+	@mkdir -p $(@D)
+	@sed -E 's/^module focsani \(/module focsani_netlist (/' $< > $@.new
+	@grep -q '^module focsani_netlist (' $@.new || { rm $@.new; echo "scan capture: FAIL, no module focsani in $(CHECK_NETLIST)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CAPTURE_TASKS): $(CAPTURE_NETLIST) $(CHECK_MODELS) $(wildcard $(CHECK_CHAINS)) scripts/scan_capture.py scripts/scan_chains.py scripts/netlist.py
+	@test -f $(CHECK_CHAINS) || { echo "scan capture: FAIL, no chain list $(CHECK_CHAINS)"; exit 1; }
+	@echo "scan capture: mapping the chain flops of $(CHECK_NETLIST) to RTL registers"
+	@rm -f $@ $(CAPTURE_FLOPS)
+	@$(CHECK_PIN) $(PYTHON) scripts/scan_capture.py --netlist $(CAPTURE_NETLIST) --models $(CHECK_MODELS) \
+	  --listed $(CHECK_CHAINS) --flops $(CAPTURE_FLOPS) --tasks $@.new > $(CAPTURE_DIR)/map.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|scan capture map)' $(CAPTURE_DIR)/map.log; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q '^FAIL' $(CAPTURE_DIR)/map.log || tail -3 $(CAPTURE_DIR)/map.log; \
+	  rm -f $@.new $(CAPTURE_FLOPS); echo "scan capture: FAIL, the flops do not map"; exit 1; \
+	fi; \
+	mv $@.new $@
+
+check-scan-capture: CPUS = $(CHECK_CPUS)
+check-scan-capture: $(CAPTURE_TASKS) $(CHECK_MODELS) $(CHECK_RTL) scripts/scan_capture_tb.sv tb/fakeram_256x128.sv
+	@if [ -z '$(value simulate)' ]; then echo "scan capture: FAIL, no simulator command (simulate)"; exit 1; fi
+	@test -f $(CHECK_CHAINS) || { echo "scan capture: FAIL, no chain list $(CHECK_CHAINS)"; exit 1; }
+	@test -f $(CAPTURE_FLOPS) || { echo "scan capture: FAIL, no flop table $(CAPTURE_FLOPS)"; exit 1; }
+	@printf '%s\n' +incdir+$(CAPTURE_DIR) $(CHECK_MODELS) tb/fakeram_256x128.sv $(CHECK_RTL) $(CAPTURE_NETLIST) \
+	  scripts/scan_capture_tb.sv > $(CAPTURE_DIR)/files.f
+	@echo "scan capture: $(CAPTURE_PATTERNS) patterns, seed $(CAPTURE_SEED), at most $(CAPTURE_SECONDS) s, log in $(CAPTURE_DIR)/capture.log"
+	@timeout $(CAPTURE_SECONDS) $(call simulate,$(CAPTURE_DIR)/files.f,scan_capture_tb,+flops=$(CAPTURE_FLOPS) \
+	  +patterns=$(CAPTURE_PATTERNS) +seed=$(CAPTURE_SEED)) > $(CAPTURE_DIR)/capture.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|scan capture)' $(CAPTURE_DIR)/capture.log | grep -v '^scan capture: PASS$$'; \
+	unparsed=$$(grep -v -E '^(scan capture: |FAIL  |note  )|: warning: ' $(CAPTURE_DIR)/capture.log | head -1); \
+	if [ $$status -eq 124 ]; then echo "scan capture: FAIL, timed out after $(CAPTURE_SECONDS) s"; exit 1; fi; \
+	if grep -q ': error: ' $(CAPTURE_DIR)/capture.log; then \
+	  grep -m3 ': error: ' $(CAPTURE_DIR)/capture.log; echo "scan capture: FAIL, the bench did not build"; exit 1; \
+	fi; \
+	if [ -n "$$unparsed" ]; then echo "scan capture: FAIL, unparsed line in the log: $$unparsed"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "scan capture: FAIL, the simulation exited with status $$status"; exit 1; fi; \
+	if ! grep -q '^scan capture: PASS$$' $(CAPTURE_DIR)/capture.log; then echo "scan capture: FAIL"; exit 1; fi; \
+	echo "scan capture: PASS"
 
 # Control outputs after reset from an unknown start, RTL and netlist, in the
 # four-state simulator that tools/ names as $(call simulate,FILES,TOP,PLUSARGS)
@@ -195,7 +248,7 @@ grade-checks:
 
 # Every check, each to its end
 checks:
-	@failed=""; for check in check-scan check-reset-x check-power check-clocks check-spares; do \
+	@failed=""; for check in check-scan check-scan-capture check-reset-x check-power check-clocks check-spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
