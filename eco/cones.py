@@ -223,6 +223,9 @@ def main():
     for name in sorted(cells) + added:
         for pin, net in new.instance(name)[1].items():
             nets[net] = boundary(net)
+    for register, pin in changed:
+        net = new.instance(register)[1][pin]
+        nets[net] = boundary(net)
 
     # Find the gates that drop out: the old cones of the changed pins and
     # removed registers, less what the other pins, the outputs and the added

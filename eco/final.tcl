@@ -29,4 +29,4 @@ source [file join $::env(HOOKS) eco_check.tcl]
 write_db $::env(OUTPUT)
 write_def $report.def
 write_verilog $report.v
-puts "eco: EVENTS.OVERRUN written to $::env(OUTPUT)"
+puts "eco: the change written to $::env(OUTPUT)"

@@ -98,11 +98,29 @@ def read_statement(statement, vias, path, net):
     return shapes
 
 
+def read_nets(path):
+    """Give the routed nets of a change: name to kind (anew or gains)."""
+    routed = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2 or words[1] not in ("anew", "gains"):
+                raise ValueError("%s: unread line: %s" % (path, line.strip()))
+            routed[words[0]] = words[1]
+    if not routed:
+        raise ValueError("%s lists no net" % path)
+    return routed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layers whose shapes differ between two DEFs, and the nets that changed each")
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--held", default="", help="layers that must not change, comma-separated")
+    parser.add_argument("--nets", help="the only nets that may change, a name and kind (anew or gains) a line; "
+                        "a net that gains keeps every old shape")
     arguments = parser.parse_args()
 
     try:
@@ -129,6 +147,23 @@ def main():
                 by_layer[layer].add(name)
                 by_net[name].add(layer)
 
+    # Hold every other net's wiring to the start's, shape for shape, and a net
+    # that only gained a pin to every old shape
+    faults = []
+    if arguments.nets:
+        try:
+            routed = read_nets(arguments.nets)
+        except (OSError, ValueError) as error:
+            print("layers: FAIL, %s" % error)
+            return 1
+        moved = [name for name in sorted(by_net) if name not in routed]
+        gains = [name for name in sorted(routed) if routed[name] == "gains"]
+        lost = [name for name in gains if start.get(name, collections.Counter()) - final.get(name, collections.Counter())]
+        faults += ["net %s changed, not one of the routed nets" % name for name in moved]
+        faults += ["net %s lost old shapes, though it only gains a pin" % name for name in lost]
+        held_report = "layers: %d other nets, %d of them changed; %d nets routed, %d of the %d that gain a pin with every old shape" % (
+            len(set(start) | set(final)) - len(routed), len(moved), len(routed), len(gains) - len(lost), len(gains))
+
     special = sorted(name for name in set(start_special) | set(final_special)
                      if start_special.get(name) != final_special.get(name))
     order = lambda layer: (int(layer[1:]) if layer[1:].isdigit() else 99, layer[0] == "V")
@@ -139,11 +174,14 @@ def main():
     for name in sorted(by_net):
         print("net %s: %s" % (name, " ".join(sorted(by_net[name], key=order))))
     print("layers: %d special nets changed%s" % (len(special), (": " + " ".join(special)) if special else ""))
+    if arguments.nets:
+        print(held_report)
     held = [layer for layer in arguments.held.split(",") if layer]
     broken = [layer for layer in held if layer in by_layer]
-    if special or broken:
+    if special or broken or faults:
         print("layers: FAIL, %s" % "; ".join(
-            (["special nets changed"] if special else []) + ["held layer %s changed" % layer for layer in broken]))
+            (["special nets changed"] if special else []) + ["held layer %s changed" % layer for layer in broken]
+            + faults))
         return 1
     print("layers: %d layers changed: %s" % (len(by_layer), " ".join(sorted(by_layer, key=order))))
     return 0
