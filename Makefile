@@ -178,7 +178,8 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 # Sign-off of the final layout at both grades, each with every check of the
 # sign-off command, then the project's checks at both clocks, the floorplan
 # check on the final layout, the hand-off views read back against both
-# sign-off runs with the clock-edge check, and the LEF against release 2.0's.
+# sign-off runs with the clock-edge check, the LEF against release 2.0's, and
+# the metal-only route test on a copy of the final layout.
 # Run it in a fresh clone, so that every stage is built from the sources;
 # SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
 # that moves them.
@@ -206,6 +207,7 @@ signoff: gds $(GRADE_DESIGN)
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \
+	$(MAKE) eco-route-test || status=1; \
 	exit $$status
 
 # The bench, then the flow through placement with its checks
