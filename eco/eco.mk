@@ -167,13 +167,17 @@ eco-route-test: $(ECO_ROUTE_DIR)/signoff.pass
 	  sed 's/^/net rerouted: /' $(ECO_ROUTE_UNROUTED:.def=.nets); \
 	  grep '^layers:\|^layer ' $(ECO_ROUTE_LAYERS); \
 	  grep -h '^final:' $(ECO_ROUTE_WORK)/final.log; \
-	  grep -h 'Verdict' $(ECO_ROUTE_EQUIV)/eqcheck.log | cut -c1-160; \
 	  grep -E '^(PASS|FAIL|SIGNOFF)' $(ECO_ROUTE_DIR)/signoff.log; \
 	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	    print("frozen: " + ", ".join("%s %s" % (name, figures[name]) for name in sys.argv[2:]))' $(ECO_ROUTE_SIGNOFF)/report.json \
 	    cells_added cells_removed cells_moved cells_resized nets_rerouted; \
 	  ls -tr $(ECO_ROUTE_DIR)/times | while read step; do sed 's/^\(.*\) \([0-9]*\)$$/time: \1, \2 s/' $(ECO_ROUTE_DIR)/times/$$step; done; } \
 	  > $(ECO_ROUTE_RECORD)
+	@for section in '^metal-only: .* on spare_' '^nets rerouted: [0-9]' '^layers: [0-9]* layers changed' \
+	  '^final: 0 routing violations' '^PASS  drc' '^PASS  lvs' '^PASS  equiv' '^PASS  frozen' '^frozen: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0' \
+	  '^time: sign-off'; do \
+	  grep -q "$$section" $(ECO_ROUTE_RECORD) || { echo "eco route test: FAIL, the record lacks a line of $$section"; exit 1; }; \
+	done
 	@echo "eco route test: record in $(ECO_ROUTE_RECORD)"
 	@grep '^layers: [0-9]* layers changed\|^nets rerouted' $(ECO_ROUTE_RECORD)
 	@echo "eco route test: PASS, $$(cat $(ECO_ROUTE_DIR)/times/* | awk '{sum += $$NF} END {print sum}') s in the steps"
