@@ -187,10 +187,14 @@ SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 -include scripts/views.mk
 # The configurations read their design files and layout under build/, so a
-# sign-off from another build folder would judge stale files
+# sign-off from another build folder would judge stale files: stop before
+# anything is built
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(abspath $(BUILD)),$(abspath build))
+$(error signoff: BUILD is $(BUILD), and the configurations read build/)
+endif
+endif
 signoff: gds $(GRADE_DESIGN)
-	@test "$(abspath $(BUILD))" = "$(abspath build)" \
-	  || { echo "signoff: FAIL, BUILD is $(BUILD), and the configurations read build/"; exit 1; }
 	@status=0; \
 	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
 	mkdir -p $(BUILD)/checks; \
