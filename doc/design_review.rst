@@ -838,3 +838,74 @@ each.
        what the number form loses.
      - ``make views-check`` at both grades, corners and modes
        (release_3_1)
+
+Review of the change against the requirements
+---------------------------------------------
+
+One reader, given only the requirements and the change (the diff against
+release 3.0's sources: flow, checks, make files, the metal-only route test
+and the system bench), reviewed it once.
+The reader ran the SDC view test, matched the routed repair's pattern over
+the final layout's written constraints, and timed the reference register on
+the final database; the bench's new checks and the mutant draws were read,
+not run.
+Rows J1 to J7 are its findings, each with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The bench's sweep of accesses against a last beat requires the clear,
+       the read and the write to change at one offset, but not at the offset
+       that the interface specification gives, so a fault that delays every
+       access's effect by one ``clk`` cycle passes.
+     - medium
+     - Not changed: found as the release run started. Each of the four
+       one-cycle faults of the register file fails the sweep, since each
+       moves one access; a fault that moves all three alike is a known limit.
+     - Known limit (bench_checks_31)
+   * - J2
+     - The sweep takes an ``EVENTS`` read answered SLVERR as "the beat came
+       after", and does not judge the clearing write's response.
+     - low
+     - Not changed.
+     - Known limit
+   * - J3
+     - The weight check reads back only the set just written, so a write
+       that also writes the other set passes when set 0 is the one hit.
+     - low
+     - Not changed.
+     - Known limit
+   * - J4
+     - The routed repair times as the views do only outputs with a
+       ``-max`` budget, so the 16 ``scan_out`` ports are left out without a
+       warning.
+     - low
+     - Not changed: ``scan_out`` has no budget in ``func`` sign-off and
+       about 1.8 ns of margin in ``shift``.
+     - Known limit
+   * - J5
+     - The guard on BUILD sat in the recipe, so ``make signoff`` with
+       another BUILD built the whole flow before it failed.
+     - medium
+     - The guard stops make before anything is built.
+     - ``make signoff BUILD=/tmp/x`` stops at once
+   * - J6
+     - A floorplan that lost its channel regions reports zero cells moved
+       out of them.
+     - low
+     - Not changed: the floorplan check fails a layout without its regions'
+       SRAM channels placed.
+     - Known limit
+   * - J7
+     - The route test's record passed with a section missing when sign-off's
+       report or a log line was absent.
+     - low
+     - The test fails when its record lacks any of its sections.
+     - ``make eco-route-test`` seen failing without sign-off's report
