@@ -900,8 +900,8 @@ Rows J1 to J7 are its findings, each with what was done.
      - A floorplan that lost its channel regions reports zero cells moved
        out of them.
      - low
-     - Not changed: the floorplan check fails a layout without its regions'
-       SRAM channels placed.
+     - Not changed: flow/place.tcl creates one region for each SRAM
+       channel that it finds, and nothing checks that they exist.
      - Known limit
    * - J7
      - The route test's record passed with a section missing when sign-off's
