@@ -1070,3 +1070,14 @@ The block is laid out anew at 813.8 ps with release 2.0's outline, pins,
 pin order, SRAMs, channels and power grid, and with spare cells as release
 2.0 placed them, and the one layout is signed off at both grades.
 Release 2.1 stays buildable from its commit (6c63f18).
+
+Release 3.1 is release 3.0's RTL, unchanged, laid out again so that every
+hand-off view reads at or above zero and within the read-back tolerance of
+sign-off.
+The routed repair and leakage recovery time each output also as its SDC
+view does, from the reference register's early arrival, with a margin for
+the router's extraction, so output paths keep the recovery's floor in the
+views' terms (views_fix).
+No register moved and none was added.
+The system bench gains checks and loses none, and is no longer held equal
+to an earlier release's.
