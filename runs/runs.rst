@@ -73,4 +73,10 @@ csr_decode            bench        2      n/a          n/a         n/a        n/
 cordic_steps          bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     One-hot step; proved equal to the old
 grade_closure         sign-off     2      +19.5        0           n/a        n/a   0         n/a       n/a    53,955  SLVT first; leakage 324.8 uW
 release_3_0           sign-off     2      +15.8        0           +1,697.0   +9.1  0         n/a       0      53,955  Both grades pass; views miss at SS
+views_cause           analysis     2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    53,955  Recovery took grid_cfo[11] to its floor
+views_fix             sign-off     2      +15.8        0           +1,697.0   +9.1  0         n/a       n/a    53,955  Outputs timed as views: views pass
+check_scan_capture    check        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    53,955  Capture matches the RTL; fails on plants
+eco_route_test        ECO          2      n/a          n/a         n/a        n/a   n/a       n/a       0      53,955  Held route on the base: DRC, LVS pass
+bench_checks_31       bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Mutant 26 killed; 34, 103, 15 proved
+release_3_1           sign-off     2      +15.8        0           +1,697.0   +9.1  0         n/a       0      53,955  Both grades pass; views read back
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================

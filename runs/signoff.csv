@@ -15,7 +15,7 @@ focsani,exceptions,9
 focsani,hold_slack_ns,0.009127
 focsani,max_delays_ns,2.904
 focsani,period_ns,0.904
-focsani,power_mw,41.7701
+focsani,power_mw,41.7702
 focsani,setup_slack_ns,0.106018
 focsani,synth_cells,43798
 focsani,timed_endpoints,45386
@@ -36,7 +36,7 @@ focsani_10x,exceptions,9
 focsani_10x,hold_slack_ns,0.009127
 focsani_10x,max_delays_ns,2.8138
 focsani_10x,period_ns,0.8138
-focsani_10x,power_mw,46.3036
+focsani_10x,power_mw,46.3037
 focsani_10x,setup_slack_ns,0.015818
 focsani_10x,synth_cells,43798
 focsani_10x,timed_endpoints,45386
