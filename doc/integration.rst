@@ -8,23 +8,22 @@ Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-These notes hand off release 3.0, one layout in two grades: the 1.2288 GHz
+These notes hand off release 3.1, one layout in two grades: the 1.2288 GHz
 grade (``clk`` 813.8 ps, ``aclk`` 1,627.6 ps, sign-off configuration
 ``focsani_10x``) and the 1.10592 GHz part (904 and 1,808 ps,
 ``focsani``).
-It drops into the slot that you keep for release 2.x: the outline, the pins
+It drops into the slot that you keep for release 3.0: the outline, the pins
 with their shapes and order, the pin layers, the M8 and M9 grid with its bump
-landing points, the function and the register map are release 2.1's, so your
-top level and firmware stay as they are.
-For you, three things change: the block's timing margins, the clock pins'
-edge range below, and the SDC views, one for each grade, which now carry the
-clock ports' driving cell.
-The tables of Hand-off views, Clocks and Power come from release 3.0's final
-layout (release_3_0).
-The tables of Port budgets, Resets, Scan and Changes after layout come from
-release 2.1's layout and were not rerun for release 3.0; its port
-registers and trees are built the same way, but take their figures as
-release 2.1's.
+landing points, the function, the register map and the clock pins' edge
+range are release 3.0's, so your top level and firmware stay as they are.
+For you, one thing changes: every hand-off view now reads at or above zero
+and within 10 ps of sign-off or above it, at both grades, corners and modes,
+so take the new views in place of release 3.0's.
+The tables come from release 3.1's final layout (release_3_1), Port
+budgets, Resets, Scan and Changes after layout included, which were rerun
+on it.
+The few figures that still come from an earlier release name that
+release's run.
 
 Hand-off views
 --------------
@@ -135,10 +134,10 @@ and its clock tree paths within 0.2 ps of the flat block's insertion.
 Pins
 ----
 
-Every signal pin is a 24 x 84 nm shape at the die edge (release_2_1, from
+Every signal pin is a 24 x 84 nm shape at the die edge (release_3_1, from
 the LEF).
-Every signal port meets a buffer before any logic (release_2_1), and each
-clock port drives one cell, the root of its tree (release_2_1's clock report):
+Every signal port meets a buffer before any logic (release_3_1), and each
+clock port drives one cell, the root of its tree (release_3_1's clock report):
 
 =====  =====  ===================================  =====  ==================
 Edge   Layer  Interface                            Pins   Along the edge
@@ -174,7 +173,7 @@ flag inside marks the ``clk`` cycle that ends on an ``aclk`` edge, so keep
 
 The paths between ``aclk`` and ``clk`` hold at both grades and both corners
 for any edge at the two clock pins from sharp (0 ps transition) to a
-``BUFx2_ASAP7_75t_L``'s, in all four combinations (release_3_0, ``make
+``BUFx2_ASAP7_75t_L``'s, in all four combinations (release_3_1, ``make
 clock-edge-check``).
 Keep the edges at your two pins within that range.
 The smallest margins:
@@ -199,7 +198,7 @@ slower than sharp delays both trees alike.
 
 The insertion delay from each clock pin to its registers, nominal, with
 the constraints' ``BUFx2`` on each pin, from the project's clock report on
-the final layout's extracted wires (release_3_0):
+the final layout's extracted wires (release_3_1):
 
 =====  ======  ==========  ==========  ==========  ==========
 Clock  Corner  Min         Mean        Max         Registers
@@ -312,7 +311,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS, on M9 straps that run north to south
-over the whole core (release_2_1, from the LEF):
+over the whole core (release_3_1, from the LEF):
 
 ======  ==========================  =====================================================
 Rail    M9 straps, 1.6 um wide      Bumps (16 um pads, 50 um pitch a rail, staggered)
@@ -325,18 +324,18 @@ VSS     x = 37.5 to 237.5 um,       centred at x = 37.5 + 50i, y = 37.5 + 50j: 1
 
 Sign-off feeds each rail only at the points under its pads, up to five
 points 4 um apart along the strap under each pad, as the sign-off
-configuration sets them: 90 points on VDD and 60 on VSS (release_2_1).
+configuration sets them: 90 points on VDD and 60 on VSS (release_3_1).
 Put your bumps there, or expect a different drop.
 The static drop, with ideal supplies at those points, is within the 3% limit
 on both rails.
 The drop reads 1.55% at 813.8 ps, with 3.34 mW for each SRAM, and 1.40% at
-904 ps, with 3 mW, both within the 3% limit (release_3_0).
+904 ps, with 3 mW, both within the 3% limit (release_3_1).
 
 The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
 Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
-comes from release 3.0's layout at both periods (release_3_0): sign-off's
+comes from release 3.1's layout at both periods (release_3_1): sign-off's
 power check of each workload's window and the project's check_power, which
 counts every net's toggles in the same windows.
 The spare cells are in every figure.
@@ -352,25 +351,25 @@ Idle          7.4%          5.5%          7.9%          5.8%          11.9%
 ============  ============  ============  ============  ============  ==========
 
 The whole block, from sign-off's power check in the same windows on release
-2.1's layout at 904 ps, not rerun for release 3.0 (release_2_1):
+3.1's layout at 904 ps (release_3_1):
 
 ==============================  ========  ========  ========
 Figure, mW                      Full      Quarter   Idle
 ==============================  ========  ========  ========
-Whole block                     41.31     30.54     25.68
+Whole block                     41.77     30.73     25.77
 SRAMs (estimate)                32.43     27.31     25.03
-Clock                           2.20      0.93      0.24
-Sequential                      2.68      0.92      0.10
-Combinational                   3.99      1.38      0.30
-Leakage, block, within these    1.35      1.38      1.45
+Clock                           2.38      1.01      0.28
+Sequential                      2.70      0.94      0.11
+Combinational                   4.26      1.48      0.35
+Leakage, block, within these    1.38      1.41      1.51
 ==============================  ========  ========  ========
 
 The SRAM figures are estimates, because the SRAM's Liberty view is typical
 only and the power check adds the 3 mW for each SRAM that the specification
 gives.
 The IR analysis counts the same 3 mW.
-Standard-cell leakage is 0.27 mW in every workload on release 3.0's layout
-(release_3_0, check_power), since the routed cells with slack to spare take a less leaky
+Standard-cell leakage is 0.27 mW in every workload on release 3.1's layout
+(release_3_1, check_power), since the routed cells with slack to spare take a less leaky
 threshold flavour (route_leakage).
 Glitch power is left out of both checks.
 
@@ -408,8 +407,10 @@ both at 1.
 Mode     ``scan_mode``,          Clocks                      Port budget
          ``scan_en``
 =======  ======================  ==========================  ===========================
-func     0, 0 (``scan_in`` 0)    ``clk`` 904 ps, ``aclk``    as above
-                                 1,808 ps
+func     0, 0 (``scan_in`` 0)    ``clk`` 813.8 ps, ``aclk``  as above
+                                 1,627.6 ps (1.2288 GHz
+                                 grade); 904 and 1,808 ps
+                                 (1.10592 GHz part)
 shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of the
                                  waveform                    period), every port
 =======  ======================  ==========================  ===========================
@@ -444,7 +445,13 @@ check).
 ``EVENTS.OVERRUN`` is an ordinary register of ``u_csr`` in this release, on
 chain 14.
 
-.. Scan capture: the sentence on make check-scan-capture (release_3_1) goes here.
+``make check-scan-capture`` loads random state into the flops through the 16
+chains, applies one capture cycle with ``scan_mode`` at 1, ``scan_en`` at 0
+and one pulse on both clocks together, and compares every flop with the RTL
+stepped one cycle from the same state.
+On the final netlist its 32 patterns compared 327,520 values on ``clk`` and
+5,408 on ``aclk``, and none was wrong (release_3_1's scan capture check;
+check_scan_capture).
 
 Configuration
 -------------
@@ -516,9 +523,15 @@ its multiplexer), and routes 17 nets anew on M1 to M4 (eco_overrun).
 Its sign-off found no cell added, removed, moved or resized, and no change
 to the ports, pins, outline, placement, base layers, V7, M8, V8 or M9, nor
 to the clock tree but its one new sink (release_2_1).
-Its views keep release 2.0's form, and their figures change where these
-notes say so, chiefly on the bit-5 read and, at FF, in the port budgets'
-``clk`` reference register.
+Its views kept release 2.0's form and passed the read-back (release_2_1).
+Release 3.0 took the change into its sources, so ``OVERRUN`` is ordinary
+logic in this release and uses no spare.
+
+``make signoff`` now runs that procedure, with its held route, as a test on
+a copy of the routed database: a one-gate change in the phase fitter is
+wired into two spares of group 4_1, 7 nets are routed anew on M1 to M4, and
+sign-off's DRC, LVS and equivalence pass on the copy (eco_route_test).
+The copy is a test input and is not handed off.
 
 On this release's final layout all 1,078 spares are free, and every logic
 cell lies within 17.4 um of a group with a free one of each function, inside
@@ -533,111 +546,113 @@ A larger change needs new cells in the base layers, as the ECO
 Known limits
 ------------
 
-+------------------------------------------+----------------------------------------------+-----------------+
-| Limit                                    | Figure                                       | Run             |
-+==========================================+==============================================+=================+
-| The smallest hold margin is at FF,       | +9.4 ps in ``func`` and ``shift``; from      | release_2_1     |
-| between neighbouring flops               | ``scan_in[6]`` to its chain's first flop     |                 |
-|                                          | +9.8 ps in ``shift``                         |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Setup at SS is the smallest margin, on   | +4.2 ps, from ``u_axi.req_addr[9]`` through  | release_2_1     |
-| the ``EVENTS`` bit-5 read from ``aclk``  | the spare OA21 into ``u_csr.resp_rdata[5]``; |                 |
-| into ``clk``                             | the tone buffer's SRAM enable register into  |                 |
-|                                          | its clock gate's enable follows at +24.9 ps, |                 |
-|                                          | and the multipliers at +26.0 ps              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SDC views alone, without driving     | setup at SS -27.6 ps, on a path launched by  | release_2_1     |
-| cells, give less margin on the netlist   | ``aclk``, hold in ``shift`` at FF +2.9 ps    |                 |
-| and SPEF views than sign-off's           |                                              |                 |
-| constraints                              |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The netlist and SPEF views read setup    | -3.5 ps against sign-off's +4.2 ps, both on  | release_2_1     |
-| at SS below sign-off                     | paths launched by ``aclk``; with the same    |                 |
-|                                          | parasitics, the 7.7 ps lies in the timers    |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Quarter-load power is 0.7 points inside  | 36.3% of full in sign-off's power check,     | release_2_1     |
-| release 2.0's 37% target                 | 35.1% in check_power (limit 40%)             |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Workload power in check_power comes from | 8.45, 2.97, 0.46 mW                          | release_2_1     |
-| toggle counts, each signal taken high    |                                              |                 |
-| half the time                            |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Glitch power is left out                 | in both power checks                         | release_2_1,    |
-|                                          |                                              | power_windows   |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM view is typical only            | its delays derated 10%, its 32.43 mW and the | release_2_1     |
-|                                          | IR drop are estimates                        |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_2_1     |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The decaps' benefit is not measured      | no dynamic analysis was run on release 2.0's | decap_first     |
-| dynamically                              | or 2.1's layout, and the droop is the        |                 |
-|                                          | specification's estimate; the static drop    |                 |
-|                                          | was compared with and without the decaps     |                 |
-|                                          | only on release 1.0's layout (1.42% both)    |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The decaps' leakage is in no power       | under 2 uW by the specification's figure for | release_2_1,    |
-| figure                                   | each cell, and the kit's libraries hold no   | decap_first     |
-|                                          | decap                                        |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The spare cells add leakage, and the     | 7.49 uW at SS, in every power figure         | release_2_1     |
-| seven in use switch with ``OVERRUN``     |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The spares serve a small change in one   | about 30 gates and 4 flops; 1,071 of 1,078   | release_2_1     |
-| unit, and group 3_1 has no free AND-OR,  | free; every logic cell within 17.4 um of a   |                 |
-| OR-AND, clear flop or multiplexer left   | free spare of each function, but 25.7 um     |                 |
-|                                          | for those four (reach 20 um); used flops     |                 |
-|                                          | stay off the chains                          |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The ``OVERRUN`` register and its six     | a capture that reads ``EVENTS`` can take an  | release_2_1     |
-| gates are not tested by scan             | unknown from it unless ``rst_n`` was low     |                 |
-|                                          | before the load                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM channels' INCLUSIVE regions     | the spare groups in the channels moved out   | spare_first     |
-| keep every cell that is not a member out | by up to 27 um until they joined the         |                 |
-| in detailed placement, though the        | regions                                      |                 |
-| placement script's comment says other    |                                              |                 |
-| cells may share them (to be mended at    |                                              |                 |
-| the next base)                           |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SRAM clocks lead their input         | 9.1 to 46.5 ps at SS, 2.1 to 28.5 ps at FF;  | release_2_1     |
-| registers by less than the planned 50 ps | sign-off's hold at the SRAM inputs passes by |                 |
-|                                          | 22.8 ps at FF                                |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The Liberty views read the reset bound   | 212.2 ps (SS) and 127.7 ps (FF) looser than  | release_2_1     |
-| loosely                                  | the flat block                               |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The Liberty views hold no power          | n/a                                          | release_2_1     |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The SDC views' outputs are more          | up to 35.0 ps (SS), 19.6 ps (FF)             | release_2_1     |
-| pessimistic than the block's own         |                                              |                 |
-| constraints                              |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Equivalence is proved with ``scan_en``   | 520 of 32,267 compare points against the RTL | release_2_1     |
-| at 0 only, and not in full against the   | rest on 20,000 random cycles (0 differences  |                 |
-| RTL                                      | in 64 runs), and ``scan_out`` is not         |                 |
-|                                          | compared                                     |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Scan capture is not simulated            | shift passes on all 16 chains                | release_2_1     |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Mutant 111 (SRAM b0_0 enabled off its    | caught by the RTL assertions beside the SRAM | release_2_1,    |
-| accesses) survives sign-off's mutant     | enables and by sign-off's fault check        | function_second |
-| draw: no port shows it, and sign-off's   |                                              |                 |
-| proof and its rule for a RAM's idle pins |                                              |                 |
-| reach no verdict on it                   |                                              |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Mutants 31 and 111 survive the default   | 29 of 30 and 19 of 20 caught; no input       | release_2_1,    |
-| draw                                     | reaches 31                                   | release_1_0     |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The DRC deck runs on part of the die     | 79 of 392 windows, and 50,358 markers in 15  | release_2_1     |
-|                                          | rules that stock blocks break too are not    |                 |
-|                                          | judged                                       |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_2_1     |
-|                                          | device extracted                             |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
-| The kit has no antenna rules             | antenna check not applicable                 | release_2_1     |
-+------------------------------------------+----------------------------------------------+-----------------+
-| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_2_1     |
-|                                          | and ``clk`` left to timing                   |                 |
-+------------------------------------------+----------------------------------------------+-----------------+
++------------------------------------------+----------------------------------------------+--------------------+
+| Limit                                    | Figure                                       | Run                |
++==========================================+==============================================+====================+
+| The smallest hold margin is at FF, on    | +9.1 ps in ``func`` and ``shift`` at both    | release_3_1        |
+| the scan path into the next flop of a    | grades, from                                 |                    |
+| chain                                    | ``u_correlator.imag_high[0][0]`` into the    |                    |
+|                                          | scan input of                                |                    |
+|                                          | ``u_correlator.product_im[0][0]``            |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Setup at SS is the smallest margin, on   | +15.8 ps at 813.8 ps and +106.0 ps at 904    | release_3_1        |
+| ``u_buffer``'s root clock-gate enable    | ps, from ``u_buffer.sram_ce[3]`` into the    |                    |
+|                                          | enable of ``u_buffer.u_clock_gate``; the     |                    |
+|                                          | grid outputs follow at +63.6 ps at 813.8 ps  |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The outputs' margin in the views rests   | the router read ``grid_cfo[11]``'s wires     | views_cause,       |
+| on a 10 ps allowance, because repair and | 15.2 ps faster than sign-off's SPEF, other   | views_fix          |
+| leakage recovery time them with the      | port paths at most 6.3 ps faster; the 16     |                    |
+| router's extraction                      | ``scan_out`` ports are not timed as the      |                    |
+|                                          | views time them (design review, row J4)      |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The SDC views read the outputs lower     | 36 to 42 ps lower at SS, 20 to 23 ps at FF;  | release_3_1        |
+| than sign-off's constraints, since they  | the inputs within 2 ps                       |                    |
+| give budgets as numbers against the      |                                              |                    |
+| clock port                               |                                              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Quarter-load power is 0.3 points inside  | 36.7% of full at 904 ps and 36.4% at 813.8   | release_3_1        |
+| the 37% target at 904 ps                 | ps in sign-off's power check, 35.5% and      |                    |
+|                                          | 35.3% in check_power (limit 40%); idle 7.9%  |                    |
+|                                          | and 7.4% (limit 11.9%)                       |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Workload power in check_power comes from | 9.87, 3.49, 0.54 mW at 813.8 ps; 8.91, 3.17, | release_3_1        |
+| toggle counts, each signal taken high    | 0.52 mW at 904 ps                            |                    |
+| half the time                            |                                              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Glitch power is left out                 | in both power checks                         | release_3_1,       |
+|                                          |                                              | power_windows      |
++------------------------------------------+----------------------------------------------+--------------------+
+| The SRAM view is typical only            | its delays derated 10%, and its 35.97 mW     | release_3_1        |
+|                                          | (813.8 ps) and 32.43 mW (904 ps) at full     |                    |
+|                                          | load and the IR drop are estimates           |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_3_1        |
++------------------------------------------+----------------------------------------------+--------------------+
+| The decaps' benefit is not measured      | no dynamic analysis has been run, and the    | decap_first        |
+| dynamically                              | droop is the specification's estimate; the   |                    |
+|                                          | static drop was compared with and without    |                    |
+|                                          | the decaps only on release 1.0's layout      |                    |
+|                                          | (1.42% both)                                 |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The decaps' leakage is in no power       | under 2 uW by the specification's figure for | release_2_1,       |
+| figure                                   | each cell, and the kit's libraries hold no   | decap_first        |
+|                                          | decap                                        |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The spare cells add leakage              | 10.84 uW at SS, in every power figure        | release_3_1        |
++------------------------------------------+----------------------------------------------+--------------------+
+| The spares serve a small change in one   | about 30 gates and 4 flops; all 1,078 free,  | release_3_1        |
+| unit, and a used spare flop stays off    | and every logic cell within 17.4 um of a     |                    |
+| the chains                               | group with a free one of each function       |                    |
+|                                          | (reach 20 um)                                |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The SRAM clocks lead their input         | 10.5 to 38.4 ps at SS, 1.2 to 25.3 ps at FF  | release_3_1        |
+| registers by less than the planned 50 ps | (the project's clock report); sign-off's     |                    |
+|                                          | hold passes everywhere at FF by at least 9.1 |                    |
+|                                          | ps                                           |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The Liberty views read the reset bound   | 206.2 ps (SS) and 124.8 ps (FF) looser than  | release_3_1        |
+| loosely                                  | the flat block                               |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The Liberty views hold no power          | n/a                                          | release_3_1        |
++------------------------------------------+----------------------------------------------+--------------------+
+| Equivalence is proved with ``scan_en``   | 526 of 32,457 compare points against the RTL | release_3_1        |
+| at 0 only, and not in full against the   | rest on 20,000 random cycles (0 differences  |                    |
+| RTL                                      | in 64 runs), and ``scan_out`` is not         |                    |
+|                                          | compared                                     |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Scan capture is checked with both clocks | 32 patterns, 0 wrong; fault coverage is not  | release_3_1,       |
+| pulsed together, without delays and      | measured                                     | check_scan_capture |
+| without a reset                          |                                              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Mutants 34, 103 and 15 survive           | each proved unable to change what the block  | release_3_1,       |
+| sign-off's draws: 34 the default draw at | shows at its ports (tests/proofs); the       | release_3_0,       |
+| both grades, 103 and 15 release 3.0's    | default draw catches 29 of 30 and 20 of 20   | bench_checks_31    |
+| draws with seeds 2 and 3                 |                                              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Mutant 4 (``gate_open`` stuck at 0)      | only a zero start state fails it, in run     | release_3_0,       |
+| survives release 3.0's draw with seed 3  | ``axi``; every run passes from sign-off's    | bench_checks_31    |
+|                                          | all-ones start, and no proof was run         |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The bench's sweep of accesses against a  | a fault that delays all three alike by one   | bench_checks_31    |
+| last beat requires the clear, the read   | ``clk`` cycle passes; each of the register   |                    |
+| and the write to change at one offset,   | file's four one-cycle faults fails it        |                    |
+| but not at the interface specification's | (design review, row J1)                      |                    |
+| offset                                   |                                              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| 45 of the bench's 105 error sites have   | among them the AXI protocol guards and the   | bench_checks_31    |
+| never been seen failing                  | reset guards on ``tone_ready``,              |                    |
+|                                          | ``grid_valid`` and ``scan_out``              |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The DRC deck runs on part of the die     | 79 of 392 windows, on the route test's copy  | release_3_1,       |
+|                                          | too, and 49,742 markers in 15 rules that     | eco_route_test     |
+|                                          | stock blocks break too are not judged        |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_3_1        |
+|                                          | device extracted                             |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| The kit has no antenna rules             | antenna check not applicable                 | release_3_1        |
++------------------------------------------+----------------------------------------------+--------------------+
+| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_3_1        |
+|                                          | and ``clk`` left to timing                   |                    |
++------------------------------------------+----------------------------------------------+--------------------+
