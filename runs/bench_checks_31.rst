@@ -70,7 +70,7 @@ Register read one cycle late               12 pass     ``axi`` fails
 ``EVENTS`` write acting one cycle late     12 pass     ``axi`` fails
 Busy check in the first ``clk`` cycle      12 pass     ``axi`` fails
 Mutant 26 at weight 1, 5, 7 or 30          12 pass     ``axi`` fails
-Mutant 26 at weight 0, 61 or 62           ``axi``     ``axi`` fails
+Mutant 26 at weight 0, 61 or 62            ``axi``     ``axi`` fails
 =========================================  ==========  ===========
 
 .. code-block:: text
@@ -112,13 +112,13 @@ Next antenna under way at         a start only once the other bank    antenna 0:
 reset (``clipped``)               each read (bench)
 Stimulus before ``OVERRUN``       the same                            stimulus ran out before OVERRUN was set for rst_n
 (``resets``)
-Sweep antenna clips (``clipped``) model's clip flag cleared on the    sweep antenna 11: the model does not clip it
-                                  sweep's antennas (case copy)
+Sweep antenna clips               model's clip flag cleared on the    sweep antenna 11: the model does not clip it
+(``clipped``)                     sweep's antennas (case copy)
 Antenna count of the case         case ``clipped`` without its last   cases fullscale and clipped hold 66 antennas
 (``clipped``)                     antenna (case copy)
 Case files and run name           missing file, configuration 5 of    missing case file ...; antennas.hex line 2 names
                                   2, count off by one, no first       configuration 5 of 2; antennas.hex counts 385 tones,
-                                  beat, one antenna for              tones.hex holds 384; grid.hex line 1 comes before any
+                                  beat, one antenna for               tones.hex holds 384; grid.hex line 1 comes before any
                                   ``early_commit``, unknown run       first beat; case mixed has 1 antennas, the run needs
                                   (case copies)                       2; unknown test bogus
 ================================  ==================================  ======================================================
@@ -220,7 +220,8 @@ Run (cores 8 to 10)                    904 ps                  813.8 ps
 make bench, 12 runs                    all pass                all pass
 Run ``axi``                            0.29 s, 50,478 cycles   0.16 s, 50,478 cycles
 Longest run                            0.29 s (``axi``)        0.16 s (``axi``)
-make unit-control                      PASS, 6 runs, 53,429 accesses
+make unit-control                      PASS, 6 runs, 53,429    not run
+                                       accesses
 =====================================  ======================  ======================
 
 The bench's build in make bench took 31.6 minutes.

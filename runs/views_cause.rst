@@ -13,17 +13,17 @@ final database.
 Worst path of each port group at SS
 -----------------------------------
 
-=============  ============  ============  ============  ============
-Group          Sign-off at   View at       Sign-off at   View at
-               813.8 ps      813.8 ps      904 ps        904 ps
-=============  ============  ============  ============  ============
-Grid outputs   +40.6 ps      -0.9 ps       +130.8 ps     +89.3 ps
-``tone_ready`` +124.4 ps     +83.0 ps      +214.6 ps     +173.2 ps
-AXI outputs    +494.1 ps     +457.2 ps     +674.5 ps     +637.6 ps
-Tone inputs    +26.0 ps      +24.2 ps      +116.2 ps     +114.4 ps
-``grid_ready`` +30.0 ps      +28.2 ps      +120.2 ps     +118.4 ps
-AXI inputs     +384.3 ps     +384.7 ps     +564.7 ps     +565.1 ps
-=============  ============  ============  ============  ============
+===============  ============  ============  ============  ============
+Group            Sign-off at   View at       Sign-off at   View at
+                 813.8 ps      813.8 ps      904 ps        904 ps
+===============  ============  ============  ============  ============
+Grid outputs     +40.6 ps      -0.9 ps       +130.8 ps     +89.3 ps
+``tone_ready``   +124.4 ps     +83.0 ps      +214.6 ps     +173.2 ps
+AXI outputs      +494.1 ps     +457.2 ps     +674.5 ps     +637.6 ps
+Tone inputs      +26.0 ps      +24.2 ps      +116.2 ps     +114.4 ps
+``grid_ready``   +30.0 ps      +28.2 ps      +120.2 ps     +118.4 ps
+AXI inputs       +384.3 ps     +384.7 ps     +564.7 ps     +565.1 ps
+===============  ============  ============  ============  ============
 
 Sign-off's worst path of all is internal (+15.8 ps at 813.8 ps, +106.0 ps
 at 904 ps).
