@@ -626,13 +626,17 @@ Known limits
 | without a reset                          |                                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | Mutants 34, 103 and 15 survive           | each proved unable to change what the block  | release_3_1,       |
-| sign-off's draws: 34 the default draw at | shows at its ports (tests/proofs); the       | release_3_0,       |
-| both grades, 103 and 15 release 3.0's    | default draw catches 29 of 30 and 20 of 20   | bench_checks_31    |
-| draws with seeds 2 and 3                 |                                              |                    |
+| sign-off's draws: 34 the default draw at | shows at its ports (tests/proofs); the       | bench_checks_31    |
+| both grades, 103 the draw with seed 2,   | default draw catches 29 of 30 and 20 of 20   |                    |
+| 15 the draw with seed 3                  |                                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Mutant 4 (``gate_open`` stuck at 0)      | only a zero start state fails it, in run     | release_3_0,       |
-| survives release 3.0's draw with seed 3  | ``axi``; every run passes from sign-off's    | bench_checks_31    |
+| Mutant 4 (``gate_open`` stuck at 0)      | only a zero start state fails it, in run     | release_3_1,       |
+| survives the draw with seed 3            | ``axi``; every run passes from sign-off's    | bench_checks_31    |
 |                                          | all-ones start, and no proof was run         |                    |
++------------------------------------------+----------------------------------------------+--------------------+
+| Mutant 104 (``|sram_ce`` stuck at 1 in   | 19 of 20 control mutants caught by that      | release_3_1        |
+| ``u_buffer.busy``) survives the control  | draw; not studied                            |                    |
+| draw with seed 3                         |                                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | The bench's sweep of accesses against a  | a fault that delays all three alike by one   | bench_checks_31    |
 | last beat requires the clear, the read   | ``clk`` cycle passes; each of the register   |                    |

@@ -132,6 +132,17 @@ Run of ``signoff run``                 Result
                                        of 23
 ``focsani_10x``, DRC and mutants,      DRC 0; 30 of 30, 19 of 20
 ``--seed 2``                           (survivor 103)
-``focsani_10x``, DRC and mutants,      SEED3
-``--seed 3``
+``focsani_10x``, DRC and mutants,      DRC 0; 28 of 30, 19 of 20
+``--seed 3``                           (survivors 4, 15; 104)
 =====================================  ===================================
+
+Survivor 103 (seed 2) and 15 (seed 3) are proved unable to reach a port
+(tests/proofs, bench_checks_31).
+Mutant 4 (seed 3, ``gate_open`` stuck at 0) survives: only a zero start
+state fails it, and no proof was run.
+Mutant 104 (seed 3's control draw, ``|sram_ce`` stuck at 1 in the logic of
+``u_buffer.busy``) was set aside by rule in release 3.0's seed 3 draw and is
+drawn now; it survives and was not studied.
+The release's runs took: ``make signoff`` 90 min, ``--release`` 30 min
+(``focsani_10x``) and 26 min (``focsani``) on eight cores, seed 2 on four
+cores beside CI, seed 3 7 min on fourteen cores.
