@@ -201,7 +201,8 @@ against the RTL's reference with the job that tools/tools.mk writes,
 reached no verdict (exit 2: m34 and m15 after about 1,390 s each in the
 reset mode, m34 after 191 s in the replace mode), so it proves nothing
 here, and SymbiYosys stands in.
-The proofs are in tests/proofs, each run from its folder.
+The proofs are in tests/proofs; tests/proofs/prove.sh makes each mutated
+unit from rtl/ by its patch and runs the proof.
 
 Mutant 4 keeps every clock gate shut during the core reset.
 A register with an asynchronous reset still resets on the reset's edge,
