@@ -20,10 +20,11 @@ SYNTH_EFFORT = medium
 SYNTH_LATE_ENDS =
 SYNTH_SETTINGS = $(SYNTH_VERSION) LANES=$(LANES) $(SYNTH_EFFORT) $(SYNTH_LATE_ENDS) $(SLOW_LIBS)
 
-$(FLOW_DIR)/synth/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) FORCE
+$(SYNTH_DIR)/inputs.sha $(SYNTH_NETLIST): CLK_PERIOD = $(SYNTH_CLK_PERIOD)
+$(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) FORCE
 	$(call input_hash,$(SYNTH_SETTINGS))
 
-$(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis: LANES=$(LANES), $(THREADS) threads"
 	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp --parents $(RTL_LIST) $(RTL_FILES) $(@D)/rtl/
 	@SYNTH_ROOT=$(@D)/rtl SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_THREADS=$(THREADS) \
@@ -96,7 +97,7 @@ $(FLOW_DIR)/decap/inputs.sha: $(GROUTE_DB) flow/decap.tcl $(FLOW_COMMON) $(SDC_F
 $(DECAP_DB): $(FLOW_DIR)/decap/inputs.sha
 	@echo "decoupling capacitors"
 	@INPUT=$(GROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ $(PNR_RUN) flow/decap.tcl > $(@D)/decap.log 2>&1 || { tail -20 $(@D)/decap.log; exit 1; }
-	@grep -h "^decaps:\|PSM-0069\|Worstcase voltage\|Average IR drop\|Worstcase IR drop" $(@D)/decap.log
+	@grep -h "^decaps:\|^free sites:\|PSM-0069\|Worstcase voltage\|Average IR drop\|Worstcase IR drop" $(@D)/decap.log
 
 # Detailed routing, antennas and fill
 $(FLOW_DIR)/route/inputs.sha: $(DECAP_DB) flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC) FORCE
@@ -116,7 +117,7 @@ $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	@echo "routed repair"
 	@INPUT=$(ROUTE_DB) SDC=$(SDC_FUNC) OUTPUT=$@ FAST_LIBS="$(FAST_LIBS)" $(if $(SIGNOFF_SPEF),SIGNOFF_SPEF=$(SIGNOFF_SPEF)) \
 	  $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	@grep -h "^parasitics:\|^routed:\|^outputs\|^channel regions:\|^round\|^eco:\|^leakage:\|^recovered:\|^decaps:" $(@D)/eco.log
+	@grep -h "^parasitics:\|^routed:\|^outputs\|^channel regions:\|^round\|^eco:\|^leakage:\|^recovered:\|^decaps:\|^free sites:" $(@D)/eco.log
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Timing in each mode; a constraint that matches nothing stops the run
@@ -144,9 +145,9 @@ $(EQUIV_DIR)/pass: $(FLOW_DIR)/equivalence.sha
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(PIN) $(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --threads $(THREADS) --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v \
-	  $(addprefix $(FLOW_DIR)/synth/rtl/,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
+	  $(addprefix $(SYNTH_DIR)/rtl/,$(RTL_FILES)) > $(EQUIV_DIR)/ref.log 2>&1
 	@awk -v port=scan_out -f tools/drop_port.awk $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
-	@cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints $(EQUIV_DIR)/in/
+	@cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -165,7 +166,7 @@ $(EQUIV_DIR)/pass: $(FLOW_DIR)/equivalence.sha
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; } > $(EQUIV_DIR)/job.yaml
-	@cd $(realpath $(BUILD))/flow/equivalence && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	@cd "$$(realpath $(EQUIV_DIR))" && $(PIN) $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
 	@touch $@
 
