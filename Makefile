@@ -1,13 +1,18 @@
 # Focsani-SDC build
 
 BUILD = build
-FLOW_DIR = $(BUILD)/flow
 THREADS = 8
 CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 
 include flow/config.mk
 export PLATFORM_DIR SLOW_LIBS
+
+# Folders: the base builds in build/flow, the compact derivative in
+# build/compact/flow; synthesis serves both from build/flow/synth
+OUTLINE_DIR = $(if $(filter compact,$(OUTLINE)),$(BUILD)/compact,$(BUILD))
+FLOW_DIR = $(OUTLINE_DIR)/flow
+SYNTH_DIR = $(BUILD)/flow/synth
 # Python with KLayout's module, for the GDS merge: the machine's PYTHON_EXE
 # where it names one, else python3 on the path
 PYTHON_EXE ?= python3
@@ -15,7 +20,7 @@ RTL_FILES = $(shell sed -e 's,//.*,,' -e 's,#.*,,' $(RTL_LIST))
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/config.mk
 
 # Stage results
-SYNTH_NETLIST = $(FLOW_DIR)/synth/$(TOP).v
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB = $(FLOW_DIR)/floorplan/floorplan.odb
 PDN_DB = $(FLOW_DIR)/pdn/pdn.odb
 SCAN_DB = $(FLOW_DIR)/scan/scan.odb
@@ -42,9 +47,10 @@ HANDOFF_NETLIST = $(FINAL_NETLIST)
 HANDOFF_GDS = $(FINAL_GDS)
 
 # Grades: the 1.2288 GHz grade, whose period the layout is built at, and the
-# 1.10592 GHz part, each signed off on the one final layout with its own
-# configuration; the grade's design file is the project's with its clocks
-GRADES = $(TOP)_10x $(TOP)
+# 1.10592 GHz part, each signed off on the base's final layout with its own
+# configuration; the grade's design file is the project's with its clocks. The
+# compact derivative has the 1.10592 GHz grade alone, as a level of its own.
+GRADES = $(if $(filter compact,$(OUTLINE)),$(TOP)_compact,$(TOP)_10x $(TOP))
 GRADE_DESIGN = $(BUILD)/designs/$(TOP)_10x.json
 grade_period = $(if $(filter %_10x,$(1)),813.8,904)
 grade_period_ns = $(if $(filter %_10x,$(1)),0.8138,0.904)
@@ -64,7 +70,7 @@ grade-design: $(GRADE_DESIGN)
 # once, since its 5 ns clock serves both grades (focsani_shift_SS). A pattern
 # rule's stem is the view's name after the top's (10x_func_SS, shift_SS), and
 # names its grade, mode and corner.
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR = $(OUTLINE_DIR)/views
 VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
@@ -175,6 +181,28 @@ doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@DEF=$(HANDOFF_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
+# Congestion map of the global route: the stage's database routed again with
+# the guides written out, in a folder of its own beside the stage's results
+CONGESTION_DIR = $(FLOW_DIR)/groute/congestion
+.PHONY: congestion-picture
+congestion-picture: $(FLOW_DIR)/groute/congestion.png
+$(CONGESTION_DIR)/inputs.sha: $(GROUTE_DB) flow/congestion.tcl flow/congestion.py $(FLOW_COMMON) $(SDC_FUNC) FORCE
+	$(call input_hash,$(PNR_VERSION) klayout)
+$(FLOW_DIR)/groute/congestion.png: $(CONGESTION_DIR)/inputs.sha
+	@echo "congestion map: $@"
+	@INPUT=$(GROUTE_DB) SDC=$(SDC_FUNC) OUTPUT_GUIDES=$(CONGESTION_DIR)/route.guide OUTPUT=$(CONGESTION_DIR)/grid.txt \
+	  $(PNR_RUN) flow/congestion.tcl > $(CONGESTION_DIR)/route.log 2>&1 || { tail -20 $(CONGESTION_DIR)/route.log; exit 1; }
+	@GUIDES=$(CONGESTION_DIR)/route.guide GRID=$(CONGESTION_DIR)/grid.txt IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/congestion.py > $(CONGESTION_DIR)/image.log 2>&1 \
+	  || { tail -5 $(CONGESTION_DIR)/image.log; exit 1; }
+	@grep -h "gcells above\|worst gcell" $(CONGESTION_DIR)/image.log
+
+# The committed map is the compact derivative's
+doc/congestion_compact.png: $(FLOW_DIR)/groute/congestion.png
+	@test "$(OUTLINE)" = compact || { echo "doc/congestion_compact.png: give OUTLINE=compact"; exit 1; }
+	@cp $< $@
+	@echo "picture: $@"
+
 # Sign-off of the final layout at both grades, each with every check of the
 # sign-off command, then the project's checks at both clocks, the floorplan
 # check on the final layout, the hand-off views read back against both
@@ -212,14 +240,48 @@ signoff: gds $(GRADE_DESIGN)
 	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \
 	$(MAKE) eco-route-test || status=1; \
+	$(MAKE) base-compare || status=1; \
+	$(MAKE) OUTLINE=compact compact-signoff || status=1; \
 	exit $$status
+
+# The base's final layout against release 3.1's, by the digest of its DEF
+BASE_REFERENCE = scripts/release_3_1.sha256
+.PHONY: base-compare compact-signoff compact-ci
+base-compare: $(FINAL_DEF)
+	@echo "base layout: $(FINAL_DEF) against release 3.1's"
+	@echo "$$(grep -v '^#' $(BASE_REFERENCE) | cut -d' ' -f1)  $(FINAL_DEF)" | sha256sum --check \
+	  || { echo "base layout: FAIL, the final DEF differs from release 3.1's"; exit 1; }
+
+# Sign-off of the compact derivative's final layout at 1.10592 GHz, with the
+# project's checks beside it on their own cores, then the floorplan check on
+# the final layout, and its views read back against its sign-off and its LEF
+# against its reference
+compact-signoff: gds
+	@test "$(OUTLINE)" = compact || { echo "compact-signoff: give OUTLINE=compact"; exit 1; }
+	@status=0; \
+	echo "checks of the compact derivative at $(call grade_period_ns,$(TOP)) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_compact.log"; \
+	mkdir -p $(BUILD)/checks; \
+	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_compact > $(BUILD)/checks/$(TOP)_compact.log 2>&1 & checks=$$!; \
+	echo "sign-off of $(TOP)_compact: every check, in $(BUILD)/signoff/$(TOP)_compact.full"; \
+	$(PIN) signoff run signoff/$(TOP)_compact.toml --out $(BUILD)/signoff/$(TOP)_compact.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks/$(TOP)_compact.log; \
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) lef-compare || status=1; \
+	exit $$status
+
+# The compact derivative through placement, with its constraints, early
+# sign-off and floorplan check
+compact-ci:
+	@$(MAKE) --no-print-directory OUTLINE=compact timing early check-floorplan
 
 # The bench, then the flow through placement with its checks
 bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit views-unit-test function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test
+ci: tools-check unit views-unit-test function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test compact-ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -3,9 +3,21 @@
 TOP = focsani
 LANES ?= 2
 
-# Core clock period of the layout, in ps: the 1.2288 GHz grade, whose layout
-# also serves the 1.10592 GHz part
-CLK_PERIOD ?= 813.8
+# Outline: the specification's (base) or the compact derivative's (compact),
+# each built in a folder of its own from one set of scripts
+OUTLINE ?= base
+export OUTLINE
+
+# Core clock period of the layout, in ps: the base is built at the 1.2288 GHz
+# grade, whose layout also serves the 1.10592 GHz part, and the compact
+# derivative at 1.10592 GHz alone. Synthesis serves both outlines, at the
+# base's period.
+ifeq ($(OUTLINE),compact)
+CLK_PERIOD = 904
+else
+CLK_PERIOD = 813.8
+endif
+SYNTH_CLK_PERIOD = 813.8
 export CLK_PERIOD
 
 # Kit

@@ -66,6 +66,7 @@ puts [format "decaps: %d cells, %.1f pF of %.1f pF asked, %.0f um2; utilization 
 if {$capacitance < 0.95 * $decap_target_ff} {
   puts "decaps: short of the amount asked by [format %.1f [expr {($decap_target_ff - $capacitance) / 1000}]] pF"
 }
+report_free_sites "after the decaps"
 analyze_power_grid -net VDD -vsrc $report.vsrc -voltage_file $report.after.csv
 
 write_db $::env(OUTPUT)

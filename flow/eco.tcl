@@ -111,6 +111,7 @@ proc time_outputs_as_views {} {
 
 read_parasitics
 report_figures "routed"
+report_free_sites "for the routed repair"
 hold_spares
 
 # Balance aclk's tree against clk's on the extracted wires: a buffer at aclk's
@@ -201,6 +202,7 @@ check_antennas
 # Decaps of the final layout against the specification's sizing
 lassign [decap_capacitance] count capacitance
 puts [format "decaps: %d cells, %.1f pF of the sized %.1f pF" $count [expr {$capacitance / 1000}] [expr {$decap_target_ff / 1000.0}]]
+report_free_sites "after the routed repair"
 free_spares
 write_db $::env(OUTPUT)
 write_def [file rootname $::env(OUTPUT)].def

@@ -87,8 +87,18 @@ if {[llength $pairs] != 4} {
   fail "expected four SRAM pairs, found [llength $pairs]"
 }
 
-# Place the pairs along the north edge, one to each quarter of the core, pins
-# facing across the channel: bank 0 mirrored on the west, bank 1 on the east
+# Place the pairs along the north edge, pins facing across the channel: bank 0
+# mirrored on the west, bank 1 on the east. The base centres a pair in each
+# quarter of the core. The compact core leaves 62 um beside its pairs, given
+# to the logic that reads them:
+#   west and east edges, none: release 3.1 put 18 um2 there, and the tone and
+#     grid pins lie in the band
+#   pairs 0 and 1, 16.2 um: reference generator, descrambler and bank writer,
+#     which writes every pair
+#   pairs 1 and 2, 24.3 um: the correlator and the bank read mux, which take
+#     every pair's capture registers and hold the busiest cuts
+#   pairs 2 and 3, 21.7 um: the derotator and the interleaver's grid buffers,
+#     on the way to the grid pins
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
@@ -96,7 +106,11 @@ set pair_width [expr {2 * $sram_width + $sram_channel}]
 set quarter [expr {($core_right - $core_left) / [llength $pairs]}]
 set sram_bottom [expr {floor(($core_top - $sram_height) / 0.048) * 0.048}]
 foreach index $pairs {
-  set pair_left [expr {$core_left + ($index + 0.5) * $quarter - $pair_width / 2}]
+  if {[llength $sram_pair_left]} {
+    set pair_left [expr {$core_left + [lindex $sram_pair_left $index]}]
+  } else {
+    set pair_left [expr {$core_left + ($index + 0.5) * $quarter - $pair_width / 2}]
+  }
   set west [expr {round($pair_left / 0.054) * 0.054}]
   set east [expr {round(($pair_left + $sram_width + $sram_channel) / 0.054) * 0.054}]
   place_macro -macro_name [dict get $srams $index 0] -location [list $west $sram_bottom] -orientation MY
@@ -127,28 +141,69 @@ foreach inst [$block getInsts] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Pins where release 2.0's abstract has them, shape for shape, so that the
-# block drops into the slot that a top level keeps for it: tone input west and
-# grid output east beneath the SRAM row, AXI4-Lite and scan south on either
-# side of the clocks and resets in the middle. The supply pins come with the grid.
+# Pins from release 2.0's abstract, in its order, on its layers and at its
+# sizes: tone input west and grid output east beneath the SRAM row, AXI4-Lite
+# and scan south on either side of the clocks and resets in the middle. The
+# base takes the abstract's places shape for shape, so that the block drops
+# into the slot that a top level keeps for it. The compact outline moves each
+# edge's pins by one offset, so that their span and pitch stay the
+# abstract's: the south pins keep their distance from the die's centre, and
+# the west and east groups are centred on the logic band. The supply pins come
+# with the grid.
 set reference [open $::env(PINS)]
-set placed 0
+set pins {}
 foreach line [split [read $reference] "\n"] {
   if {![regexp {^pin (\S+) (\S+) (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name direction use layer left bottom right top]} continue
   if {$use in {POWER GROUND}} continue
   if {[$block findBTerm $name] eq "NULL"} {
     fail "pin $name of release 2.0 is not a port of the netlist"
   }
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr {($left + $right) / 2000.0}] [expr {($bottom + $top) / 2000.0}]] \
-    -pin_size [list [expr {($right - $left) / 1000.0}] [expr {($top - $bottom) / 1000.0}]]
-  incr placed
+  lappend pins [list $name $layer $left $bottom $right $top]
 }
 close $reference
-if {$placed != [llength [$block getBTerms]]} {
-  fail "$placed pins placed from $::env(PINS), [llength [$block getBTerms]] ports"
+
+# Offsets of the compact outline, in um and whole tracks of M4 and M5 (48 nm):
+# the die's half width less the abstract's, and for each side edge the band's
+# centre less the group's
+if {$pin_rule eq "band"} {
+  regexp {^size (\d+) (\d+)} [exec grep {^size } $::env(PINS)] -> reference_width reference_height
+  set shift_south [expr {round(($die_width / 2 - $reference_width / 2000.0) / 0.048) * 0.048}]
+  set band_centre [expr {($core_bottom + $sram_bottom - $macro_halo) / 2}]
+  foreach edge {west east} {
+    set low {}
+    set high {}
+    foreach pin $pins {
+      lassign $pin name layer left bottom right top
+      if {($edge eq "west" && $left <= 0) || ($edge eq "east" && $right >= $reference_width)} {
+        lappend low $bottom
+        lappend high $top
+      }
+    }
+    set group_centre [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2000.0}]
+    set shift_$edge [expr {round(($band_centre - $group_centre) / 0.048) * 0.048}]
+  }
 }
-puts "pins: $placed placed as in release 2.0"
+foreach pin $pins {
+  lassign $pin name layer left bottom right top
+  set x [expr {($left + $right) / 2000.0}]
+  set y [expr {($bottom + $top) / 2000.0}]
+  if {$pin_rule eq "band"} {
+    if {$left <= 0} {
+      set y [expr {$y + $shift_west}]
+    } elseif {$right >= $reference_width} {
+      set x [expr {$die_width - ($right - $left) / 2000.0}]
+      set y [expr {$y + $shift_east}]
+    } else {
+      set x [expr {$x + $shift_south}]
+    }
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [expr {($right - $left) / 1000.0}] [expr {($top - $bottom) / 1000.0}]]
+}
+if {[llength $pins] != [llength [$block getBTerms]]} {
+  fail "[llength $pins] pins placed from $::env(PINS), [llength [$block getBTerms]] ports"
+}
+puts "pins: [llength $pins] placed as in release 2.0[expr {$pin_rule eq "band" ? ", by the compact outline's rule" : ""}]"
 
 # Save
 write_db $::env(OUTPUT)

@@ -68,6 +68,21 @@ dict for {index banks} $pairs {
   puts "channel $index: [llength $members] registers"
 }
 
+# Room for the spare groups: a blockage at each group's centre, which the
+# spare stage takes out before it fills the room. At the compact outline's
+# density, global placement leaves no free run wide enough for a spare flop
+# within reach of a grid point.
+if {[llength $spare_room]} {
+  lassign $spare_room room_width room_height
+  foreach centre [spare_centres] {
+    lassign $centre kind x y
+    odb::dbBlockage_create $block \
+      [expr {round(($x - $room_width / 2) * $dbu)}] [expr {round(($y - $room_height / 2) * $dbu)}] \
+      [expr {round(($x + $room_width / 2) * $dbu)}] [expr {round(($y + $room_height / 2) * $dbu)}]
+  }
+  puts "spares: room kept at [llength $::centres] group centres"
+}
+
 # Rough placement to find where the registers lie
 global_placement -skip_io -density $place_density
 

@@ -1,14 +1,68 @@
 # Flow settings
 
-# Outline, frozen at the RTL freeze (specification, Floorplan): the die in um,
-# twice as wide as tall, and the core inside it by the margin on every side.
-# Placed utilization is held to the target within a point.
+# Outlines: the specification's, frozen at the RTL freeze (specification,
+# Floorplan), and the compact derivative's (specification, Compact
+# derivative); OUTLINE in the environment names the one to build. Each gives
+# the die in um, twice as wide as tall, with the core inside it by the margin
+# on every side, and the placed utilization that the floorplan check holds
+# within a point. What differs between the outlines stands here and nowhere
+# else.
 set design_top focsani
-set die_width 277.56
-set die_height 138.78
 set core_margin 2.16
-set utilization_target 0.53
 set die_aspect 2.0
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+switch $outline {
+  base {
+    set die_width 277.56
+    set die_height 138.78
+    set utilization_target 0.53
+
+    # SRAM pairs centred in the core's quarters, pins from release 2.0's
+    # abstract
+    set sram_channel 14.0
+    set sram_pair_left {}
+    set pin_rule reference
+
+    set place_density 0.60
+
+    # Spare rows in the band: as many as fit on the grid's pitch; no room
+    # kept for the groups ahead of placement
+    set spare_band_rows 0
+    set spare_room {}
+
+    # Decaps: the amount the specification derives, in fF
+    set decap_target_ff 139000
+  }
+  compact {
+    set die_width 243.54
+    set die_height 121.77
+    set utilization_target 0.70
+
+    # SRAM pairs at their left edges, in um from the core's left edge, and
+    # the channel from release 3.1's channel cells, which fill 20% of its
+    # rows (runs/compact_plan); what each gap holds is in flow/floorplan.tcl.
+    # Pins by the rule on the new edges.
+    set sram_channel 10.8
+    set sram_pair_left {0.0 60.426 128.952 194.940}
+    set pin_rule band
+
+    set place_density 0.76
+
+    # Two rows of spare groups in the band, which is narrower than two
+    # pitches, so that every cell stays within reach; room for each group, in
+    # um, kept ahead of placement
+    set spare_band_rows 2
+    set spare_room {5.4 1.08}
+
+    # Decaps: the amount the specification derives for the derivative, in
+    # fF, the rest of the 139 pF coming from the nets that stay still
+    set decap_target_ff 71930
+  }
+  default {
+    puts "FAIL: outline $outline is neither base nor compact"
+    exit 1
+  }
+}
 
 # Growth of the cell area from the scan netlist to the end of placement, from
 # repair buffers; the floorplan prints the utilization that it predicts
@@ -16,7 +70,6 @@ set placement_growth 1.04
 
 # SRAM row
 set sram_master fakeram_256x128
-set sram_channel 14.0
 set macro_halo 2.0
 
 # Rows and taps
@@ -53,7 +106,6 @@ set bump_offset 12.5
 set top_strap_width 1.6
 
 # Placement
-set place_density 0.60
 set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
@@ -99,7 +151,6 @@ set route_critical_nets 10
 set decap_cells {
   DECAPx10_ASAP7_75t_L 4.76 DECAPx6_ASAP7_75t_L 2.89 DECAPx4_ASAP7_75t_L 1.95
 }
-set decap_target_ff 139000
 set decap_activity 0.2
 set supply_volts 0.63
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -171,3 +171,80 @@ proc decap_capacitance {} {
   }
   return [list $count $total]
 }
+
+# Free row sites, fill cells counted as free: what the routed repair can
+# still place cells in
+proc report_free_sites {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + double([$box dx]) * [$box dy]}]
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set free [expr {($rows - $used) / $dbu / $dbu}]
+  puts [format "free sites: %.0f um2, %.1f%% of the rows, %s" $free [expr {100 * ($rows - $used) / $rows}] $stage]
+  return $free
+}
+
+# Spare group centres, each {kind x y} in um, set as the global centres with
+# the areas and SRAM boxes: the band under the SRAM row and the channels beside
+# each SRAM, halos left out, each cut into cells of about the grid's pitch.
+# Placement keeps room at them where the outline asks for it, and the spare
+# stage puts the groups there.
+proc spare_centres {} {
+  uplevel #0 {
+    set core [$block getCoreArea]
+    set core_left [expr {double([$core xMin]) / $dbu}]
+    set core_right [expr {double([$core xMax]) / $dbu}]
+    set core_bottom [expr {double([$core yMin]) / $dbu}]
+    set core_top [expr {double([$core yMax]) / $dbu}]
+    set srams {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend srams [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+    if {[llength $srams] == 0} { fail "no SRAM found" }
+    set srams [lsort -real -index 0 $srams]
+    set sram_bottom [tcl::mathfunc::min {*}[lmap box $srams {lindex $box 1}]]
+    set sram_top [tcl::mathfunc::max {*}[lmap box $srams {lindex $box 3}]]
+    set areas [list [list band $core_left $core_bottom $core_right [expr {$sram_bottom - $macro_halo}]]]
+    set start $core_left
+    foreach box [concat $srams [list {}]] {
+      set end [expr {[llength $box] ? [lindex $box 0] - $macro_halo : $core_right}]
+      if {$end - $start >= $spare_channel_width} {
+        lappend areas [list channel $start $sram_bottom $end $sram_top]
+      }
+      if {[llength $box]} { set start [expr {[lindex $box 2] + $macro_halo}] }
+    }
+
+    # Group centres: each area cut into cells of about the grid's pitch
+    set centres {}
+    foreach area $areas {
+      lassign $area kind x0 y0 x1 y1
+      set columns [expr {max(1, round(($x1 - $x0) / $spare_pitch))}]
+      set rows [expr {max(1, round(($y1 - $y0) / $spare_pitch))}]
+      if {$kind eq "band" && $spare_band_rows > 0} {
+        set rows $spare_band_rows
+      }
+      for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+          set x [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}]
+          set y [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]
+          set x [expr {min(max($x, $core_left + $spare_edge_margin + $spare_half_width), $core_right - $spare_edge_margin - $spare_half_width)}]
+          set y [expr {min(max($y, $core_bottom + $spare_edge_margin + $spare_half_width), $core_top - $spare_edge_margin - $spare_half_width)}]
+          lappend centres [list $kind $x $y]
+        }
+      }
+    }
+  }
+  return $::centres
+}

@@ -38,49 +38,11 @@ proc usable {name} {
   return 1
 }
 
-# Areas that hold logic: the band under the SRAM row and the channels beside
-# each SRAM, halos left out
-set core [$block getCoreArea]
-set core_left [microns [$core xMin]]
-set core_right [microns [$core xMax]]
-set core_bottom [microns [$core yMin]]
-set core_top [microns [$core yMax]]
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set box [$inst getBBox]
-    lappend srams [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  }
-}
-if {[llength $srams] == 0} { fail "no SRAM found" }
-set srams [lsort -real -index 0 $srams]
-set sram_bottom [tcl::mathfunc::min {*}[lmap box $srams {lindex $box 1}]]
-set sram_top [tcl::mathfunc::max {*}[lmap box $srams {lindex $box 3}]]
-set areas [list [list band $core_left $core_bottom $core_right [expr {$sram_bottom - $macro_halo}]]]
-set start $core_left
-foreach box [concat $srams [list {}]] {
-  set end [expr {[llength $box] ? [lindex $box 0] - $macro_halo : $core_right}]
-  if {$end - $start >= $spare_channel_width} {
-    lappend areas [list channel $start $sram_bottom $end $sram_top]
-  }
-  if {[llength $box]} { set start [expr {[lindex $box 2] + $macro_halo}] }
-}
-
-# Group centres: each area cut into cells of about the grid's pitch
-set centres {}
-foreach area $areas {
-  lassign $area kind x0 y0 x1 y1
-  set columns [expr {max(1, round(($x1 - $x0) / $spare_pitch))}]
-  set rows [expr {max(1, round(($y1 - $y0) / $spare_pitch))}]
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      set x [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}]
-      set y [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]
-      set x [expr {min(max($x, $core_left + $spare_edge_margin + $spare_half_width), $core_right - $spare_edge_margin - $spare_half_width)}]
-      set y [expr {min(max($y, $core_bottom + $spare_edge_margin + $spare_half_width), $core_top - $spare_edge_margin - $spare_half_width)}]
-      lappend centres [list $kind $x $y]
-    }
-  }
+# Group centres over the band and the channels beside each SRAM, on the
+# grid that placement kept room at
+spare_centres
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
 }
 
 # Name each group by the grid square that holds its centre
