@@ -1,5 +1,5 @@
 # Focsani-SDC sign-off at 1.10592 GHz
-include = ["signoff/focsani.limits.toml", "signoff/common.toml"]
+include = ["signoff/focsani.limits.toml", "signoff/common.toml", "signoff/base_layout.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # Focsani-SDC sign-off of the 1.2288 GHz grade
-include = ["signoff/focsani_10x.limits.toml", "signoff/common.toml"]
+include = ["signoff/focsani_10x.limits.toml", "signoff/common.toml", "signoff/base_layout.toml"]
 design = "build/designs/focsani_10x.json"
 
 [[mode]]
