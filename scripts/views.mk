@@ -80,10 +80,23 @@ views-check: views
 
 # The abstract against release 2.0's, from a reference that scripts/views_check.py
 # --lef-reference wrote from that release's LEF: size, pins and pin layers
-# equal, shapes and obstructions listed
+# equal, shapes and obstructions listed. The compact derivative's abstract is
+# held to its own reference of release 4.0, which make lef-reference writes,
+# and to release 2.0's ports, directions, layers and order.
+ifeq ($(OUTLINE),compact)
+LEF_REFERENCE = scripts/lef_compact.txt
+else
 LEF_REFERENCE = $(PIN_REFERENCE)
+endif
 lef-compare: $(VIEWS_DIR)/$(TOP).lef $(LEF_REFERENCE)
 	@python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef --lef-compare $(LEF_REFERENCE)
+	@$(if $(filter compact,$(OUTLINE)),python3 scripts/views_check.py --lef $(VIEWS_DIR)/$(TOP).lef \
+	  --lef-compare $(PIN_REFERENCE) --ports-only)
+
+.PHONY: lef-reference
+lef-reference: $(VIEWS_DIR)/$(TOP).lef
+	@test "$(OUTLINE)" = compact || { echo "lef-reference: the base keeps release 2.0's reference"; exit 1; }
+	@python3 scripts/views_check.py --lef $< --lef-reference $(LEF_REFERENCE) --release 4.0
 
 # The view script on small hand-made constraints in tests/views: the reset bound
 # that the source takes from clk_period must equal the value given for it, and a

@@ -157,16 +157,19 @@ def read_lef_reference(path):
     return macro
 
 
-def compare_lef(lef_path, reference_path):
+def compare_lef(lef_path, reference_path, ports_only=False):
     """The abstract against a release's reference: the same size, pins,
     directions, uses, pin layers, pin shapes and pin order. The obstructions
-    are listed where they differ."""
-    print(f"views check: LEF {lef_path} against {reference_path}")
+    are listed where they differ. With ports_only, as for an abstract of
+    another outline, the size, the shapes and the obstructions are left out."""
+    print(f"views check: LEF {lef_path} against {reference_path}"
+          + (", ports, directions, layers and order alone" if ports_only else ""))
     abstract = read_lef(lef_path)
     reference = read_lef_reference(reference_path)
     size = tuple(nanometres(value) for value in abstract["size"])
-    judge(size == reference["size"], f"size {size[0] / 1000:g} x {size[1] / 1000:g} um against "
-          f"{reference['size'][0] / 1000:g} x {reference['size'][1] / 1000:g} um")
+    if not ports_only:
+        judge(size == reference["size"], f"size {size[0] / 1000:g} x {size[1] / 1000:g} um against "
+              f"{reference['size'][0] / 1000:g} x {reference['size'][1] / 1000:g} um")
 
     names = set(abstract["pins"]) | set(reference["pins"])
     missing = sorted(names - set(abstract["pins"]))
@@ -190,24 +193,28 @@ def compare_lef(lef_path, reference_path):
     sized = [name for name in moved
              if sorted((box[3] - box[1], box[4] - box[2]) for box in shapes(abstract["pins"][name]))
              != sorted((box[3] - box[1], box[4] - box[2]) for box in reference["pins"][name]["shapes"])]
-    judge(not moved, f"pin shapes: {len(common) - len(moved)} of {len(common)} equal"
-          + (f"; {len(moved)} stand elsewhere, {len(sized)} of them with another size, such as "
-             f"{', '.join(moved[:3])}" if moved else ""))
+    if not ports_only:
+        judge(not moved, f"pin shapes: {len(common) - len(moved)} of {len(common)} equal"
+              + (f"; {len(moved)} stand elsewhere, {len(sized)} of them with another size, such as "
+                 f"{', '.join(moved[:3])}" if moved else ""))
     order = {}
-    for key, shapes_of in (("new", lambda name: shapes(abstract["pins"][name])),
-                           ("reference", lambda name: sorted(reference["pins"][name]["shapes"]))):
+    for key, shapes_of, outline in (("new", lambda name: shapes(abstract["pins"][name]), size),
+                                    ("reference", lambda name: sorted(reference["pins"][name]["shapes"]),
+                                     reference["size"])):
         for name in common:
             if reference["pins"][name]["use"] != "SIGNAL":
                 continue
             layer, left, bottom, right, top = shapes_of(name)[0]
-            edge = ("west" if left == 0 else "east" if right == size[0] else "south" if bottom == 0
-                    else "north" if top == size[1] else "inside")
+            edge = ("west" if left == 0 else "east" if right == outline[0] else "south" if bottom == 0
+                    else "north" if top == outline[1] else "inside")
             order.setdefault(edge, {}).setdefault(key, []).append((left if edge in ("south", "north") else bottom, name))
     for edge, sides in sorted(order.items()):
         sequences = [[name for _, name in sorted(sides.get(key, []))] for key in ("new", "reference")]
         judge(sequences[0] == sequences[1], f"pin order on the {edge} edge: "
               f"{sum(1 for a, b in zip(*sequences) if a == b)} of {len(sequences[1])} places hold the same pin")
 
+    if ports_only:
+        return
     same = []
     for layer in sorted(set(abstract["obstructions"]) | set(reference["obstructions"])):
         count = len(abstract["obstructions"].get(layer, []))
@@ -841,6 +848,8 @@ def main():
     parser.add_argument("--lef-reference", help="write the reference of --lef to this file and stop")
     parser.add_argument("--release", help="the release whose LEF --lef-reference reads")
     parser.add_argument("--lef-compare", help="compare --lef with this reference and stop")
+    parser.add_argument("--ports-only", action="store_true",
+                        help="with --lef-compare, leave out the size, shapes and obstructions")
     arguments = parser.parse_args()
     try:
         if arguments.wrapper:
@@ -852,7 +861,7 @@ def main():
             write_lef_reference(arguments.lef, arguments.release, arguments.lef_reference)
             return 0
         if arguments.lef_compare:
-            compare_lef(arguments.lef, arguments.lef_compare)
+            compare_lef(arguments.lef, arguments.lef_compare, arguments.ports_only)
             return verdict("LEF")
         if arguments.edges:
             check_edges(arguments.edges, arguments.grades.split(), arguments.corners.split())
