@@ -195,7 +195,7 @@ $(FLOW_DIR)/groute/congestion.png: $(CONGESTION_DIR)/inputs.sha
 	@GUIDES=$(CONGESTION_DIR)/route.guide GRID=$(CONGESTION_DIR)/grid.txt IMAGE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(PIN) klayout -z -nc -rx -r flow/congestion.py > $(CONGESTION_DIR)/image.log 2>&1 \
 	  || { tail -5 $(CONGESTION_DIR)/image.log; exit 1; }
-	@grep -h "gcells above\|worst gcell" $(CONGESTION_DIR)/image.log
+	@grep -h " demand \| gcells above\|worst gcell" $(CONGESTION_DIR)/image.log
 
 # The committed map is the compact derivative's
 doc/congestion_compact.png: $(FLOW_DIR)/groute/congestion.png
