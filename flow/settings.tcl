@@ -22,6 +22,7 @@ switch $outline {
     set sram_channel 14.0
     set sram_pair_left {}
     set pin_rule reference
+    set macro_halo 2.0
 
     set place_density 0.60
 
@@ -46,7 +47,13 @@ switch $outline {
     set sram_pair_left {0.0 60.426 128.952 194.940}
     set pin_rule band
 
-    set place_density 0.76
+    # Halo of 1 um: at 2 um the halos beside the 84 um SRAMs take 2,700 um2
+    # of rows, and the decaps that the specification derives did not fit
+    # (runs/compact_layout). Global placement packs the logic to 90%, which
+    # leaves the decaps whole runs of sites and the router less crowding
+    # than at 76%.
+    set macro_halo 1.0
+    set place_density 0.90
 
     # Two rows of spare groups in the band, which is narrower than two
     # pitches, so that every cell stays within reach; room for each group, in
@@ -70,7 +77,6 @@ set placement_growth 1.04
 
 # SRAM row
 set sram_master fakeram_256x128
-set macro_halo 2.0
 
 # Rows and taps
 set site_name asap7sc7p5t
