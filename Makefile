@@ -224,16 +224,23 @@ endif
 endif
 signoff: gds $(GRADE_DESIGN)
 	@status=0; \
-	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
+	echo "compact derivative: layout in $(BUILD)/compact/flow"; \
+	$(MAKE) --no-print-directory OUTLINE=compact gds || status=1; \
 	mkdir -p $(BUILD)/checks; \
+	echo "checks at $(call grade_period_ns,$(TOP)_10x) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_10x.log"; \
 	$(MAKE) checks CHECK_DIR=$(BUILD)/checks/$(TOP)_10x CHECK_CLK_PERIOD=$(call grade_period,$(TOP)_10x) \
 	  > $(BUILD)/checks/$(TOP)_10x.log 2>&1 & checks=$$!; \
-	for grade in $(GRADES); do \
-	  echo "sign-off of $$grade: every check, in $(BUILD)/signoff/$$grade.full"; \
-	  $(PIN) signoff run signoff/$$grade.toml --out $(BUILD)/signoff/$$grade.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
+	echo "checks of the compact derivative at $(call grade_period_ns,$(TOP)) ns on cores $(CHECK_CPUS), beside sign-off: $(BUILD)/checks/$(TOP)_compact.log"; \
+	$(MAKE) OUTLINE=compact checks CHECK_DIR=$(BUILD)/checks/$(TOP)_compact \
+	  > $(BUILD)/checks/$(TOP)_compact.log 2>&1 & compact_checks=$$!; \
+	for level in $(GRADES) $(TOP)_compact; do \
+	  echo "sign-off of $$level: every check, in $(BUILD)/signoff/$$level.full"; \
+	  $(PIN) signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	done; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks/$(TOP)_10x.log; \
+	wait $$compact_checks || status=1; \
+	cat $(BUILD)/checks/$(TOP)_compact.log; \
 	$(MAKE) grade-checks CHECK_DIR=$(BUILD)/checks/$(TOP) CHECK_BUILD_DIR=$(BUILD)/checks/$(TOP)_10x \
 	  CHECK_CLK_PERIOD=$(call grade_period,$(TOP)) || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
@@ -241,21 +248,21 @@ signoff: gds $(GRADE_DESIGN)
 	$(MAKE) lef-compare || status=1; \
 	$(MAKE) eco-route-test || status=1; \
 	$(MAKE) base-compare || status=1; \
-	$(MAKE) OUTLINE=compact compact-signoff || status=1; \
+	$(MAKE) OUTLINE=compact compact-handoff-check || status=1; \
 	exit $$status
 
 # The base's final layout against release 3.1's, by the digest of its DEF
 BASE_REFERENCE = scripts/release_3_1.sha256
-.PHONY: base-compare compact-signoff compact-ci
+.PHONY: base-compare compact-signoff compact-handoff-check compact-ci
 base-compare: $(FINAL_DEF)
 	@echo "base layout: $(FINAL_DEF) against release 3.1's"
 	@echo "$$(grep -v '^#' $(BASE_REFERENCE) | cut -d' ' -f1)  $(FINAL_DEF)" | sha256sum --check \
 	  || { echo "base layout: FAIL, the final DEF differs from release 3.1's"; exit 1; }
 
 # Sign-off of the compact derivative's final layout at 1.10592 GHz, with the
-# project's checks beside it on their own cores, then the floorplan check on
-# the final layout, and its views read back against its sign-off and its LEF
-# against its reference
+# project's checks beside it on their own cores, then its hand-off checks:
+# the floorplan check on the final layout, its views read back against its
+# sign-off, and its LEF against its references
 compact-signoff: gds
 	@test "$(OUTLINE)" = compact || { echo "compact-signoff: give OUTLINE=compact"; exit 1; }
 	@status=0; \
@@ -266,6 +273,12 @@ compact-signoff: gds
 	$(PIN) signoff run signoff/$(TOP)_compact.toml --out $(BUILD)/signoff/$(TOP)_compact.full $(SIGNOFF_ARGS) -j $(THREADS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(BUILD)/checks/$(TOP)_compact.log; \
+	$(MAKE) compact-handoff-check || status=1; \
+	exit $$status
+
+compact-handoff-check:
+	@test "$(OUTLINE)" = compact || { echo "compact-handoff-check: give OUTLINE=compact"; exit 1; }
+	@status=0; \
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \
