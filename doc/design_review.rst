@@ -909,3 +909,81 @@ Rows J1 to J7 are its findings, each with what was done.
      - low
      - The test fails when its record lacks any of its sections.
      - ``make eco-route-test`` seen failing without sign-off's report
+
+Review of release 4.0 (a compact derivative at 70% utilization)
+---------------------------------------------------------------
+
+Release 4.0 adds ``focsani_compact``, the same design on a 243.54 x
+121.77 um outline at 70% utilization for a smaller socket, and leaves the
+base as release 3.1 built it.
+Rows L1 to L5 come from a review that was given the requirements, the plan
+and the released project; the plan was corrected for each except L2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The base's 139 pF of decaps take 9,490 um2, and the compact core of
+       28,096 um2 has about 4,900 um2 of free sites after the routed cells,
+       which hold 57 to 74 pF. The decap stage would take every free site
+       and leave the routed repair none, and at 57 pF the droop would be
+       about 108 mV against the 44.1 mV budget.
+     - high
+     - The specification derives the derivative's decaps again against the
+       same budget: the nets that stay still in the full-load window count
+       67.07 pF between the rails, and the explicit decaps make up the other
+       71.93 pF. The decap stage prints the amount asked for and placed and
+       the free sites left, and the routed repair prints them again. The
+       budget is not eased.
+     - The derivation (specification, Decoupling; compact_decap); the decap
+       stage and the routed repair of the chosen layout: 71.9 pF of
+       71.93 pF placed, 1,813 um2 of free sites left after both
+       (compact_layout)
+   * - L2
+     - The requirements set the outline at 53% starting utilization, and a
+       derivative at 70% would relax that target.
+     - medium
+     - No change to the target: the base keeps the specification's outline,
+       utilization, pins and both grades, and is built and signed off from
+       the same sources. The derivative is a second product for a smaller
+       socket, and the specification says so.
+     - ``make base-compare``, which holds the base's final DEF to release
+       3.1's digest; sign-off of ``focsani`` and ``focsani_10x``
+   * - L3
+     - ``signoff/common.toml``, which every level includes, named the
+       base's built files and its 150 feed points, and an included value
+       cannot be overridden. A compact configuration that included it would
+       judge the base's layout and feed its grid at points outside its die
+       or off its straps.
+     - medium
+     - ``signoff/common.toml`` keeps only what both layouts share.
+       ``signoff/base_layout.toml`` holds the base's files and its
+       150 points, unchanged, and ``signoff/focsani_compact.toml`` its own
+       files under build/compact and its 120 points (70 VDD, 50 VSS) from
+       the same bump rule.
+     - Sign-off of ``focsani_compact`` on its own build folder, and
+       sign-off's IR check of each layout
+   * - L4
+     - With the base's spare settings the 31 um band takes one row of
+       groups, about 814 spares (1.5%), and a cell between two groups lies
+       19.6 um from the nearest, so a group moved by 0.4 um fails the
+       20 um reach.
+     - medium
+     - The derivative's settings put two rows of spare groups in the band,
+       about 16 um apart.
+     - The project's spare check on the derivative; the spare stage's count
+       on the chosen layout, 41 groups and 902 cells, 1.9% of the placed
+       cells (compact_layout)
+   * - L5
+     - The plan gave the compact core as 4,510 sites, which is the die's
+       width, and a core of 4,510 sites makes a die 247.86 um wide and
+       30,182 um2, over the 29,656 um2 goal.
+     - low
+     - The core is 4,430 sites by 435 rows.
+     - Sign-off's die-area goal of ``focsani_compact``

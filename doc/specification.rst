@@ -560,6 +560,72 @@ netlists at SS and 0.63 V, 4.76 fF (``DECAPx10``), 2.89 fF (``DECAPx6``) and
 ``DECAPx1`` is left out: its 0.5 fF a cell would add many cells for little
 capacitance.
 
+The compact derivative (level ``focsani_compact``) keeps the same charge from
+the die and the same droop budget, so it also needs 139 pF between the rails.
+Its core has too few free sites for that many decaps, so you count the
+capacitance that the die already holds there: a net that does not toggle at
+a clock edge is held by its driver, and the part of its capacitance that faces
+the rail opposite its level then acts as a decap in series with the driver's
+on-resistance.
+The figures below come from ``scripts/still_capacitance.py`` on release 3.1's
+final layout (its SS extraction) and the full-load window of the power check
+at 904 ps (20,628 ns, 22,819 cycles):
+
+================================  ==========  =================================================
+Term                              Value       From
+================================  ==========  =================================================
+Nets of the layout                56,357      the extraction; 34 of the activity's 56,391 nets
+                                              are not in it (0.06%)
+Wire capacitance                  79.25 pF    38.69 pF to ground, 40.56 pF to other signals;
+                                              the extraction holds no pin capacitance
+Load pin capacitance              113.75 pF   the slow Liberty files
+Nets without a toggle             15,463      15.40 pF of wire, 36.54 pF of load pins
+Weighted by still share           175.46 pF   each net's capacitance x (1 - toggles / cycles)
+Counted share                     38.2%       half of the ground and load pin parts, times
+                                              the share that follows the edge window; none of
+                                              the coupling to other signals
+Counted capacitance               67.07 pF    17.22 pF of wire, 49.85 pF of load pins
+Explicit decaps                   71.93 pF    139 pF less the counted capacitance
+Decap area                        4,795 um2   at the kit's 15 fF/um2
+================================  ==========  =================================================
+
+A net's still share is one less its toggles per cycle, which is the least
+share of clock edges at which it cannot have toggled.
+The activity file gives every net equal time high and low, so the level of a
+still net is unknown, and the count is made so that it does not depend on it.
+The extraction lumps the supply nets and the substrate into ground.
+Every row carries one VDD and one VSS rail and the straps come in pairs, so
+half of a net's ground capacitance is taken to face the opposite rail.
+A held load pin couples to the opposite rail through the gate of its
+conducting transistor.
+Small-signal runs of the kit's transistor netlists at SS and 100 C put 23% to
+93% of an input's capacitance on the opposite rail (``INVx1``, ``NAND2xp5``
+and the ``DFFHQNx1`` data input, high and low, 69% on average), so half is
+counted.
+The driver's on-resistance (the slope of its slowest delay arc over ln 2) and
+the net's wire and pin capacitance make a time constant tau, and only the
+share 1 - (tau / T)(1 - exp(-T / tau)) of a rail ramp over the 100 ps edge
+window T is followed.
+Nets driven by a port, a tie cell or an SRAM output have no usable drive arc
+and are not counted (3.90 pF weighted).
+
+The count leaves out, as margin, the coupling between two still nets at
+opposite levels, the cells' internal nodes, the diffusion, well and junction
+capacitance and the SRAMs.
+It rests on the assumed even split of ground capacitance between the rails,
+which the extraction cannot show, and on the base's activity and wires.
+The compact layout's wires are shorter and its activity is the same, so its
+own count can come out lower than this figure.
+The coupling to a signal that toggles is already in the switching charge.
+
+The explicit decaps (71.93 pF, about 4,795 um2) are close to the free row
+sites of the compact core after the routed cells (about 4,900 um2 in the
+plan; the compact layout gives the real figure).
+A reserve of free sites must stay for the routed repair, so the decap stage
+never takes every free site.
+If the reserve and the 71.93 pF cannot both fit, the droop budget stays
+44.1 mV and the derivative's area goal is missed and listed with its figure.
+
 Floorplan
 ---------
 
@@ -614,6 +680,160 @@ each input's hold check also counts its own path: the register's
 clock-to-output delay, the inverters between the register's inverted output
 and the SRAM pin, and a hold buffer where the hold repair added one.
 Sign-off's hold at the SRAM inputs passes by 22.8 ps at FF (release_2_0).
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is a second product for a smaller socket in the same
+SoC, the level ``focsani_compact``.
+It is the same design on a smaller outline: the same RTL, the netlist of the
+same synthesis, the same bench, constraints and register map, and the same
+port names, pin order, pin edges and pin layers.
+Only the floorplan and the flow's settings for the outline differ
+(``OUTLINE=compact``, built in build/compact).
+You sign it off at 904 ps (``clk``) and 1,808 ps (``aclk``) in ``func`` and
+``shift``.
+The 1.2288 GHz grade is not claimed for it.
+The base keeps the specification's outline at 53% and both grades, and its
+final layout equals release 3.1's, which ``make base-compare`` checks against
+that layout's digest.
+
+The outline is twice as wide as tall and sized so that release 3.1's placed
+area fills the core to about 70%:
+
+==================  ======================  ================================================
+Term                Value                   From
+==================  ======================  ================================================
+Die                 243.54 x 121.77 um      29,656 um2, 23% less than the base's 38,520 um2
+Core                239.22 x 117.45 um      4,430 sites of 0.054 um by 435 rows of 0.27 um
+                                            inside the base's 2.16 um margin, 28,096 um2
+Placed area         about 19,730 um2        release 3.1's cells with scan and spares, repair
+                                            growth, the eight SRAMs and the taps
+Utilization target  70%, within a point     cells, taps, SRAMs and spares over the core, as
+                                            the base counts it
+SRAM row            35.568 um and above     84 um SRAMs against the north core edge, from
+                                            the die's south edge
+Logic band          33.41 um, 32.41 um      from the core's south edge to the SRAM row, and
+                    clear of the halo       the same less the 1 um halo
+==================  ======================  ================================================
+
+The SRAMs are 84 um tall and the core 117.45 um, so they can neither stand in
+two rows nor turn.
+They keep the base's single row against the north core edge, in four facing
+pairs, with each pair's address, write data and read capture registers in the
+channel between its pin edges.
+The channel is 10.8 um, 10.82 um once the east SRAM is rounded to the site
+grid, against the base's 14 um.
+On release 3.1's layout the channel cells fill a fifth of the base's channel
+rows, and at most 262 vertical wires leave a channel against about 490 tracks
+in 10.8 um (compact_plan).
+
+The pairs take about 177 um of the core's width.
+The 62 um left beside them goes to the logic that reads each pair, not to
+equal gaps.
+No gap is left at the west and east core edges, since release 3.1 placed only
+18 um2 of cells there and the tone and grid pins lie in the band.
+The left edge of each pair (its west SRAM) is given from the core's left
+edge:
+
+======  ============  ========================================================
+Pair    Left edge     Gap to its east and what it holds
+======  ============  ========================================================
+0       0.000 um      16.17 um for the reference generator, the descrambler
+                      and the bank writer, which writes every pair
+1       60.426 um     24.27 um, the widest, for the correlator and the bank
+                      read mux, which take every pair's capture registers and
+                      hold the busiest cuts
+2       128.952 um    21.73 um for the derotator and the interleaver's grid
+                      buffers, on the way to the grid pins
+3       194.940 um    None, since the east SRAM ends 0.02 um from the core's
+                      east edge
+======  ============  ========================================================
+
+The SRAM halo is 1 um, against the base's 2 um, and global placement packs
+the logic to a density of 0.90.
+With 2 um halos, which take rows all along the 84 um sides of the SRAMs, the
+decap stage placed only 65.7 pF (density 0.90) and 69.4 pF (density 0.97) of
+the 71.93 pF that Decoupling derives.
+With 1 um halos every density tried placed the whole amount, and 0.90 left
+the router least crowded (compact_layout).
+Denser global placement leaves the decaps whole runs of free sites.
+
+Pins keep release 2.0's order, layers and sizes on the same edges.
+The flow's floorplan places them by a rule on the new edges, which keeps each
+edge's span and pitch:
+
+=====  ==========================================  ===========================================
+Edge   Ports                                       Rule
+=====  ==========================================  ===========================================
+South  AXI4-Lite and scan, with the clocks and     Each pin keeps its offset from the die's
+       resets in the middle                        centre, rounded to whole 48 nm tracks
+West   Tone input                                  The group keeps its pitch and is centred on
+                                                   the logic band (18.364 um from the die's
+                                                   south edge), rounded to whole tracks
+East   Grid output                                 As the west group, on the die's east edge
+=====  ==========================================  ===========================================
+
+The power grid is the base's rule drawn on the new outline: rails on M1 and
+M2, straps on M5 to M7, M8 straps every 25 um beneath the SRAM row and every
+12.5 um over it, and M9 straps under the bumps.
+The 33.4 um beneath the row take one VDD and one VSS strap of M8, and six of
+each lie over the row.
+The bumps follow the base's rule (16 um pads, a 50 um pitch for each rail,
+the rails staggered by half a pitch), which gives 70 VDD and 50 VSS feed
+points on this die against the base's 90 and 60.
+``scripts/bump_sources.py --die 243.54 121.77`` writes them, and
+``signoff/focsani_compact.toml`` holds them.
+Static IR drop keeps the 3% limit on each rail with 3 mW for each SRAM.
+
+The spare groups stand on the base's grid (Spare cells and metal-only
+changes), with two settings of the outline's own:
+
+=========================  =========================  =========================================
+Setting                    Base                       Derivative
+=========================  =========================  =========================================
+Rows of groups in the      As many as the 25 um       Two (``spare_band_rows``), about 16 um
+band                       pitch gives, two in its    apart in the 32.41 um band, where the
+                           48 um band                 pitch gives one and leaves cells near
+                                                      the 20 um reach
+Room at each group's       None                       5.4 x 1.08 um (``spare_room``), kept
+centre                                                before global placement and taken out
+                                                      by the spare stage
+=========================  =========================  =========================================
+
+Without the room, global placement at 70% left no free run wide enough for a
+spare flop within 8 um of a grid point, and the spare stage stopped
+(compact_layout).
+The grid gives 41 groups, 20 in the band and 21 beside the SRAMs, with
+902 cells.
+
+The decaps are the 71.93 pF that Decoupling derives for the derivative, by
+the base's placement rule.
+The decap stage prints the amount asked for, the amount placed and the free
+sites left after the decaps, and the routed repair prints the decaps and the
+free sites again after its rounds.
+
+The clock trees are built at 904 ps with the root at the centre of the
+south edge, as the base's, and their mean insertion delays at the registers
+lie within 10 ps of each other at SS (Clocks).
+
+The layout of the chosen settings gives these figures (compact_layout):
+
+==================================  =========================================
+Figure                              Value
+==================================  =========================================
+Placed utilization with the spares  69.8%, 49,698 placed cells
+Spares                              41 groups, 902 cells, 123.8 um2, 1.9% of
+                                    48,673 placed cells, the farthest cell
+                                    1.7 um from its grid point
+Decaps                              16,974 cells, 71.9 pF of 71.93 pF,
+                                    4,892 um2
+Free sites after the decaps         1,813 um2, 11.7% of the rows
+Free sites after the routed repair  1,813 um2, 11.7% of the rows (no repair
+                                    round was needed)
+Clock balance                       ``aclk`` 2.6 ps ahead of ``clk`` on the
+                                    router's extracted wires
+==================================  =========================================
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -15,6 +15,9 @@ Each run has its record beside this table; place_skip_swap is recorded in
 place_chains, cts_met in place_met, and signoff_third in signoff_fourth.
 route_leakage gives the router's extraction, which reads setup about 11 ps
 below sign-off's.
+compact_first to compact_layout are recorded in compact_layout; their timing
+is the router's extraction, at global routing for the trials that stopped at
+the decaps, except compact_pairs', which is sign-off's.
 
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
@@ -79,4 +82,13 @@ check_scan_capture    check        2      n/a          n/a         n/a        n/
 eco_route_test        ECO          2      n/a          n/a         n/a        n/a   n/a       n/a       0      53,955  Held route on the base: DRC, LVS pass
 bench_checks_31       bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Mutant 26 killed; 34, 103, 15 proved
 release_3_1           sign-off     2      +15.8        0           +1,697.0   +9.1  0         n/a       0      53,955  Both grades pass; views read back
+compact_first         placement    2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Room kept at the spare centres
+compact_room          routing      2      +28.8        0           n/a        +10   0         n/a       n/a    n/a     Channel and pairs from the plan
+compact_pairs         routing      2      +24.45       0           n/a        +11   0         n/a       0      n/a     Decaps 14.0 pF short at a 2 um halo
+compact_trials        decaps       2      +31.14       0           n/a        +10   0         n/a       n/a    49,913  0.90, 2 um: 65.7 pF of 71.9 pF
+                      decaps       2      +27.12       0           n/a        +10   0         n/a       n/a    49,686  0.97, 2 um: 69.4 pF
+                      decaps       2      +44.35       0           n/a        +10   0         n/a       n/a    49,957  0.97, 1 um: 71.9 pF
+                      routing      2      +19.5        0           n/a        +8.2  0         n/a       0      49,698  0.90, 1 um: 71.9 pF, least crowded
+                      routing      2      +19.7        0           n/a        +9.0  0         n/a       0      50,108  0.76, 1 um: 71.9 pF
+compact_layout        routing      2      +19.5        0           n/a        +8.2  0         n/a       0      49,698  Density 0.90, halo 1 um; 1,813 um2 free
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
