@@ -312,7 +312,7 @@ def main():
                 no_drive[key] = no_drive.get(key, 0) + 1
                 totals["uncounted"] += still * (net["ground"] + pins)
                 continue
-            tau = resistance * (net["total"] + pins) / 1000.0
+            tau = resistance * (net["total"] + pins)
             share = following(tau, arguments.edge_window_ps)
             totals["counted_ground"] += still * net["ground"] * arguments.supply_share * share
             totals["counted_pins"] += still * pins * arguments.pin_share * share
