@@ -47,12 +47,12 @@ switch $outline {
     set sram_pair_left {0.0 60.426 128.952 194.940}
     set pin_rule band
 
-    # Halo of 1 um: at 2 um the halos beside the 84 um SRAMs take 2,700 um2
-    # of rows, and the decaps that the specification derives did not fit
-    # (runs/compact_layout). Global placement packs the logic to 90%, which
-    # leaves the decaps whole runs of sites and the router less crowding
-    # than at 76%.
-    set macro_halo 1.0
+    # Halo of 0.5 um: at 2 um the halos beside the 84 um SRAMs take 2,700 um2
+    # of rows, and the decaps that the specification derives fit neither at
+    # 2 um nor at 1 um (runs/compact_layout). Global placement packs the
+    # logic to 90%, which leaves the decaps whole runs of sites and the
+    # router less crowding than at 76% or 97%.
+    set macro_halo 0.5
     set place_density 0.90
 
     # Two rows of spare groups in the band, which is narrower than two
@@ -63,7 +63,7 @@ switch $outline {
 
     # Decaps: the amount the specification derives for the derivative, in
     # fF, the rest of the 139 pF coming from the nets that stay still
-    set decap_target_ff 71930
+    set decap_target_ff 93100
   }
   default {
     puts "FAIL: outline $outline is neither base nor compact"
