@@ -937,14 +937,14 @@ and the released project; the plan was corrected for each except L2.
      - high
      - The specification derives the derivative's decaps again against the
        same budget: the nets that stay still in the full-load window count
-       67.07 pF between the rails, and the explicit decaps make up the other
-       71.93 pF. The decap stage prints the amount asked for and placed and
+       45.90 pF between the rails, and the explicit decaps make up the other
+       93.10 pF. The decap stage prints the amount asked for and placed and
        the free sites left, and the routed repair prints them again. The
        budget is not eased.
      - The derivation (specification, Decoupling; compact_decap); the decap
-       stage and the routed repair of the chosen layout: 71.9 pF of
-       71.93 pF placed, 1,813 um2 of free sites left after both
-       (compact_layout)
+       stage and the routed repair of the chosen layout: 93.1 pF of
+       93.10 pF placed, 1,063 um2 of free sites left after both
+       (compact_refit_layout)
    * - L2
      - The requirements set the outline at 53% starting utilization, and a
        derivative at 70% would relax that target.
@@ -987,3 +987,70 @@ and the released project; the plan was corrected for each except L2.
      - low
      - The core is 4,430 sites by 435 rows.
      - Sign-off's die-area goal of ``focsani_compact``
+
+Review of the change against the requirements
+---------------------------------------------
+
+One reader, given only the requirements and the change (release 4.0 against
+release 3.1), worked cases through it once.
+Rows M1 to M6 are its findings, each with what was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``scripts/still_capacitance.py`` divided each net's time constant by
+       1000, although R in ps/fF times C in fF is already in ps. An
+       ``INVx1`` net that follows about 0.755 of the edge was counted at
+       0.9998, and the count (67.07 pF) sat at its ceiling of 67.10 pF, so
+       the explicit decaps (71.93 pF) were too few for the droop budget.
+     - high
+     - The division is gone (commit dd1ee07). Release 3.1's files now
+       count 45.90 pF, and the explicit decaps rise to 93.10 pF. They did
+       not fit with the 1 um halo, so the derivative's decaps are fitted
+       again with a 0.5 um SRAM halo (commit 312afbd).
+     - The count run again (compact_decap); the decap stage's print,
+       93.1 pF of 93.1 pF placed (compact_refit_layout)
+   * - M2
+     - Both layouts' views name one cell, ``focsani``: the LEF macro, the
+       GDS top cell, the Liberty cell and the netlist module. A chip
+       database that holds both products cannot load them.
+     - medium
+     - Not fixed in this release, and the derivative's views keep the name.
+       The integration notes' known limits and the README list it as open.
+     - Known limit
+   * - M3
+     - The derivative's 70% and die goal differ from the requirements' 53%
+       outline, and ``make signoff`` now stops on the derivative too.
+     - medium
+     - No change. The base keeps the specification's outline and is signed
+       off in its own runs, as row L2 says, and ``make signoff`` is asked
+       to sign off all three levels. ``make compact-signoff`` runs the
+       derivative alone.
+     - Sign-off of ``focsani`` and ``focsani_10x``; ``make base-compare``
+   * - M4
+     - The layout record gave the congestion map of an earlier layout.
+     - low
+     - The record now gives the map of the chosen layout and says which
+       layouts the earlier drafts were drawn on.
+     - ``make congestion-picture`` on the chosen layout (compact_layout)
+   * - M5
+     - ``make signoff`` runs both outlines' project checks on cores 8 to 14
+       at once, two 7-thread jobs on 7 cores.
+     - low
+     - Not changed, since it slows the checks and changes no result.
+     - Known limit
+   * - M6
+     - CI places the derivative but proves only the base's placed netlist
+       equal to the RTL.
+     - low
+     - Not changed, to keep ``make ci`` within an hour. The equivalence
+       check of ``focsani_compact`` in ``make signoff`` proves the
+       derivative's final netlist.
+     - Sign-off's equivalence check of ``focsani_compact``

@@ -581,12 +581,12 @@ Wire capacitance                  79.25 pF    38.69 pF to ground, 40.56 pF to ot
 Load pin capacitance              113.75 pF   the slow Liberty files
 Nets without a toggle             15,463      15.40 pF of wire, 36.54 pF of load pins
 Weighted by still share           175.46 pF   each net's capacitance x (1 - toggles / cycles)
-Counted share                     38.2%       half of the ground and load pin parts, times
+Counted share                     26.2%       half of the ground and load pin parts, times
                                               the share that follows the edge window; none of
                                               the coupling to other signals
-Counted capacitance               67.07 pF    17.22 pF of wire, 49.85 pF of load pins
-Explicit decaps                   71.93 pF    139 pF less the counted capacitance
-Decap area                        4,795 um2   at the kit's 15 fF/um2
+Counted capacitance               45.90 pF    10.85 pF of wire, 35.05 pF of load pins
+Explicit decaps                   93.10 pF    139 pF less the counted capacitance
+Decap area                        6,207 um2   at the kit's 15 fF/um2
 ================================  ==========  =================================================
 
 A net's still share is one less its toggles per cycle, which is the least
@@ -602,10 +602,15 @@ Small-signal runs of the kit's transistor netlists at SS and 100 C put 23% to
 93% of an input's capacitance on the opposite rail (``INVx1``, ``NAND2xp5``
 and the ``DFFHQNx1`` data input, high and low, 69% on average), so half is
 counted.
-The driver's on-resistance (the slope of its slowest delay arc over ln 2) and
-the net's wire and pin capacitance make a time constant tau, and only the
-share 1 - (tau / T)(1 - exp(-T / tau)) of a rail ramp over the 100 ps edge
-window T is followed.
+The level of a still net moves with the rail only through its driver's
+on-resistance, so the net follows the edge over the window only in part.
+The on-resistance R (the slope of the driver's slowest delay arc over ln 2,
+in ps/fF) and the net's wire and pin capacitance C (in fF) make a time
+constant tau = R x C, which is already in ps.
+Only the share 1 - (tau / T)(1 - exp(-T / tau)) of a rail ramp over the
+100 ps edge window T is followed.
+For example, an ``INVx1`` net with a tau of about 25 ps follows about 0.755
+of the edge.
 Nets driven by a port, a tie cell or an SRAM output have no usable drive arc
 and are not counted (3.90 pF weighted).
 
@@ -618,12 +623,13 @@ The compact layout's wires are shorter and its activity is the same, so its
 own count can come out lower than this figure.
 The coupling to a signal that toggles is already in the switching charge.
 
-The explicit decaps (71.93 pF, about 4,795 um2) are close to the free row
-sites of the compact core after the routed cells (about 4,900 um2 in the
-plan; the compact layout gives the real figure).
+The compact layout places the explicit 93.1 pF in 6,321 um2 of decaps, with
+a 0.5 um SRAM halo (Compact derivative), and leaves 1,063 um2 of free sites
+(6.6% of the rows) for the routed repair, which took none of them
+(compact_refit_layout).
 A reserve of free sites must stay for the routed repair, so the decap stage
 never takes every free site.
-If the reserve and the 71.93 pF cannot both fit, the droop budget stays
+If the reserve and the 93.10 pF cannot both fit, the droop budget stays
 44.1 mV and the derivative's area goal is missed and listed with its figure.
 
 Floorplan
@@ -713,8 +719,9 @@ Utilization target  70%, within a point     cells, taps, SRAMs and spares over t
                                             the base counts it
 SRAM row            35.568 um and above     84 um SRAMs against the north core edge, from
                                             the die's south edge
-Logic band          33.41 um, 32.41 um      from the core's south edge to the SRAM row, and
-                    clear of the halo       the same less the 1 um halo
+Logic band          33.41 um, 32.91 um      from the core's south edge (2.16 um) to the
+                    clear of the halo       SRAM row (35.568 um), and the same less the
+                                            0.5 um halo
 ==================  ======================  ================================================
 
 The SRAMs are 84 um tall and the core 117.45 um, so they can neither stand in
@@ -750,14 +757,29 @@ Pair    Left edge     Gap to its east and what it holds
                       east edge
 ======  ============  ========================================================
 
-The SRAM halo is 1 um, against the base's 2 um, and global placement packs
+The SRAM halo is 0.5 um, against the base's 2 um, and global placement packs
 the logic to a density of 0.90.
-With 2 um halos, which take rows all along the 84 um sides of the SRAMs, the
-decap stage placed only 65.7 pF (density 0.90) and 69.4 pF (density 0.97) of
-the 71.93 pF that Decoupling derives.
-With 1 um halos every density tried placed the whole amount, and 0.90 left
-the router least crowded (compact_layout).
-Denser global placement leaves the decaps whole runs of free sites.
+The halos take rows all along the 84 um sides of the SRAMs, and the decaps
+that Decoupling derives fit only with the narrowest.
+The trials ran through the decap stage, first with the 71.93 pF of a count
+that took every still net to follow the edge fully, then with the corrected
+93.10 pF (compact_trials, compact_refit):
+
+=======  ======  ========  ==========  =================
+Density  Halo    Asked     Placed      Free sites after
+                                       the decaps
+=======  ======  ========  ==========  =================
+0.90     2 um    71.9 pF   65.7 pF     819 um2, 5.8%
+0.97     2 um    71.9 pF   69.4 pF     567 um2, 4.0%
+0.90     1 um    71.9 pF   71.9 pF     1,813 um2, 11.7%
+0.90     1 um    93.1 pF   86.0 pF     864 um2, 5.6%
+0.97     1 um    93.1 pF   89.9 pF     589 um2, 3.8%
+0.90     0.5 um  93.1 pF   93.1 pF     1,063 um2, 6.6%
+=======  ======  ========  ==========  =================
+
+Denser global placement leaves the decaps whole runs of free sites, but even
+at 0.97 the 1 um halo fell 3.2 pF short.
+The density stays at 0.90, which left the router least crowded at 1 um.
 
 Pins keep release 2.0's order, layers and sizes on the same edges.
 The flow's floorplan places them by a rule on the new edges, which keeps each
@@ -769,7 +791,7 @@ Edge   Ports                                       Rule
 South  AXI4-Lite and scan, with the clocks and     Each pin keeps its offset from the die's
        resets in the middle                        centre, rounded to whole 48 nm tracks
 West   Tone input                                  The group keeps its pitch and is centred on
-                                                   the logic band (18.364 um from the die's
+                                                   the logic band (18.614 um from the die's
                                                    south edge), rounded to whole tracks
 East   Grid output                                 As the west group, on the die's east edge
 =====  ==========================================  ===========================================
@@ -793,7 +815,7 @@ changes), with two settings of the outline's own:
 Setting                    Base                       Derivative
 =========================  =========================  =========================================
 Rows of groups in the      As many as the 25 um       Two (``spare_band_rows``), about 16 um
-band                       pitch gives, two in its    apart in the 32.41 um band, where the
+band                       pitch gives, two in its    apart in the 32.91 um band, where the
                            48 um band                 pitch gives one and leaves cells near
                                                       the 20 um reach
 Room at each group's       None                       5.4 x 1.08 um (``spare_room``), kept
@@ -807,7 +829,7 @@ spare flop within 8 um of a grid point, and the spare stage stopped
 The grid gives 41 groups, 20 in the band and 21 beside the SRAMs, with
 902 cells.
 
-The decaps are the 71.93 pF that Decoupling derives for the derivative, by
+The decaps are the 93.10 pF that Decoupling derives for the derivative, by
 the base's placement rule.
 The decap stage prints the amount asked for, the amount placed and the free
 sites left after the decaps, and the routed repair prints the decaps and the
@@ -817,23 +839,43 @@ The clock trees are built at 904 ps with the root at the centre of the
 south edge, as the base's, and their mean insertion delays at the registers
 lie within 10 ps of each other at SS (Clocks).
 
-The layout of the chosen settings gives these figures (compact_layout):
+The layout of the chosen settings, built with 8 threads, gives these figures
+at 904 ps (compact_refit_layout).
+Timing in the flow is on the router's extraction.
 
 ==================================  =========================================
 Figure                              Value
 ==================================  =========================================
-Placed utilization with the spares  69.8%, 49,698 placed cells
-Spares                              41 groups, 902 cells, 123.8 um2, 1.9% of
-                                    48,673 placed cells, the farthest cell
-                                    1.7 um from its grid point
-Decaps                              16,974 cells, 71.9 pF of 71.93 pF,
-                                    4,892 um2
-Free sites after the decaps         1,813 um2, 11.7% of the rows
-Free sites after the routed repair  1,813 um2, 11.7% of the rows (no repair
-                                    round was needed)
-Clock balance                       ``aclk`` 2.6 ps ahead of ``clk`` on the
+Placed utilization with the spares  69.7%, 49,647 placed cells
+Spares                              41 groups, 902 cells, 1.9% of 48,626
+                                    placed cells, the farthest cell 1.8 um
+                                    from its grid point
+Channel regions                     918 cells taken out by detailed
+                                    placement
+Clock insertion delay               At the clock tree stage, ``clk``
+                                    246.3 to 283.1 ps (36.8 ps skew),
+                                    ``aclk`` 181.0 to 189.4 ps
+Global routing                      No crowded gcell; setup +26.1 ps and
+                                    hold +9.9 ps after its repair
+Decaps                              21,508 cells, 93.1 pF of 93.10 pF,
+                                    6,321 um2; utilization 71.1% before
+                                    and 93.6% after
+Free sites after the decaps         1,063 um2, 6.6% of the rows
+Detailed routing                    No violation
+Routed repair                       No round needed; setup +29.2 ps and
+                                    hold +7.3 ps routed, +19.2 ps and
+                                    +7.2 ps after leakage recovery
+Free sites after the routed repair  1,063 um2, 6.6% of the rows
+Clock balance                       ``aclk`` 9.0 ps ahead of ``clk`` on the
                                     router's extracted wires
+Sign-off, six checks                Placement, electrical, slack, routing,
+                                    DRC and IR drop pass, setup +24.5 ps
+                                    and hold +7.5 ps, on the 4-thread
+                                    trial, whose final DEF is the same
 ==================================  =========================================
+
+The full sign-off of this layout (``make compact-signoff``) has not been
+run, so its other checks stand open.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -20,7 +20,7 @@ Liberty files of the flow and the SRAM's::
      --spef power/extracted.spef --saif power/workload.saif \
      --window power/workload.window --liberty $SLOW_LIBS
 
-It took 12 s and printed::
+The first run took 12 s and printed::
 
    still capacitance: 56357 nets in the SPEF, 56391 in the SAIF, 34 of them missing from the SPEF (0.06%, at most 1.00%)
    still capacitance: window 20628.4 ns, 22819 cycles of 904 ps; levels not given (T0 equals T1 on every net)
@@ -54,22 +54,56 @@ Input                                      Held high   Held low
 ``DFFHQNx1`` D, clock low                  91%         51%
 =========================================  ==========  ==========
 
+Correction of the time constant
+-------------------------------
+
+The first run divided each net's time constant by 1000, although the drive
+resistance in ps/fF times the capacitance in fF is already in ps.
+Every net was then taken to follow the edge fully: an ``INVx1`` net that
+follows about 0.755 of the edge counted 0.9998, and the count of 67.07 pF
+sat at its ceiling of 67.10 pF (half of the weighted ground and load pin
+capacitance of the nets with a drive arc).
+The script now takes tau as R x C, and the same command on the same files
+printed these lines differently, every other line being the same:
+
+.. code-block:: text
+
+   first run:
+   counted share                  38.2% of the weighted capacitance (supply share 0.50, pin share 0.50, coupling 0)
+   counted capacitance            67.07 pF (ground 17.22, load pins 49.85)
+   explicit decap                 71.93 pF of 139.0 pF, 4795 um2 at 15.0 fF/um2
+
+   corrected:
+   counted share                  26.2% of the weighted capacitance (supply share 0.50, pin share 0.50, coupling 0)
+   counted capacitance            45.90 pF (ground 10.85, load pins 35.05)
+   explicit decap                 93.10 pF of 139.0 pF, 6207 um2 at 15.0 fF/um2
+
+The derivative's explicit decaps rise from 71.93 pF to 93.10 pF, which the
+flow now asks for (``decap_target_ff`` 93100).
+They did not fit with the 1 um SRAM halo, and the halo is now 0.5 um
+(compact_layout, compact_refit).
+
 Results
 -------
 
-==============================  ==========
-Figure                          Value
-==============================  ==========
-Counted capacitance             67.07 pF
-Explicit decaps                 71.93 pF
-Decap area at 15 fF/um2         4,795 um2
-Free row sites (plan)           4,900 um2
-Left for the routed repair      about 105 um2
-==============================  ==========
+==============================  ==============  ====================
+Figure                          First run       Corrected
+==============================  ==============  ====================
+Counted share                   38.2%           26.2%
+Counted capacitance             67.07 pF        45.90 pF
+Explicit decaps                 71.93 pF        93.10 pF
+Decap area at 15 fF/um2         4,795 um2       6,207 um2
+Free row sites (plan)           4,900 um2       4,900 um2
+Placed in the layout            71.9 pF,        93.1 pF,
+                                4,892 um2       6,321 um2
+Free after the routed repair    1,813 um2       1,063 um2
+Layout                          compact_layout  compact_refit_layout
+                                (1 um halo)     (0.5 um halo)
+==============================  ==============  ====================
 
-The explicit amount nearly fills the plan's free sites and leaves almost no
-reserve for the routed repair, so the compact layout's own free-site count
-decides whether the area goal holds.
+The corrected amount needs more than the plan's estimate of free sites.
+The layout holds it with the 0.5 um halo, which gives back rows beside the
+SRAMs, and still leaves 1,063 um2 of free sites for the routed repair.
 
 Failing inputs
 --------------
@@ -83,12 +117,13 @@ empty activity file (``FAIL, ... gives no DURATION``).
 Not done
 --------
 
-- The count was not made on the compact layout, which does not exist yet.
-  It must be rerun on the compact layout's own extraction and activity once
-  they exist, since its shorter wires can lower the counted capacitance.
+- The count was not made on the compact layout's own extraction and
+  activity. It must be rerun on them, since the layout's shorter wires can
+  lower the counted capacitance.
 - The even split of ground capacitance between VDD and VSS is assumed, not
   extracted.
 - Coupling between still nets, internal nodes, junction and well
   capacitance and the SRAMs are not counted.
 - The droop was not simulated with the counted capacitance in place.
-- The flow's settings were not changed.
+- The flow's settings were changed only after the correction, to ask for
+  93.10 pF with a 0.5 um SRAM halo (compact_layout).

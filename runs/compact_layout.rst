@@ -5,7 +5,10 @@ These runs lay ``focsani_compact`` out at 904 ps on the 243.54 x 121.77 um
 outline, from the base's synthesized netlist, with ``OUTLINE=compact``.
 Each run changed what the one before it showed to be wrong, and they end at
 the settings in the flow: 10.8 um channels with the pairs where the plan put
-them (compact_plan), a 1 um SRAM halo and a global placement density of 0.90.
+them (compact_plan), a 0.5 um SRAM halo, a global placement density of 0.90
+and 93.1 pF of decaps.
+The runs up to compact_layout asked for 71.9 pF, the amount of the still
+capacitance count before its time constant was corrected (compact_decap).
 
 Spare room
 ----------
@@ -59,13 +62,13 @@ more.
 The kit's smaller decaps (``DECAPx1``, ``DECAPx2``) could add at most about
 7 to 8 pF there, and would leave no sites for the routed repair.
 
-The congestion map (doc/congestion_compact.png, ``make congestion-picture``)
-was drawn from this run's global route.
+The first draft of the congestion map (``make congestion-picture``) was
+drawn from this run's global route.
 It counts each gcell's routed guides against its tracks, in the worse
 direction, and put 5.40% of the gcells above 80% and 0.15% above 100%.
 The worst gcell, 119% in the vertical direction at (124.5, 38.5) um, lies at
 the foot of the correlator's gap, where the band's wires climb into it.
-The map will be drawn again from the chosen run.
+The map in the documents is now the chosen layout's (Congestion map).
 
 Density and halo
 ----------------
@@ -96,11 +99,12 @@ density placed the whole amount.
 A density of 0.90 with the 1 um halo was chosen, since it left the router
 least crowded.
 
-Chosen settings
----------------
+Layout at 71.9 pF
+-----------------
 
-The flow with the chosen settings, with 8 threads in build/compact, gave the
-same figures as the 4-thread trial at 0.90 and 1 um, line for line:
+The flow with the settings chosen then (compact_layout), with 8 threads in
+build/compact, gave the same figures as the 4-thread trial at 0.90 and 1 um,
+line for line:
 
 .. code-block:: text
 
@@ -123,38 +127,132 @@ pair 2's channel, beside its east SRAM's pin edge (158.5 to 160.7 um,
 its repair.
 Detailed routing ended with no violation.
 
-=====================================  ==============  ================  ================
-Figure                                 compact_room    compact_pairs     compact_layout
-=====================================  ==============  ================  ================
-Channel, pairs                         14 um, equal    10.8 um, the      10.8 um, the
-                                       gaps            plan's            plan's
-Halo, density                          2 um, 0.76      2 um, 0.76        1 um, 0.90
-Placed utilization with the spares     69.9%           69.9%             69.8%
-Crowded gcells at global routing       0               0                 0
-Die above 100% at global routing       3.9%            2.2%              2.9%
-Setup, hold at global routing          +28.8, +10.0    +26.5, +10.0 ps   +25.8, +10.0 ps
-                                       ps
-Decaps, of 71.9 pF                     n/a             57.9 pF           71.9 pF
-Free sites after the decaps            n/a             1,297 um2, 9.2%   1,813 um2, 11.7%
-Router's violations                    n/a             0                 0
-Routed repair rounds                   n/a             1                 0
-Setup, hold after the routed repair,   n/a             +19.2, +10.8 ps   +19.5, +8.2 ps
-router's extraction
-Free sites after the routed repair     n/a             1,176 um2         1,813 um2, 11.7%
-Sign-off ``--only slack,electrical``   n/a             PASS, +24.45,     not run
-                                                       +10.82 ps
-=====================================  ==============  ================  ================
+A full sign-off run of this layout passed 29 of its checks and failed only
+``record``, since runs/signoff.csv had no row for ``focsani_compact`` yet.
+It read setup at +23.95 ps and hold at +8.05 ps.
+The project's own checks beside it were stopped when the layout changed, so
+they gave no result.
+The layout changed because the corrected still capacitance count raised the
+explicit decaps to 93.10 pF (compact_decap).
+
+Decaps of 93.1 pF
+-----------------
+
+With the corrected amount in the flow (``decap_target_ff`` 93100), the trials
+(compact_refit) each ran through the decap stage in a build folder of their
+own, with 4 threads, at the plan's channels and pairs:
+
+=======  ======  ======================  ================
+Density  Halo    Decaps, of 93.1 pF      Free sites after
+                 asked                   the decaps
+=======  ======  ======================  ================
+0.90     1 um    86.0 pF, 7.1 pF short   864 um2, 5.6%
+0.97     1 um    89.9 pF, 3.2 pF short   589 um2, 3.8%
+0.90     0.5 um  93.1 pF                 1,063 um2, 6.6%
+=======  ======  ======================  ================
+
+Even at 0.97 the 1 um halo left the decaps 3.2 pF short, so the halo was
+narrowed rather than the logic packed further.
+The 0.5 um trial went on through routing and through sign-off's
+``placement``, ``electrical``, ``slack``, ``routing``, ``drc`` and ``ir``
+checks, which all passed, with setup at +24.5 ps and hold at +7.5 ps at
+904 ps.
+The halo of 0.5 um was kept, at a density of 0.90.
+
+Chosen layout
+-------------
+
+The flow with the chosen settings (compact_refit_layout), with 8 threads in
+build/compact, wrote the same final DEF as the 4-thread trial at 0.90 and
+0.5 um (sha256 a64347d0...), so the trial's sign-off figures hold for it.
+The flow printed these figures, with timing on the router's extraction:
+
+===================================  ================================================
+Stage                                Figures
+===================================  ================================================
+Placement                            49,647 cells with 902 spares, 69.7% with the
+                                     spares
+Spares                               41 groups, 902 cells, 1.9% of 48,626 placed
+                                     cells, the farthest 1.8 um from its grid point
+Channel regions                      918 cells taken out in detailed placement
+Clock trees                          ``clk`` 246.3 to 283.1 ps (36.8 ps skew),
+                                     ``aclk`` 181.0 to 189.4 ps
+Global routing                       0 crowded gcells, setup +26.1 ps and hold
+                                     +9.9 ps after its repair
+Decaps                               21,508 cells, 93.1 pF of 93.1 pF, 6,321 um2;
+                                     utilization 71.1% before, 93.6% after
+Free sites after the decaps          1,063 um2, 6.6% of the rows
+Detailed routing                     0 violations
+Routed, before the repair            Setup +29.2 ps, hold +7.3 ps
+Clock balance                        ``aclk`` 9.0 ps ahead of ``clk``
+Routed repair                        0 rounds
+After leakage recovery               Setup +19.2 ps, hold +7.2 ps
+Free sites after the routed repair   1,063 um2, 6.6% of the rows
+===================================  ================================================
+
+The clock balance tried a fifth buffer at the ``aclk`` root, read ``aclk``
+118.8 ps behind ``clk`` (-118.8 ps) and took the buffer back, which left
+``aclk`` 9.0 ps ahead.
+That step is far larger than the about 24 ps that one buffer adds, and its
+cause was not studied.
+
+Congestion map
+--------------
+
+The map in doc/congestion_compact.png (``make congestion-picture``) is now
+drawn from the chosen layout's global route.
+It puts 6.16% of the gcells above 80% and 0.06% above 100%.
+The worst gcell, 118% in the horizontal direction at (29.93, 108.02) um,
+lies at the pin edge of pair 0's east SRAM (29.70 um), near the top of the
+SRAM row.
+The earlier drafts of the map were drawn on compact_pairs (5.40% above 80%,
+0.15% above 100%) and on compact_layout with the 1 um halo (5.34% and 0.04%,
+worst 119% horizontal at (144.5, 29.9) um).
+
+Before and after
+----------------
+
+Timing is on the router's extraction except in the sign-off row, and the
+setup and hold after the routed repair are the flow's last figures.
+
+====================================  ================  ==================  ==================  ====================
+Figure                                compact_room      compact_pairs       compact_layout      compact_refit_layout
+====================================  ================  ==================  ==================  ====================
+Channel, pairs                        14 um, equal      10.8 um, the        10.8 um, the        10.8 um, the
+                                      gaps              plan's              plan's              plan's
+Halo, density                         2 um, 0.76        2 um, 0.76          1 um, 0.90          0.5 um, 0.90
+Placed utilization with the spares    69.9%             69.9%               69.8%               69.7%
+Crowded gcells at global routing      0                 0                   0                   0
+Die above 100% at global routing      3.9%              2.2%                2.9%                not recorded
+Setup, hold at global routing         +28.8, +10.0 ps   +26.5, +10.0 ps     +25.8, +10.0 ps     +26.1, +9.9 ps
+Decaps asked                          n/a               71.9 pF             71.9 pF             93.1 pF
+Decaps placed                         n/a               57.9 pF             71.9 pF             93.1 pF
+Free sites after the decaps           n/a               1,297 um2, 9.2%     1,813 um2, 11.7%    1,063 um2, 6.6%
+Router's violations                   n/a               0                   0                   0
+Routed repair rounds                  n/a               1                   0                   0
+Setup, hold after the routed repair   n/a               +19.2, +10.8 ps     +19.5, +8.2 ps      +19.2, +7.2 ps
+Free sites after the routed repair    n/a               1,176 um2           1,813 um2, 11.7%    1,063 um2, 6.6%
+Sign-off                              not run           ``slack`` and       Full run: 29        Six checks pass
+                                                        ``electrical``      checks pass,        (on the trial's
+                                                        pass, +24.45,       ``record`` fails;   same DEF), +24.5,
+                                                        +10.82 ps           +23.95, +8.05 ps    +7.5 ps
+====================================  ================  ==================  ==================  ====================
 
 What was not run
 ----------------
 
-- Sign-off of the chosen layout (``make compact-signoff``) is not part of
-  these runs, so its slack, IR drop, DRC, LVS, power and die-area checks
-  stand open.
-- The trials other than 0.90 and 0.76 with the 1 um halo were not routed.
-- The still capacitance behind the 71.93 pF was not counted again on the
+- The full sign-off of the chosen layout (``make compact-signoff``) has not
+  been run. Only the six checks above passed, on the trial's identical DEF,
+  so LVS, equivalence, the bench, power, die area, the record and the other
+  checks of a full run stand open, and so do the project's own checks.
+- The project's own checks of the 1 um layout were stopped and gave no
+  result.
+- At 71.9 pF, the trials other than 0.90 and 0.76 with the 1 um halo were
+  not routed. At 93.1 pF, the 1 um trials stopped at the decaps, and the
+  0.5 um halo was tried only at a density of 0.90.
+- The still capacitance behind the 93.10 pF was not counted again on the
   compact layout's own extraction and activity (compact_decap).
 - The droop with the placed decaps was not simulated.
-- The congestion map is still compact_pairs', at a 2 um halo and a density
-  of 0.76.
+- Why the fifth balance buffer put ``aclk`` 118.8 ps behind ``clk`` was not
+  studied.
 - No floorplan check or spare check of the chosen layout is recorded here.

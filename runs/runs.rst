@@ -15,9 +15,11 @@ Each run has its record beside this table; place_skip_swap is recorded in
 place_chains, cts_met in place_met, and signoff_third in signoff_fourth.
 route_leakage gives the router's extraction, which reads setup about 11 ps
 below sign-off's.
-compact_first to compact_layout are recorded in compact_layout; their timing
-is the router's extraction, at global routing for the trials that stopped at
-the decaps, except compact_pairs', which is sign-off's.
+compact_first to compact_refit_layout are recorded in compact_layout; their
+timing is the router's extraction, at global routing for the trials that
+stopped at the decaps, except compact_pairs' and the 0.5 um trial of
+compact_refit, which are sign-off's.
+The 1 um trials of compact_refit have no timing figure recorded.
 
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
@@ -91,4 +93,8 @@ compact_trials        decaps       2      +31.14       0           n/a        +1
                       routing      2      +19.5        0           n/a        +8.2  0         n/a       0      49,698  0.90, 1 um: 71.9 pF, least crowded
                       routing      2      +19.7        0           n/a        +9.0  0         n/a       0      50,108  0.76, 1 um: 71.9 pF
 compact_layout        routing      2      +19.5        0           n/a        +8.2  0         n/a       0      49,698  Density 0.90, halo 1 um; 1,813 um2 free
+compact_refit         decaps       2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     0.90, 1 um: 86.0 pF of 93.1 pF
+                      decaps       2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     0.97, 1 um: 89.9 pF
+                      sign-off     2      +24.5        0           n/a        +7.5  n/a       n/a       n/a    49,647  0.90, 0.5 um: 93.1 pF; six checks pass
+compact_refit_layout  routing      2      +19.2        0           n/a        +7.2  0         n/a       0      49,647  Halo 0.5 um, 93.1 pF; 1,063 um2 free
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
