@@ -172,13 +172,16 @@ $(FLOW_DIR)/spare/image.sha: $(PLACED_DEF) flow/image.py FORCE
 $(FLOW_DIR)/spare/placed.png: $(FLOW_DIR)/spare/image.sha
 	@DEF=$(PLACED_DEF) IMAGE=$@ $(PICTURE) > $(@D)/image.log 2>&1 || { tail -5 $(@D)/image.log; exit 1; }
 
-# The README's picture is the final layout's, with the spare groups marked
+# The README's picture: the base's and the compact derivative's final layouts
+# side by side at one scale, with the spare groups marked
+COMPACT_FINAL_DEF = $(BUILD)/compact/flow/final/final.def
 layout-picture: doc/layout.png
-$(FLOW_DIR)/final/image.sha: $(HANDOFF_DEF) flow/image.py FORCE
+$(FLOW_DIR)/final/image.sha: $(FINAL_DEF) $(COMPACT_FINAL_DEF) flow/image.py FORCE
+	@test "$(OUTLINE)" = base || { echo "doc/layout.png: give OUTLINE=base"; exit 1; }
 	$(call input_hash,klayout)
 doc/layout.png: $(FLOW_DIR)/final/image.sha
 	@echo "picture: doc/layout.png"
-	@DEF=$(HANDOFF_DEF) IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
+	@DEF="$(FINAL_DEF) $(COMPACT_FINAL_DEF)" LABELS="Base;Compact" IMAGE=$@ $(PICTURE) > $(FLOW_DIR)/final/image.log 2>&1 \
 	  || { tail -5 $(FLOW_DIR)/final/image.log; exit 1; }
 
 # Congestion map of the global route: the stage's database routed again with
