@@ -206,11 +206,13 @@ doc/congestion_compact.png: $(FLOW_DIR)/groute/congestion.png
 	@cp $< $@
 	@echo "picture: $@"
 
-# Sign-off of the final layout at both grades, each with every check of the
-# sign-off command, then the project's checks at both clocks, the floorplan
-# check on the final layout, the hand-off views read back against both
-# sign-off runs with the clock-edge check, the LEF against release 2.0's, and
-# the metal-only route test on a copy of the final layout.
+# Sign-off of both outlines: the base's final layout at both grades and the
+# compact derivative's at 1.10592 GHz, each with every check of the sign-off
+# command, beside the project's checks of each layout; then the base's
+# floorplan check, views read back against both grades' runs with the
+# clock-edge check, LEF against release 2.0's, metal-only route test on a
+# copy of the final layout and final DEF against release 3.1's, and last the
+# derivative's floorplan check, views read-back and LEF comparisons.
 # Run it in a fresh clone, so that every stage is built from the sources;
 # SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
 # that moves them.
