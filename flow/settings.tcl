@@ -63,7 +63,7 @@ switch $outline {
 
     # Decaps: the amount the specification derives for the derivative, in
     # fF, the rest of the 139 pF coming from the nets that stay still
-    set decap_target_ff 93100
+    set decap_target_ff 95800
   }
   default {
     puts "FAIL: outline $outline is neither base nor compact"
