@@ -937,14 +937,14 @@ and the released project; the plan was corrected for each except L2.
      - high
      - The specification derives the derivative's decaps again against the
        same budget: the nets that stay still in the full-load window count
-       45.90 pF between the rails, and the explicit decaps make up the other
-       93.10 pF. The decap stage prints the amount asked for and placed and
-       the free sites left, and the routed repair prints them again. The
+       45.90 pF between the rails on release 3.1's layout and 43.20 pF on
+       the derivative's own, and the explicit decaps make up the larger
+       rest, 95.80 pF. The decap stage prints the amount asked for and placed
+       and the free sites left, and the routed repair prints them again. The
        budget is not eased.
      - The derivation (specification, Decoupling; compact_decap); the decap
-       stage and the routed repair of the chosen layout: 93.1 pF of
-       93.10 pF placed, 1,063 um2 of free sites left after both
-       (compact_refit_layout)
+       stage and the routed repair of the release's layout: 95.8 pF of
+       95.8 pF placed, 881 um2 of free sites left after both (release_4_0)
    * - L2
      - The requirements set the outline at 53% starting utilization, and a
        derivative at 70% would relax that target.
@@ -1016,7 +1016,9 @@ Rows M1 to M6 are its findings, each with what was done.
        not fit with the 1 um halo, so the derivative's decaps are fitted
        again with a 0.5 um SRAM halo (commit 312afbd).
      - The count run again (compact_decap); the decap stage's print,
-       93.1 pF of 93.1 pF placed (compact_refit_layout)
+       93.1 pF of 93.1 pF placed (compact_refit_layout), and 95.8 pF of
+       95.8 pF once the count on the derivative's own layout asked for more
+       (release_4_0)
    * - M2
      - Both layouts' views name one cell, ``focsani``: the LEF macro, the
        GDS top cell, the Liberty cell and the netlist module. A chip

@@ -2,26 +2,25 @@ Integration notes
 =================
 
 These notes are for you if you place ``focsani`` in the baseband SoC.
-The block is a flat ASAP7 macro of 277.56 x 138.78 um with one supply, two
-clocks from one root and three interfaces.
+The block is a flat ASAP7 macro of 277.56 x 138.78 um (243.54 x 121.77 um as
+the compact derivative) with one supply, two clocks from one root and three
+interfaces.
 Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-These notes hand off release 3.1, one layout in two grades: the 1.2288 GHz
+These notes hand off release 4.0, which holds two products.
+The base is release 3.1's layout, unchanged, in two grades: the 1.2288 GHz
 grade (``clk`` 813.8 ps, ``aclk`` 1,627.6 ps, sign-off configuration
 ``focsani_10x``) and the 1.10592 GHz part (904 and 1,808 ps,
 ``focsani``).
-It drops into the slot that you keep for release 3.0: the outline, the pins
-with their shapes and order, the pin layers, the M8 and M9 grid with its bump
-landing points, the function, the register map and the clock pins' edge
-range are release 3.0's, so your top level and firmware stay as they are.
-For you, one thing changes: every hand-off view now reads at or above zero
-and within 10 ps of sign-off or above it, at both grades, corners and modes,
-so take the new views in place of release 3.0's.
-The tables come from release 3.1's final layout (release_3_1), Port
-budgets, Resets, Scan and Changes after layout included, which were rerun
-on it.
+Its final layout equals release 3.1's, so your top level, firmware and the
+views that you took from release 3.1 stay as they are.
+The compact derivative ``focsani_compact`` is new: the same block on a
+smaller outline for a smaller socket, at 1.10592 GHz alone; its section
+below gives what differs for you.
+The base's tables come from release 3.1's final layout (release_3_1), Port
+budgets, Resets, Scan and Changes after layout included.
 The few figures that still come from an earlier release name that
 release's run.
 
@@ -542,6 +541,61 @@ unit), the procedure, and what a metal-only change cannot do: add a port,
 an SRAM access or a clock domain, or put a used flop on a chain.
 A larger change needs new cells in the base layers, as the ECO
 ``EVENTS.CLIPPED`` of release 1.2 did (eco_clip), or a new base.
+
+Compact derivative
+------------------
+
+Release 4.0 adds ``focsani_compact`` for a smaller socket: the same block on
+a die of 243.54 x 121.77 um, 23% less area than the base's.
+Its RTL, netlist from synthesis, function, register map, port names,
+directions, pin order, pin edges and pin layers are the base's, and so are
+its constraints and the hand-off views' kinds.
+It is signed off at 1.10592 GHz alone (``clk`` 904 ps, ``aclk`` 1,808 ps)
+in ``func`` and ``shift``; do not clock it at the 1.2288 GHz grade.
+``make OUTLINE=compact views`` builds its views in build/compact/views/, and
+``make OUTLINE=compact views-check`` reads them back against its own
+sign-off run (build/signoff/focsani_compact.full); ``make signoff`` runs both.
+
+===============  =========================================================
+View             File in build/compact/
+===============  =========================================================
+GDS              flow/final/final.gds
+LEF abstract     views/focsani.lef
+Netlist          views/focsani.v
+SPEF             views/focsani_SS.spef, _FF.spef
+Liberty          views/focsani_SS.lib, _FF.lib (``func``),
+                 views/focsani_shift_SS.lib, _shift_FF.lib
+SDC              views/focsani_compact_func_SS.sdc, _func_FF.sdc,
+                 views/focsani_shift_SS.sdc, _shift_FF.sdc
+===============  =========================================================
+
+The views name the cell ``focsani``, as the base's do.
+A chip database that holds both products needs one of them renamed; the
+views do not do that for you (design review, row M2).
+
+The pins keep release 2.0's shapes (24 x 84 nm), layers and order on each
+edge, at new places by the rule that the specification gives: the south
+pins keep their distance from the die's centre, and the west and east groups
+keep their pitch and sit centred on the logic band under the SRAM row
+(release_4_0, from the LEF):
+
+=====  =====  ===================================  =====  ====================
+Edge   Layer  Interface                            Pins   Along the edge
+=====  =====  ===================================  =====  ====================
+West   M4     Tone input (``tone_*``)              50     y = 16.3 to 21.0 um
+East   M4     Grid output (``grid_*``)             85     y = 4.1 to 33.1 um
+South  M5     AXI4-Lite (``s_axi_*``)              106    x = 55.7 to 95.8 um
+South  M5     Clocks and resets                    4      x = 117.8 to 118.1 um
+South  M5     Scan (``scan_*``)                    34     x = 126.8 to 189.6 um
+=====  =====  ===================================  =====  ====================
+
+``make OUTLINE=compact lef-compare`` holds the abstract to its own reference
+(scripts/lef_compact.txt) and to release 2.0's ports, directions, layers and
+order.
+The M9 straps follow the base's rule on the new die: VDD at x = 12.5 to
+212.5 um and VSS at x = 37.5 to 237.5 um, every 50 um, with sign-off
+feeding 70 points on VDD and 50 on VSS under the bump pads that fall inside
+the core.
 
 Known limits
 ------------

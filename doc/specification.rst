@@ -623,14 +623,31 @@ The compact layout's wires are shorter and its activity is the same, so its
 own count can come out lower than this figure.
 The coupling to a signal that toggles is already in the switching charge.
 
-The compact layout places the explicit 93.1 pF in 6,321 um2 of decaps, with
-a 0.5 um SRAM halo (Compact derivative), and leaves 1,063 um2 of free sites
-(6.6% of the rows) for the routed repair, which took none of them
-(compact_refit_layout).
+Counted again on the derivative's own routed layout, with its own power
+check's activity at 904 ps (release_4_0), the still nets give 43.20 pF
+(share 24.9%), since its wires are shorter, and the explicit decaps rise to
+95.80 pF:
+
+==============================  ===================  ===================
+Term                            Release 3.1's        The derivative's
+                                layout               layout
+==============================  ===================  ===================
+Nets                            56,357               56,105
+Wire capacitance                79.25 pF             78.87 pF
+Weighted by still share         175.46 pF            173.70 pF
+Counted capacitance             45.90 pF             43.20 pF
+Explicit decaps                 93.10 pF             95.80 pF
+==============================  ===================  ===================
+
+The flow takes the larger figure, 95.8 pF.
+The compact layout places it in 6,503 um2 of decaps, with a 0.5 um SRAM halo
+(Compact derivative), and leaves 881 um2 of free sites (5.5% of the rows)
+for the routed repair, which took none of them (release_4_0).
 A reserve of free sites must stay for the routed repair, so the decap stage
 never takes every free site.
-If the reserve and the 93.10 pF cannot both fit, the droop budget stays
-44.1 mV and the derivative's area goal is missed and listed with its figure.
+If the reserve and the derived amount cannot both fit, the droop budget
+stays 44.1 mV and the derivative's area goal is missed and listed with its
+figure.
 
 Floorplan
 ---------
@@ -829,8 +846,8 @@ spare flop within 8 um of a grid point, and the spare stage stopped
 The grid gives 41 groups, 20 in the band and 21 beside the SRAMs, with
 902 cells.
 
-The decaps are the 93.10 pF that Decoupling derives for the derivative, by
-the base's placement rule.
+The decaps are the 95.8 pF that Decoupling derives for the derivative on its
+own layout, by the base's placement rule.
 The decap stage prints the amount asked for, the amount placed and the free
 sites left after the decaps, and the routed repair prints the decaps and the
 free sites again after its rounds.
@@ -839,8 +856,10 @@ The clock trees are built at 904 ps with the root at the centre of the
 south edge, as the base's, and their mean insertion delays at the registers
 lie within 10 ps of each other at SS (Clocks).
 
-The layout of the chosen settings, built with 8 threads, gives these figures
-at 904 ps (compact_refit_layout).
+The layout of the chosen settings at 93.1 pF of decaps, built with 8
+threads, gave these figures at 904 ps (compact_refit_layout); at 95.8 pF
+the decap row and the free sites change as the table's notes say, and
+every other figure stays (release_4_0).
 Timing in the flow is on the router's extraction.
 
 ==================================  =========================================
@@ -859,13 +878,16 @@ Global routing                      No crowded gcell; setup +26.1 ps and
                                     hold +9.9 ps after its repair
 Decaps                              21,508 cells, 93.1 pF of 93.10 pF,
                                     6,321 um2; utilization 71.1% before
-                                    and 93.6% after
-Free sites after the decaps         1,063 um2, 6.6% of the rows
+                                    and 93.6% after; at 95.8 pF 22,079
+                                    cells, 6,503 um2, 94.3% after
+Free sites after the decaps         1,063 um2, 6.6% of the rows; at
+                                    95.8 pF 881 um2, 5.5%
 Detailed routing                    No violation
 Routed repair                       No round needed; setup +29.2 ps and
                                     hold +7.3 ps routed, +19.2 ps and
                                     +7.2 ps after leakage recovery
-Free sites after the routed repair  1,063 um2, 6.6% of the rows
+Free sites after the routed repair  1,063 um2, 6.6% of the rows; at
+                                    95.8 pF 881 um2, 5.5%
 Clock balance                       ``aclk`` 9.0 ps ahead of ``clk`` on the
                                     router's extracted wires
 Sign-off, six checks                Placement, electrical, slack, routing,

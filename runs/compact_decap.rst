@@ -105,6 +105,29 @@ The corrected amount needs more than the plan's estimate of free sites.
 The layout holds it with the 0.5 um halo, which gives back rows beside the
 SRAMs, and still leaves 1,063 um2 of free sites for the routed repair.
 
+On the derivative's layout
+--------------------------
+
+Counted again on the derivative's routed layout at 93.1 pF of decaps, from
+its own power check at 904 ps in the first release run (the check's SS
+extraction and the full-load window's activity, same command, with the
+files of build/checks/focsani_compact/power/), the script printed::
+
+   still capacitance: 56105 nets in the SPEF, 56139 in the SAIF, 34 of them missing from the SPEF (0.06%, at most 1.00%)
+   wire capacitance               78.87 pF (ground 35.51, coupling 43.37); load pins 111.74 pF
+   nets still for the window      15230, wire 15.71 pF, load pins 35.68 pF
+   weighted by still share        173.70 pF (ground 32.52, coupling 40.21, load pins 100.97)
+   counted share                  24.9% of the weighted capacitance (supply share 0.50, pin share 0.50, coupling 0)
+   counted capacitance            43.20 pF (ground 9.53, load pins 33.67)
+   explicit decap                 95.80 pF of 139.0 pF, 6387 um2 at 15.0 fF/um2
+   still capacitance: PASS
+
+Its shorter wires to ground count 2.70 pF less, so the 93.1 pF placed fell
+2.7 pF short, a droop of 45.1 mV against 44.1.
+The flow now asks for 95.8 pF; the layout holds them in 6,503 um2 and leaves
+881 um2 (5.5% of the rows) free, and its netlist, less the cells without
+pins, is the same as at 93.1 pF (release_4_0).
+
 Failing inputs
 --------------
 
@@ -117,13 +140,13 @@ empty activity file (``FAIL, ... gives no DURATION``).
 Not done
 --------
 
-- The count was not made on the compact layout's own extraction and
-  activity. It must be rerun on them, since the layout's shorter wires can
-  lower the counted capacitance.
+- The count on the derivative's layout was made at 93.1 pF of decaps; the
+  decaps added after it change no signal net's wires beyond the reroute
+  around them, and it was not made again at 95.8 pF.
 - The even split of ground capacitance between VDD and VSS is assumed, not
   extracted.
 - Coupling between still nets, internal nodes, junction and well
   capacitance and the SRAMs are not counted.
 - The droop was not simulated with the counted capacitance in place.
 - The flow's settings were changed only after the correction, to ask for
-  93.10 pF with a 0.5 um SRAM halo (compact_layout).
+  93.10 pF with a 0.5 um SRAM halo (compact_layout), and then 95.8 pF.
