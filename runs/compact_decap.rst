@@ -140,9 +140,8 @@ empty activity file (``FAIL, ... gives no DURATION``).
 Not done
 --------
 
-- The count on the derivative's layout was made at 93.1 pF of decaps; the
-  decaps added after it change no signal net's wires beyond the reroute
-  around them, and it was not made again at 95.8 pF.
+- The count on the derivative's layout was made at 93.1 pF of decaps and
+  not again at 95.8 pF, whose detailed routing runs around 571 more decaps.
 - The even split of ground capacitance between VDD and VSS is assumed, not
   extracted.
 - Coupling between still nets, internal nodes, junction and well
