@@ -589,6 +589,52 @@ South  M5     Clocks and resets                    4      x = 117.8 to 118.1 um
 South  M5     Scan (``scan_*``)                    34     x = 126.8 to 189.6 um
 =====  =====  ===================================  =====  ====================
 
+Every view of the derivative reads at or above zero and within 10 ps of its
+sign-off, or above it (release_4_0):
+
+======  ======  =====  ===============  ============  ==========
+Mode    Corner  Check  Netlist and      Liberty as a  Sign-off
+                       SPEF             cell
+======  ======  =====  ===============  ============  ==========
+func    SS      setup  +24.5 ps         +27.2 ps      +24.5 ps
+func    SS      hold   +29.7 ps         +39.1 ps      +29.7 ps
+func    FF      setup  +264.1 ps        +262.4 ps     +264.4 ps
+func    FF      hold   +7.5 ps          +12.4 ps      +7.5 ps
+shift   SS      setup  +1,702.4 ps      +1,913.9 ps   +1,702.4 ps
+shift   SS      hold   +29.7 ps         +39.1 ps      +29.7 ps
+shift   FF      setup  +1,826.9 ps      +1,955.8 ps   +1,826.9 ps
+shift   FF      hold   +7.5 ps          +8.8 ps       +7.5 ps
+======  ======  =====  ===============  ============  ==========
+
+Port group by port group, the ``func`` views read as follows against the
+derivative's sign-off (flat netlist and SPEF with the SDC view, worst path
+of each group):
+
+==================  ======  ==============  ==========  ==============  ==========
+Ports               Check   SS, view less   SS, view    FF, view less   FF, view
+                            sign-off                    sign-off
+==================  ======  ==============  ==========  ==============  ==========
+Tone inputs         setup   +1.3 ps         +31.3 ps    -0.3 ps         +264.1 ps
+``grid_ready``      setup   +1.3 ps         +31.5 ps    -0.3 ps         +267.1 ps
+AXI4-Lite inputs    setup   -0.1 ps         +568.0 ps   0.0 ps          +726.8 ps
+``tone_ready``      setup   -42.6 ps        +235.2 ps   -22.2 ps        +357.9 ps
+Grid outputs        setup   -42.7 ps        +114.2 ps   -22.3 ps        +329.0 ps
+AXI4-Lite outputs   setup   -37.2 ps        +623.4 ps   -20.6 ps        +761.0 ps
+Tone inputs         hold    +1.1 ps         +77.6 ps    -0.2 ps         +28.4 ps
+``grid_ready``      hold    +1.1 ps         +76.6 ps    -0.3 ps         +25.7 ps
+AXI4-Lite inputs    hold    +0.1 ps         +39.2 ps    0.0 ps          +12.4 ps
+``tone_ready``      hold    -42.4 ps        +104.6 ps   -22.3 ps        +49.5 ps
+Grid outputs        hold    -42.4 ps        +83.2 ps    -22.2 ps        +30.7 ps
+AXI4-Lite outputs   hold    -37.2 ps        +77.4 ps    -20.6 ps        +30.8 ps
+==================  ======  ==============  ==========  ==============  ==========
+
+The causes are the base's: inputs read within 1.3 ps, since an input delay
+is the budget plus the reference register's arrival in both, and outputs
+read 37 to 43 ps lower at SS and 21 to 22 ps lower at FF, since the view
+gives each output's budget as a number against the clock port and cannot
+give back the clock path that the reference register and the launching
+register share (Hand-off views).
+
 ``make OUTLINE=compact lef-compare`` holds the abstract to its own reference
 (scripts/lef_compact.txt) and to release 2.0's ports, directions, layers and
 order.

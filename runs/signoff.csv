@@ -41,3 +41,24 @@ focsani_10x,setup_slack_ns,0.015818
 focsani_10x,synth_cells,43798
 focsani_10x,timed_endpoints,45386
 focsani_10x,wire_length_um,502930
+focsani_compact,bench_antenna_interval_cycles,3273
+focsani_compact,bench_idle_end_ns,8110
+focsani_compact,bench_idle_start_ns,878
+focsani_compact,bench_latency_cycles,1557
+focsani_compact,bench_quarter_end_ns,11509
+focsani_compact,bench_quarter_start_ns,833
+focsani_compact,bench_workload_end_ns,21461
+focsani_compact,bench_workload_start_ns,833
+focsani_compact,cell_area_um2,8599.15
+focsani_compact,core_area_um2,28096.4
+focsani_compact,die_area_um2,29655.9
+focsani_compact,excepted_endpoints,16
+focsani_compact,exceptions,9
+focsani_compact,hold_slack_ns,0.00754
+focsani_compact,max_delays_ns,2.904
+focsani_compact,period_ns,0.904
+focsani_compact,power_mw,41.2128
+focsani_compact,setup_slack_ns,0.024529
+focsani_compact,synth_cells,43798
+focsani_compact,timed_endpoints,45385
+focsani_compact,wire_length_um,461920
