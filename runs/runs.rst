@@ -97,4 +97,5 @@ compact_refit         decaps       2      n/a          n/a         n/a        n/
                       decaps       2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     0.97, 1 um: 89.9 pF
                       sign-off     2      +24.5        0           n/a        +7.5  n/a       n/a       n/a    49,647  0.90, 0.5 um: 93.1 pF; six checks pass
 compact_refit_layout  routing      2      +19.2        0           n/a        +7.2  0         n/a       0      49,647  Halo 0.5 um, 93.1 pF; 1,063 um2 free
+release_4_0           sign-off     2      +24.5        0           +1,702.4   +7.5  0         n/a       0      53,551  Derivative and base pass; 95.8 pF
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
