@@ -299,7 +299,7 @@ bench-check:
 	@echo "bench"
 	@signoff run signoff/$(TOP).toml --only lock,design,bench
 
-ci: tools-check unit views-unit-test function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test compact-ci
+ci: tools-check unit reset-reach views-unit-test function-check grade-function-check enable-check timing equivalence early check-floorplan eco-test compact-ci
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

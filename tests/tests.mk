@@ -139,6 +139,26 @@ grade-function-check: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory function-check FUNCTION_CONFIG=signoff/focsani_10x.toml FUNCTION_CHECKS=lock,design,bench \
 	  FUNCTION_OUT=build/signoff_function_10x
 
+# Reset reach: no register without aresetn's asynchronous clear reads one with
+# it, in the RTL flattened by Yosys; the check must fail on its bad input first
+RESET_REACH_BUILD := build/reset_reach
+RESET_REACH_READ = read_slang --ignore-assertions --blackboxed-module fakeram_256x128
+
+.PHONY: reset-reach
+reset-reach: $(BENCH_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv tests/unit/reset_reach_bad.sv scripts/reset_reach.py
+	@mkdir -p $(RESET_REACH_BUILD)
+	@yosys -q -l $(RESET_REACH_BUILD)/bad.log -p "$(RESET_REACH_READ) tests/unit/reset_reach_bad.sv --top reset_reach_bad; \
+	  proc; flatten; memory -nomap; opt_clean; write_json $(RESET_REACH_BUILD)/bad.json" \
+	  || { echo "reset reach: FAIL, Yosys did not read the bad input"; exit 1; }
+	@python3 scripts/reset_reach.py $(RESET_REACH_BUILD)/bad.json --top reset_reach_bad --reset arst_n \
+	  > $(RESET_REACH_BUILD)/bad.txt; status=$$?; \
+	  if [ $$status -ne 1 ]; then cat $(RESET_REACH_BUILD)/bad.txt; echo "reset reach: FAIL, the bad input was not found (exit $$status)"; exit 1; fi
+	@echo "reset reach: the bad input fails, as it must"
+	@yosys -q -l $(RESET_REACH_BUILD)/design.log -p "$(RESET_REACH_READ) $(BENCH_RTL) tb/kit_cells.sv tb/fakeram_256x128.sv \
+	  --top $(TOP); proc; flatten; memory -nomap; opt_clean; write_json $(RESET_REACH_BUILD)/design.json" \
+	  || { echo "reset reach: FAIL, Yosys did not read the RTL"; exit 1; }
+	@python3 scripts/reset_reach.py $(RESET_REACH_BUILD)/design.json --top $(TOP) --reset aresetn
+
 # Unit benches
 # Each bench builds in Verilator under build/unit and prints one line: its name,
 # PASS or FAIL, and what it checked. The target runs every bench to its end and
