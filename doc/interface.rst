@@ -3,7 +3,7 @@ Focsani-SDC interface
 
 This document gives every port and register of ``focsani`` and what you see
 at them.
-The function behind them is in the specification (doc/specification.rst).
+The function behind them is in the Focsani-SDC specification.
 
 Ports
 -----
@@ -64,19 +64,23 @@ Tone input
 The tone port is a valid and ready stream.
 ``tone_valid`` must stay high, with stable data, until the tone is taken.
 ``tone_ready`` can be high before ``tone_valid``.
-``tone_ready`` is low while the core is in reset, while ``CONTROL.ENABLE``
-is 0, before any set is committed, while no bank is free for a new antenna,
-and, for an antenna's last tone by the configured count, while the last-tone
-rule of the specification holds it back.
+``tone_ready`` is low while the core is in reset.
+Between antennas it is also low while ``CONTROL.ENABLE`` is 0, before any
+set is committed and while no bank is free for a new antenna.
+Within an antenna it is low only for the antenna's last tone by the
+configured count, while the last-tone rule of the specification holds it
+back.
 While the block waits for the start of an antenna (symbol 0, index 0), it
 takes and discards every other tone and sets ``EVENTS.DISCARD``.
 
 ``tone_ready`` is a register, decided a cycle ahead from the tones that the
 block's two-entry input buffer holds.
-So when an antenna ends early on ``tone_last``, up to two more tones can be
-taken before ``tone_ready`` falls, even with no bank free.
+So up to two tones can be taken after the cause that holds it low arises,
+whatever that cause is: an early ``tone_last`` with no bank free, or a
+write that clears ``ENABLE``.
 A start tone among them takes the set that was committed when it was taken,
-and its antenna starts once a bank is free.
+and waits, holding that set, until ``ENABLE`` is 1 and a bank is free.
+Its antenna then starts.
 
 Grid output
 ~~~~~~~~~~~
@@ -100,7 +104,12 @@ A write is performed once both its address and data are held, and a read
 once its address is held and no write address or data is held.
 So when a read and a write are accepted in the same cycle, or a read arrives
 while a write is partly accepted, the write takes effect first.
+An access is performed one ``aclk`` cycle after its last part is accepted,
+or later while another access is in progress, so an access alone is
+answered three ``aclk`` cycles after its last part is accepted.
 One access is performed at a time, and responses come in the order performed.
+A write is not performed while a write response waits to be taken, nor a
+read while read data waits.
 ``bvalid`` and ``rvalid`` stay high until taken.
 An access takes effect in the register file one ``aclk`` cycle after it is
 performed, and its response is offered one ``aclk`` cycle later.
@@ -110,11 +119,16 @@ An access answers SLVERR, with no effect and read data 0, when:
 * the address is not 4-byte aligned or not in the register map,
 * a write has ``s_axi_wstrb`` other than ``4'hF``,
 * a write to a configuration set is made while that set is in use
-  (``EVENTS.REJECTED`` is set too),
+  (``EVENTS.REJECTED`` is set too, as given below),
 * a write holds a reserved field value (``COMB`` of 3, a ``BANDWIDTH`` that is
   not a multiple of 4 from 4 to 272),
 * the core was in reset at any time between the access being accepted and
   its response.
+
+Any aligned write to ``COMB`` to ``ZC_DELTA_HI`` or ``WEIGHT[0]`` to
+``WEIGHT[62]`` of a set in use sets ``EVENTS.REJECTED``, whatever its strobes
+or value.
+An unaligned address or an unmapped offset of a set never sets it.
 
 Register map
 ------------
@@ -137,8 +151,10 @@ Offset      Register           Access  Reset        Use
 ==========  =================  ======  ===========  ================================
 
 ``CONTROL``
-  Bit 0 ``ENABLE``: when 0 no new antenna starts and ``tone_ready`` is low.
-  An antenna that has started is finished.
+  Bit 0 ``ENABLE``: at 0 it stops new antennas only.
+  The rest of an antenna that has started is still taken and finished.
+  ``tone_ready`` can stay high for two ``clk`` cycles after the cycle in
+  which a write clears ``ENABLE``.
 
 ``COMMIT``
   Writing 1 to bit 0 makes the other set the committed one
@@ -150,8 +166,8 @@ Offset      Register           Access  Reset        Use
   Bit 0 ``COMMITTED``: the committed set.
   Bit 1 ``VALID``: a set has been committed since reset.
   Bits 2 and 3 ``IN_USE``: set 0 and set 1 are in use.
-  A set is in use while it is committed (``VALID`` set) or while an antenna
-  that took it has not sent its last beat.
+  A set is in use while it is committed (``VALID`` set) and while an antenna
+  that took it runs, to the end of its last beat's cycle.
 
 ``EVENTS``
   Each bit is set by its event and cleared by writing 1 to it.
@@ -159,6 +175,8 @@ Offset      Register           Access  Reset        Use
   Bit 0 ``DONE``: an antenna's last beat was sent.
   Bit 1 ``ERROR``: a broken antenna's last beat was sent.
   Bit 2 ``DISCARD``: a tone was discarded while waiting for an antenna start.
+  It is set two ``clk`` cycles after the discarded tone is taken, or later if
+  a waiting start tone is ahead of it in the input buffer.
   Bit 3 ``REJECTED``: a write to a set in use was refused.
   Bit 4 ``CLIPPED``: the last beat was sent of an antenna that had a tone
   part at full scale (+32,767 or -32,768) at the descrambler's output, or in
@@ -166,8 +184,7 @@ Offset      Register           Access  Reset        Use
 
   ``CLIPPED`` is set in the same cycle as ``DONE`` and belongs to the antenna
   whose last beat sets ``DONE``, as ``ERROR`` does.
-  Every saturation gives full scale, and tones sent as zero (a broken
-  antenna's, an empty residue's) never count.
+  Every saturation gives full scale.
   The next antenna's tones never count either, although at full load about
   97% of them have passed the descrambler when ``DONE`` is set.
   To learn the bit of every antenna, read ``EVENTS`` at each ``DONE`` and
@@ -178,6 +195,10 @@ Offset      Register           Access  Reset        Use
 
   A write takes effect in the ``clk`` cycle that ends on the ``aclk`` edge
   that completes it; "in that cycle" means that ``clk`` cycle.
+  A last beat acts on ``EVENTS``, ``ANTENNA_COUNT``, ``LAST_CFO`` and
+  ``SET_STATUS`` in the ``clk`` cycle after the one in which it is taken.
+  That later cycle is the last beat's cycle in Requests that meet, and the
+  set is still in use in it.
   With ``OVERRUN`` clear, ``ERROR``, ``CLIPPED`` and ``LAST_CFO`` belong to
   the antenna whose last beat set ``DONE``.
   With ``OVERRUN`` set, at least two antennas have ended since ``DONE`` was
@@ -243,7 +264,9 @@ Offset      Register            Reset        Use
 0x024       ``ZC_DELTA_HI``     0            Step increment, bits 39 to 32
 0x100+4i    ``WEIGHT[i]``       0            i = 0 to 62: bits 15 to 0, Q3.12;
                                              reads give the value sign-extended
-0x1FC       (reserved)          0            Reads 0, writes ignored with OKAY
+0x1FC       (reserved)          0            Reads 0. Writes are ignored with
+                                             OKAY, even while the set is in use,
+                                             and set no ``REJECTED``
 ==========  ==================  ===========  ============================================
 
 ``WEIGHT[7 s + j - 1]`` is the weight W(s, j) of angle j in phase(s), and
@@ -264,8 +287,10 @@ Requests that meet
 Case                                         Outcome
 ===========================================  ========================================
 Read and write accepted in one cycle         The write takes effect first
-Read of a register while its value changes   The value at the cycle the read takes
-                                             effect
+Read of a register while its value changes   The value that the register holds
+                                             during the cycle in which the read
+                                             takes effect, before that cycle's own
+                                             events and writes land
 Event and clearing write in one cycle        The bit stays set
 Clipped antenna's last beat and a clearing   ``CLIPPED`` stays set, and so does
 write of ``CLIPPED`` in one cycle            ``DONE`` if the write clears it too
@@ -299,8 +324,7 @@ of the read sequence                         read shows ``OVERRUN`` without
 cycle                                        committed before the write
 Write to a set as it becomes free            Refused if the set is in use in the
                                              cycle the write takes effect
-Tone start while both banks are busy         ``tone_ready`` stays low, but for the
-                                             tones taken just after an early
-                                             ``tone_last``
+Tone start while both banks are busy         ``tone_ready`` stays low, but for up
+                                             to two tones taken as it falls
 Beat and ``rst_n``                           The beat is withdrawn with ``grid_valid``
 ===========================================  ========================================

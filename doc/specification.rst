@@ -261,7 +261,8 @@ An antenna is clipped when any part of its tones is at full scale at the
 descrambler's output, or at the derotator's output for a tone that is sent.
 Its last beat then sets ``CLIPPED`` in the same cycle as ``DONE``, and the bit
 belongs to that antenna as ``ERROR`` does.
-Tones sent as zero, a broken antenna's and an empty residue's, never count.
+A broken antenna's tones count at the descrambler's output.
+Only the zeros sent in their place, and an empty residue's, never count.
 
 At full load the descrambler fills one bank while the derotator sends the
 other, and when an antenna's ``DONE`` is set, about 97% of the next antenna's
@@ -322,6 +323,8 @@ To keep every antenna within 1,950 cycles, the block withholds
 ``tone_ready`` for an antenna's last tone (by the configured count) until the
 other bank is free, or is in its output pass with at most 1,800 beats still
 to send.
+The other bank counts as in its output pass from up to 20 ``clk`` cycles
+before its first beat is offered.
 With equal full-band antennas this never stalls.
 The latency limit holds while ``grid_ready`` stays high, for every antenna
 that is not broken.
@@ -387,11 +390,14 @@ closes its ready outputs before the register file is cleared.
 Two ``aclk`` stages synchronize it, and a third delays it by one more
 ``aclk`` cycle.
 The front end closes when the second stage falls.
+An access can still be accepted on the ``aclk`` edge after the second stage
+falls, and is answered with SLVERR.
 The core reset is a ``clk`` register loaded from the third stage, so it is
 asserted 2.5 to 3.5 ``aclk`` cycles (5 to 7 ``clk`` cycles) after ``rst_n``
 falls, and released as long after ``rst_n`` rises.
 The front end opens again once both stages are high and the core reset has
 released.
+The readies rise one ``aclk`` cycle after both stages are high.
 An access that the front end has accepted but not answered when it closes is
 answered with SLVERR and has no effect.
 This keeps every flip-flop that the live ``aclk`` domain samples free of an
