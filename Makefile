@@ -210,9 +210,9 @@ doc/congestion_compact.png: $(FLOW_DIR)/groute/congestion.png
 # compact derivative's at 1.10592 GHz, each with every check of the sign-off
 # command, beside the project's checks of each layout; then the base's
 # floorplan check, views read back against both grades' runs with the
-# clock-edge check, LEF against release 2.0's, metal-only route test on a
-# copy of the final layout and final DEF against release 3.1's, and last the
-# derivative's floorplan check, views read-back and LEF comparisons.
+# clock-edge check, LEF against release 2.0's and metal-only route test on a
+# copy of the final layout, and last the derivative's floorplan check, views
+# read-back and LEF comparisons.
 # Run it in a fresh clone, so that every stage is built from the sources;
 # SIGNOFF_ARGS=--record writes new figures to runs/signoff.csv after a change
 # that moves them.
@@ -252,11 +252,12 @@ signoff: gds $(GRADE_DESIGN)
 	$(MAKE) views-check || status=1; \
 	$(MAKE) lef-compare || status=1; \
 	$(MAKE) eco-route-test || status=1; \
-	$(MAKE) base-compare || status=1; \
 	$(MAKE) OUTLINE=compact compact-handoff-check || status=1; \
 	exit $$status
 
-# The base's final layout against release 3.1's, by the digest of its DEF
+# The base's final layout against release 3.1's, by the digest of its DEF.
+# It holds up to commit 7711c56 (release 4.0); release 4.1's RTL changes the
+# layout, so make signoff no longer runs it.
 BASE_REFERENCE = scripts/release_3_1.sha256
 .PHONY: base-compare compact-signoff compact-handoff-check compact-ci
 base-compare: $(FINAL_DEF)
