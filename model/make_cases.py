@@ -2,7 +2,7 @@
 
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
@@ -36,6 +36,10 @@ OVERRUN_READ_ANTENNAS = 5
 OVERRUN_ERROR_PAIRS = 4
 OVERRUN_SWEEP_ANTENNAS = 9
 OVERRUN_REPEAT_ANTENNAS = 4
+
+# Case held_set: W(1, 1) of set 1, and the tones of the antenna that ends early
+HELD_WEIGHT = 2048
+HELD_EARLY_TONES = 500
 
 # Sums of symbols 1, 3, 5 and 7, whose imaginary parts and their negations all have bit 1 set
 WAITING_PAIR_SUMS = [
@@ -351,6 +355,28 @@ def phase_wrap(rng):
     return case
 
 
+def held_set(rng):
+    # Set 1 differs from set 0 in WEIGHT[7] alone, so a grid shows which set its antenna took.
+    # The second antenna ends early on tone_last, so the third one's start tone waits for a bank.
+    case = Case("held_set")
+    config = make_config(rng, 8, 100, [0, 4, 2, 6, 1, 5, 3, 7])
+    weights = list(config.weights)
+    weights[7] = HELD_WEIGHT
+    other = replace(config, weights=weights)
+    case.configs += [config, other]
+    case.antennas.append(antenna(realistic_antenna(rng, config), 0))
+    tones = realistic_antenna(rng, config).tones[:HELD_EARLY_TONES]
+    tones[-1] = tones[-1][:4] + (1,)
+    case.antennas.append(Stimulus(0, 0, tones))
+    case.antennas.append(antenna(realistic_antenna(rng, other), 1))
+
+    # Check that the two sets give the third antenna different grids
+    beats = [model.grid(setting, case.antennas[2].tones) for setting in (config, other)]
+    differ = sum(first.data != second.data for first, second in zip(*beats))
+    assert differ > 0, "the held sets give the same grid"
+    return case
+
+
 # Clipping
 
 def clip_config(rng, comb, bandwidth, offsets):
@@ -473,7 +499,8 @@ CLIPPED_SOURCES = ([(True, False), (False, False), (False, True), (False, False)
                    + [(False, False), (False, False)])
 
 
-CASES = [workload, quarter, idle, mixed, fullscale, narrow, axi, resets, backpressure, malformed, phase_wrap, clipped]
+CASES = [workload, quarter, idle, mixed, fullscale, narrow, axi, resets, backpressure, malformed, phase_wrap, clipped,
+         held_set]
 
 
 def build(maker):
