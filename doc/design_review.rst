@@ -74,10 +74,12 @@ release 2.0 on.
        can clear a request's address and data at different times.
      - medium
      - The front end closes while the core is in reset and answers SLVERR
-       to an access caught by it. Requests into the register file clear
-       synchronously on ``aclk``.
+       to an access caught by it. Every register that the request path into
+       the register file reads clears synchronously on ``aclk``, and only
+       the pins' copies of the readies and valids clear at once.
      - Run ``resets`` (each reset alone in mid-traffic, an access in the
-       first cycle after each)
+       first cycle after each), and ``make reset-reach`` for the structure,
+       which a zero-delay run cannot order against an ``aresetn`` edge
    * - R7
      - At 4 RB and comb 8 a pair ends every 3 cycles and an angle takes
        about 20, so pair 2's sums overwrite pair 1's.

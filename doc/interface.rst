@@ -79,7 +79,8 @@ So up to two tones can be taken after the cause that holds it low arises,
 whatever that cause is: an early ``tone_last`` with no bank free, or a
 write that clears ``ENABLE``.
 A start tone among them takes the set that was committed when it was taken,
-and waits, holding that set, until ``ENABLE`` is 1 and a bank is free.
+and waits, holding that set in use, until ``ENABLE`` is 1 and a bank is
+free.
 Its antenna then starts.
 
 Grid output
@@ -166,8 +167,9 @@ Offset      Register           Access  Reset        Use
   Bit 0 ``COMMITTED``: the committed set.
   Bit 1 ``VALID``: a set has been committed since reset.
   Bits 2 and 3 ``IN_USE``: set 0 and set 1 are in use.
-  A set is in use while it is committed (``VALID`` set) and while an antenna
-  that took it runs, to the end of its last beat's cycle.
+  A set is in use while it is committed (``VALID`` set), while a start tone
+  that took it waits in the input buffer, and while an antenna that took it
+  runs, to the end of its last beat's cycle.
 
 ``EVENTS``
   Each bit is set by its event and cleared by writing 1 to it.

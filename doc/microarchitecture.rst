@@ -51,9 +51,13 @@ Signal             Domain  Meaning
 ``core_rst_n``     clk     Core reset, asserted and released by a ``clk``
                            register, inactive in ``scan_mode``
 ``axi_rst_n``      aclk    ``aresetn`` through ``reset_sync``, inactive in
-                           ``scan_mode``
-``axi_clear``      aclk    ``aresetn`` through ``bit_sync``: synchronous clear
-                           of the requests and of the phase toggle
+                           ``scan_mode``. Clears the copies of the readies
+                           and valids that drive the AXI pins, which no
+                           register reads
+``axi_clear``      aclk    ``aresetn`` through ``bit_sync``. Synchronous clear
+                           of the requests and of the phase toggle, which the
+                           front end holds one ``aclk`` cycle longer for its
+                           other registers
 ``core_open``      aclk    The front end may accept accesses
 ``phase``          clk     High in the ``clk`` cycle that ends on an ``aclk``
                            edge
@@ -91,9 +95,10 @@ indexed by set, which never change while a unit uses them:
 read port (``weight_set``, ``weight_index[5:0]`` in, ``weight_value[15:0]``
 out, without a register).
 It also gives ``enable``, ``set_valid`` and ``committed_set``, and takes
-``set_busy[1:0]`` and the events ``event_done``, ``event_error``,
-``event_cfo[15:0]`` (with ``event_done``) and ``event_discard``, each a
-one-cycle pulse.
+``set_busy[1:0]`` (the sets that a bank holds, and those that a start tone
+waiting in the ingress's two entries took) and the events ``event_done``,
+``event_error``, ``event_cfo[15:0]`` (with ``event_done``) and
+``event_discard``, each a one-cycle pulse.
 
 Antenna control
 ---------------

@@ -376,8 +376,10 @@ Reset          Domain    Behaviour
 ``rst_n``      ``clk``   Datapath, banks and register file. Synchronized into
                          ``aclk`` (two stages), which closes the AXI front end,
                          then applied to the core from a ``clk`` register
-``aresetn``    ``aclk``  AXI front end only. Asserted asynchronously, released
-                         through a two-stage reset synchronizer
+``aresetn``    ``aclk``  AXI front end only. Closes the port at once through a
+                         two-stage reset synchronizer, and clears the front
+                         end's other registers synchronously through a
+                         two-stage synchronizer
 =============  ========  ========================================================
 
 Both resets are active low and need both clocks running.
@@ -414,9 +416,17 @@ The AXI front end keeps its state and answers every access with SLVERR until
 the core is out of reset.
 
 ``aresetn`` alone clears the AXI protocol state.
-Requests that the front end passes to the register file are cleared
-synchronously on ``aclk``, so an ``aresetn`` edge can never half-write a
-register.
+Its reset synchronizer clears at once the registers that drive the port's
+readies and valids, and no other register reads them.
+Every other register of the front end, the requests to the register file
+among them, clears synchronously on ``aclk``, from the second stage of a
+plain two-stage synchronizer of ``aresetn`` until one ``aclk`` cycle after
+that stage releases.
+So an ``aresetn`` edge reaches no register that the request path reads
+between ``aclk`` edges, and can never repeat, mix or half-write a register
+write.
+The readies rise on the fourth or fifth ``aclk`` edge after ``aresetn``
+rises.
 An access caught by ``aresetn`` gets no response, and its effect is lost or
 complete.
 Configuration and traffic are not touched.

@@ -25,6 +25,7 @@ module tb_tone_ingress;
   logic            out_valid;
   tone_t           out_tone;
   logic            event_discard;
+  logic [1:0]      held_sets;
 
   tone_ingress dut (
     .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
@@ -33,7 +34,7 @@ module tb_tone_ingress;
     .start_allowed (start_allowed), .last_allowed (last_allowed), .committed_set (committed_set),
     .cfg_comb (cfg_comb), .cfg_bandwidth (cfg_bandwidth),
     .antenna_start (antenna_start), .start_set (start_set), .out_valid (out_valid), .out_tone (out_tone),
-    .event_discard (event_discard)
+    .event_discard (event_discard), .held_sets (held_sets)
   );
 
   typedef struct {
