@@ -114,6 +114,50 @@ report_figures "routed"
 report_free_sites "for the routed repair"
 hold_spares
 
+# Drive the SRAM clock trees from stronger gates
+# Each SRAM bank's clock gate feeds a tree across the die from the top of the
+# tone buffer's branch. At FF the SRAMs led their earliest write register by
+# as little as -0.1 ps with ICGx1 gates; an ICGx4 gains about 1.4 ps there.
+set sram_gate_master ICGx4_ASAP7_75t_L
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set net [[$inst findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lappend sram_gates $driver
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+remove_fill
+set masters [cell_masters]
+foreach gate [lsort -unique $sram_gates] {
+  replace_cell [$gate getName] $sram_gate_master
+  puts "sram clock: [$gate getName] now $sram_gate_master"
+}
+legalize_changes $masters
+foreach gate [lsort -unique $sram_gates] {
+  foreach pin [$gate getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -start_incremental
+global_route -end_incremental
+route_changes
+report_figures "sram gates"
+
 # Balance aclk's tree against clk's on the extracted wires: a buffer at aclk's
 # root added or taken off a round, the changed nets routed again. A buffer
 # moves aclk by about 24 ps, so a step that leaves the clocks further apart is
