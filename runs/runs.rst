@@ -20,6 +20,8 @@ timing is the router's extraction, at global routing for the trials that
 stopped at the decaps, except compact_pairs' and the 0.5 um trial of
 compact_refit, which are sign-off's.
 The 1 um trials of compact_refit have no timing figure recorded.
+held_set_clear's timing is the routed repair's own extraction; release_4_1's
+is a slack run of sign-off on the base's final layout at 813.8 ps.
 
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
@@ -98,4 +100,7 @@ compact_refit         decaps       2      n/a          n/a         n/a        n/
                       sign-off     2      +24.5        0           n/a        +7.5  n/a       n/a       n/a    49,647  0.90, 0.5 um: 93.1 pF; six checks pass
 compact_refit_layout  routing      2      +19.2        0           n/a        +7.2  0         n/a       0      49,647  Halo 0.5 um, 93.1 pF; 1,063 um2 free
 release_4_0           sign-off     2      +24.5        0           +1,702.4   +7.5  0         n/a       0      53,551  Derivative and base pass; 95.8 pF
+held_set_clear        routing      2      +19.0        0           n/a        +9.1  0         n/a       0      54,535  Mended RTL, base; SRAM gates ICGx4
+                      routing      2      +19.1        0           n/a        +10   0         n/a       0      53,700  Mended RTL, derivative (hold +10.0)
+release_4_1           checks       2      +21.8        0           n/a        +8.8  n/a       n/a       n/a    54,535  Own checks pass; sign-off not finished
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
