@@ -44,9 +44,20 @@ On release 4.0's RTL the run failed as the fault predicts:
    ERROR (15307.4 ns, cycle 16932): set 1 WEIGHT[7] reads 00007777 after the write while antenna 6 waits for a bank, 00000800 before
    ERROR (17574.2 ns, cycle 19440): antenna 6 (stimulus 6) beat 2, grid.hex line 4899 (0: the broken grid): expected ... got ...
 
-On the mended RTL it passes, with the other 11 runs (all built with
-Verilator at -O0 for the comparison; sign-off's own build is in release_4_1).
-The run now takes 39,530 cycles against 14,204.
+On the mended RTL it passes, with the other 11 runs, in the bench's own
+build, and the sign-off command's bench check passed all 12 runs in a CI
+run (release_4_1).
+The run now takes 39,530 cycles against 14,204 (0.2 to 0.3 s against 0.1 s).
+
+The bench's check that ``tone_ready`` is low while the block is not enabled
+or has no committed set now allows it high for two edges after an
+antenna's last tone, as the interface gives for the skid.
+The new second part brought that case about for the first time, and the
+check then flagged the edge that took the early last tone:
+
+.. code-block:: text
+
+   ERROR (18601.2 ns, cycle 20576): tone_ready is high while the block is not enabled or no set is committed
 
 An aresetn edge could repeat or mix a register write
 ----------------------------------------------------
