@@ -9,18 +9,38 @@ Its function and registers are in the specification and the interface
 document.
 
 Every figure names the run that made it, and runs/ holds each run's record.
-These notes hand off release 4.0, which holds two products.
-The base is release 3.1's layout, unchanged, in two grades: the 1.2288 GHz
-grade (``clk`` 813.8 ps, ``aclk`` 1,627.6 ps, sign-off configuration
-``focsani_10x``) and the 1.10592 GHz part (904 and 1,808 ps,
-``focsani``).
-Its final layout equals release 3.1's, so your top level, firmware and the
-views that you took from release 3.1 stay as they are.
-The compact derivative ``focsani_compact`` is new: the same block on a
-smaller outline for a smaller socket, at 1.10592 GHz alone; its section
-below gives what differs for you.
-The base's tables come from release 3.1's final layout (release_3_1), Port
-budgets, Resets, Scan and Changes after layout included.
+These notes hand off release 4.1, which holds two products.
+The base comes in two grades: the 1.2288 GHz grade (``clk`` 813.8 ps,
+``aclk`` 1,627.6 ps, sign-off configuration ``focsani_10x``) and the
+1.10592 GHz part (904 and 1,808 ps, ``focsani``).
+The compact derivative ``focsani_compact`` is the same block on a smaller
+outline for a smaller socket, at 1.10592 GHz alone, and its section below
+gives what differs for you.
+
+Release 4.1 mends two faults of release 4.0's RTL, and both products are laid
+out again from the mended RTL with the same flow and settings.
+The base keeps release 3.1's pins, outline, power grid, register map and
+grades, so your floorplan and the structure of your constraints stay as they
+are.
+Both layouts are new, so take every view of your product again and time
+the block again with them.
+Firmware sees the two mends.
+A start tone that waits for a bank or for ``ENABLE`` now holds its
+configuration set in use, so ``SET_STATUS`` shows that set in use and a
+write to it is refused.
+``aresetn`` now clears at once only the registers that drive the AXI port's
+readies and valids, and the rest of the front end synchronously, as the
+specification's reset section gives.
+The interface document also states more exactly what it left open before,
+such as the cycle in which a last beat acts on the status registers and
+which writes to a set in use set ``REJECTED``.
+
+Figures that name release_4_1 come from release 4.1's layouts.
+Release 4.1's sign-off had not finished when these notes were written, so
+the tables of the views, port budgets, clock edges, insertion delays,
+power and IR drop still come from release 3.1's and 4.0's layouts and name
+those runs; take them as a guide only, and time the block with the new
+views.
 The few figures that still come from an earlier release name that
 release's run.
 
@@ -133,7 +153,7 @@ and its clock tree paths within 0.2 ps of the flat block's insertion.
 Pins
 ----
 
-Every signal pin is a 24 x 84 nm shape at the die edge (release_3_1, from
+Every signal pin is a 24 x 84 nm shape at the die edge (release_4_1, from
 the LEF).
 Every signal port meets a buffer before any logic (release_3_1), and each
 clock port drives one cell, the root of its tree (release_3_1's clock report):
@@ -150,9 +170,9 @@ South  M5     Scan (``scan_*``)                    34     x = 143.8 to 206.6 um
 =====  =====  ===================================  =====  ==================
 
 The floorplan places every pin where release 2.0's abstract has it, shape
-for shape, and ``make lef-compare`` judges release 3.0's abstract against a
+for shape, and ``make lef-compare`` judges release 4.1's abstract against a
 reference taken from release 2.0's: size, pins, directions, layers, shapes
-and the order on each edge are equal (release_3_0).
+and the order on each edge are equal (release_4_1).
 The abstract keeps the block's shapes as drawn within 1 um of the edge and
 closes the rest of M1 to M7 over the block.
 M8 and M9 are open between the block's supply straps.
@@ -298,13 +318,14 @@ Reset          Minimum length       What it does alone
                                     port answers SLVERR until the core is out of reset.
 ``aresetn``    4 ``aclk`` cycles    Clears the AXI protocol state only. An access
                                     caught by it gets no response, and its effect is
-                                    lost or complete. Configuration and traffic are
-                                    not touched.
+                                    lost or complete. The readies rise on the fourth
+                                    or fifth ``aclk`` edge after ``aresetn`` rises.
+                                    Configuration and traffic are not touched.
 =============  ===================  ===================================================
 
 In ``scan_mode`` both resets are held inactive inside the block.
 No control output is unknown after reset, in the RTL and in the final
-netlist (release_3_1's reset X check).
+netlist (release_4_1's reset X check).
 
 Power
 -----
@@ -417,8 +438,8 @@ shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of th
 Sign-off times ``shift`` with +1,697.0 ps of setup at SS and +9.1 ps of hold
 at FF, at both grades (release_3_1).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-The 16 chains hold 10,399 flops, and a random pattern shifts through every
-chain with both resets inactive and with both asserted (release_3_1).
+The 16 chains hold 10,405 flops, and a random pattern shifts through every
+chain with both resets inactive and with both asserted (release_4_1).
 Each scan flop has an inverting output, so a chain with an odd number of
 flops inverts.
 A chain that passes from one clock to the other has one lockup latch
@@ -428,16 +449,17 @@ A chain that passes from one clock to the other has one lockup latch
 Chains                             Flops   Lockup         Inverts
                                            latches
 =================================  ======  =============  =========
-0, 3 to 9, 11, 12, 13              650     0              no
-10                                 649     0              yes
-1, 2, 14, 15                       650     1              no
+0, 3, 5, 6, 8 to 11                650     0              no
+4, 7, 12, 13                       651     0              yes
+1                                  651     1              yes
+2, 14, 15                          650     1              no
 =================================  ======  =============  =========
 
 Chains 1, 2, 14 and 15 hold ``aclk`` registers as well as ``clk``
-registers, and the others hold ``clk`` registers only (the chain order of
-release_3_1's scan check).
+registers, and the others hold ``clk`` registers only (the flop map of
+release_4_1's scan capture check).
 The reset synchronizers' flops are on no chain, and neither are the 147
-spare flops (98 scan flops and 49 with set and clear) (release_3_1's scan
+spare flops (98 scan flops and 49 with set and clear) (release_4_1's scan
 check).
 All 147 are free, so their clock pins are tied low (release_3_1's spare map
 check).
@@ -448,8 +470,8 @@ chain 14.
 chains, applies one capture cycle with ``scan_mode`` at 1, ``scan_en`` at 0
 and one pulse on both clocks together, and compares every flop with the RTL
 stepped one cycle from the same state.
-On the final netlist its 32 patterns compared 327,520 values on ``clk`` and
-5,408 on ``aclk``, and none was wrong (release_3_1's scan capture check;
+On the final netlist its 32 patterns compared 327,536 values on ``clk`` and
+5,600 on ``aclk``, and none was wrong (release_4_1's scan capture check;
 check_scan_capture).
 
 Configuration
@@ -459,6 +481,8 @@ Firmware fills the configuration set that is not committed, writes
 ``COMMIT``, then sets ``CONTROL.ENABLE`` once.
 A write to a set that is in use answers SLVERR, so check ``SET_STATUS``
 before you write the next set.
+A set is also in use while a start tone that took it waits in the input
+buffer for a bank or for ``ENABLE``.
 The weights are Q3.12, and the reference parameters are 40-bit fractions of a
 turn, as the specification's reference generator section gives.
 
