@@ -150,8 +150,8 @@ registers that write it, so that the SRAM inputs' hold needs no buffers
 The routed repair now swaps the two SRAM clock gates, which the tree stage
 moves to the top of the tone buffer's branch, from ICGx1 to ICGx4, legalizes
 them alone and routes their nets again.
-A timing of the swap on the routed layout read the lead of ``u_sram_b0_1``
-as +1.3 ps at FF before the step was written; the final layout reads:
+A timing of the swap on the routed layout gave ``u_sram_b0_1`` a lead of
++1.3 ps at FF before the step was written, and the final layouts give:
 
 =============================  ====================  ====================
 SRAM lead over the earliest    Base                  Compact
