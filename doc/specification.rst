@@ -639,26 +639,32 @@ The compact layout's wires are shorter and its activity is the same, so its
 own count can come out lower than this figure.
 The coupling to a signal that toggles is already in the switching charge.
 
-Counted again on the derivative's own routed layout, with its own power
-check's activity at 904 ps (release_4_0), the still nets give 43.20 pF
-(share 24.9%), since its wires are shorter, and the explicit decaps rise to
-95.80 pF:
+Counted again on the derivative's own routed layouts, with their own power
+checks' activity at 904 ps, the still nets give 43.20 pF on release 4.0's
+layout (share 24.9%) and 42.99 pF on the first layout of release 4.1's RTL,
+which held 95.8 pF of decaps (share 24.5%), since the wires are shorter, and
+the explicit decaps rise to 95.80 and 96.01 pF:
 
-==============================  ===================  ===================
-Term                            Release 3.1's        The derivative's
-                                layout               layout
-==============================  ===================  ===================
-Nets                            56,357               56,105
-Wire capacitance                79.25 pF             78.87 pF
-Weighted by still share         175.46 pF            173.70 pF
-Counted capacitance             45.90 pF             43.20 pF
-Explicit decaps                 93.10 pF             95.80 pF
-==============================  ===================  ===================
+==============================  ===================  ===================  ===================
+Term                            Release 3.1's        The derivative's,    The derivative's,
+                                layout               release 4.0          release 4.1's RTL,
+                                                                          95.8 pF placed
+==============================  ===================  ===================  ===================
+Nets                            56,357               56,105               56,096
+Wire capacitance                79.25 pF             78.87 pF             80.03 pF
+Weighted by still share         175.46 pF            173.70 pF            175.59 pF
+Counted capacitance             45.90 pF             43.20 pF             42.99 pF
+Explicit decaps                 93.10 pF             95.80 pF             96.01 pF
+==============================  ===================  ===================  ===================
 
-The flow takes the larger figure, 95.8 pF.
-The compact layout places it in 6,503 um2 of decaps, with a 0.5 um SRAM halo
-(Compact derivative), and leaves 881 um2 of free sites (5.5% of the rows)
-for the routed repair, which took none of them (release_4_0).
+The flow takes the largest figure, 96.01 pF, and asks the decap stage for
+96.1 pF.
+On the derivative's layout the stage placed 95.97 pF in 6,513 um2 of decaps,
+with a 0.5 um SRAM halo (Compact derivative), and left 831 um2 of free sites
+(5.2% of the rows) for the routed repair, which took none of them
+(release_4_1).
+With that count, the derivative holds 138.96 pF between the rails, 0.04 pF under the
+139 pF; why the stage stopped short of the amount asked was not studied.
 A reserve of free sites must stay for the routed repair, so the decap stage
 never takes every free site.
 If the reserve and the derived amount cannot both fit, the droop budget

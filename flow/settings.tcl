@@ -62,8 +62,9 @@ switch $outline {
     set spare_room {5.4 1.08}
 
     # Decaps: the amount the specification derives for the derivative, in
-    # fF, the rest of the 139 pF coming from the nets that stay still
-    set decap_target_ff 95800
+    # fF, the rest of the 139 pF coming from the nets that stay still (the
+    # largest of the counts, 96.01 pF, rounded up)
+    set decap_target_ff 96100
   }
   default {
     puts "FAIL: outline $outline is neither base nor compact"
