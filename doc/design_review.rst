@@ -939,14 +939,16 @@ and the released project; the plan was corrected for each except L2.
      - high
      - The specification derives the derivative's decaps again against the
        same budget: the nets that stay still in the full-load window count
-       45.90 pF between the rails on release 3.1's layout and 43.20 pF on
-       the derivative's own, and the explicit decaps make up the larger
-       rest, 95.80 pF. The decap stage prints the amount asked for and placed
+       45.90 pF between the rails on release 3.1's layout, 43.20 pF on
+       the derivative's release 4.0 layout and 42.99 pF on its first release
+       4.1 layout, and the explicit decaps make up the largest rest,
+       96.01 pF. The decap stage prints the amount asked for and placed
        and the free sites left, and the routed repair prints them again. The
        budget is not eased.
      - The derivation (specification, Decoupling; compact_decap); the decap
-       stage and the routed repair of the release's layout: 95.8 pF of
-       95.8 pF placed, 881 um2 of free sites left after both (release_4_0)
+       stage and the routed repair of release 4.1's layout: 95.97 pF placed
+       of 96.1 pF asked, 0.04 pF under the count, 831 um2 of free sites left
+       after both (release_4_1)
    * - L2
      - The requirements set the outline at 53% starting utilization, and a
        derivative at 70% would relax that target.

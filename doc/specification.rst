@@ -641,14 +641,15 @@ The coupling to a signal that toggles is already in the switching charge.
 
 Counted again on the derivative's own routed layouts, with their own power
 checks' activity at 904 ps, the still nets give 43.20 pF on release 4.0's
-layout (share 24.9%) and 42.99 pF on the first layout of release 4.1's RTL,
-which held 95.8 pF of decaps (share 24.5%), since the wires are shorter, and
-the explicit decaps rise to 95.80 and 96.01 pF:
+layout (share 24.9%) and 42.99 pF on release 4.1's (share 24.5%), since the
+wires are shorter, and the explicit decaps rise to 95.80 and 96.01 pF.
+Release 4.1's count is the same on its first layout, with 95.8 pF of decaps,
+and on its final one, with 95.97 pF: the signal wires' extracted
+capacitance is 80.032 pF in both.
 
 ==============================  ===================  ===================  ===================
 Term                            Release 3.1's        The derivative's,    The derivative's,
-                                layout               release 4.0          release 4.1's RTL,
-                                                                          95.8 pF placed
+                                layout               release 4.0          release 4.1
 ==============================  ===================  ===================  ===================
 Nets                            56,357               56,105               56,096
 Wire capacitance                79.25 pF             78.87 pF             80.03 pF
@@ -663,8 +664,9 @@ On the derivative's layout the stage placed 95.97 pF in 6,513 um2 of decaps,
 with a 0.5 um SRAM halo (Compact derivative), and left 831 um2 of free sites
 (5.2% of the rows) for the routed repair, which took none of them
 (release_4_1).
-With that count, the derivative holds 138.96 pF between the rails, 0.04 pF under the
-139 pF; why the stage stopped short of the amount asked was not studied.
+With that count, the derivative holds 138.96 pF between the rails, 0.04 pF
+under the 139 pF; why the stage stopped short of the amount asked was not
+studied.
 A reserve of free sites must stay for the routed repair, so the decap stage
 never takes every free site.
 If the reserve and the derived amount cannot both fit, the droop budget
