@@ -35,12 +35,8 @@ The interface document also states more exactly what it left open before,
 such as the cycle in which a last beat acts on the status registers and
 which writes to a set in use set ``REJECTED``.
 
-Figures that name release_4_1 come from release 4.1's layouts.
-Release 4.1's sign-off had not finished when these notes were written, so
-the tables of the views, port budgets, clock edges, insertion delays,
-power and IR drop still come from release 3.1's and 4.0's layouts and name
-those runs; take them as a guide only, and time the block with the new
-views.
+Figures that name release_4_1 come from release 4.1's final layouts and
+their sign-off runs.
 The few figures that still come from an earlier release name that
 release's run.
 
@@ -89,74 +85,79 @@ The arcs do not depend on the period, so one set serves both grades.
 
 The read-back times the netlist and SPEF views with each SDC view, and the
 Liberty view as one cell with the same SDC view, against the sign-off run of
-the same grade (release_3_1).
+the same grade (release_4_1).
 Every view reads at or above zero and within 10 ps of sign-off, or above it:
 
 ===========  ======  ======  =====  ===============  ============  ==========
 Grade        Mode    Corner  Check  Netlist and      Liberty as a  Sign-off
                                     SPEF             cell
 ===========  ======  ======  =====  ===============  ============  ==========
-focsani_10x  func    SS      setup  +15.8 ps         +21.1 ps      +15.8 ps
-focsani_10x  func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
-focsani_10x  func    FF      setup  +198.3 ps        +198.4 ps     +197.2 ps
-focsani_10x  func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
-focsani      func    SS      setup  +106.0 ps        +111.3 ps     +106.0 ps
-focsani      func    SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
-focsani      func    FF      setup  +288.5 ps        +288.6 ps     +287.4 ps
-focsani      func    FF      hold   +9.1 ps          +11.2 ps      +9.1 ps
-both         shift   SS      setup  +1,697.4 ps      +1,903.6 ps   +1,697.0 ps
-both         shift   SS      hold   +30.0 ps         +38.2 ps      +30.0 ps
-both         shift   FF      setup  +1,825.0 ps      +1,949.8 ps   +1,824.9 ps
-both         shift   FF      hold   +9.2 ps          +12.9 ps      +9.1 ps
+focsani_10x  func    SS      setup  +21.8 ps         +23.9 ps      +21.8 ps
+focsani_10x  func    SS      hold   +28.7 ps         +46.0 ps      +28.7 ps
+focsani_10x  func    FF      setup  +193.7 ps        +192.0 ps     +194.5 ps
+focsani_10x  func    FF      hold   +8.8 ps          +14.8 ps      +8.8 ps
+focsani      func    SS      setup  +112.0 ps        +114.1 ps     +112.0 ps
+focsani      func    SS      hold   +28.7 ps         +46.0 ps      +28.7 ps
+focsani      func    FF      setup  +283.9 ps        +282.2 ps     +284.7 ps
+focsani      func    FF      hold   +8.8 ps          +14.8 ps      +8.8 ps
+both         shift   SS      setup  +1,678.4 ps      +1,890.6 ps   +1,678.8 ps
+both         shift   SS      hold   +28.6 ps         +46.0 ps      +28.7 ps
+both         shift   FF      setup  +1,817.4 ps      +1,945.9 ps   +1,817.4 ps
+both         shift   FF      hold   +8.8 ps          +14.8 ps      +8.8 ps
 ===========  ======  ======  =====  ===============  ============  ==========
 
 The worst path in the netlist and SPEF views is the block's own worst path,
 inside it; the Liberty view as a cell has no inside paths, so its worst is
-the grid outputs.
-Port group by port group, the views read as follows against sign-off at 813.8 ps
-(``func``, flat netlist and SPEF with the SDC view):
+that of a port group, the tone inputs for setup in ``func``.
+Port group by port group, the ``func`` views read as follows against
+sign-off at both grades (flat netlist and SPEF with the SDC view, worst
+path of each group, release_4_1).
+The differences are the same at both grades, and so are the hold figures:
 
-==================  ======  ==============  ==========  ==============  ==========
-Ports               Check   SS, view less   SS, view    FF, view less   FF, view
-                            sign-off                    sign-off
-==================  ======  ==============  ==========  ==============  ==========
-Tone inputs         setup   -1.8 ps         +24.2 ps    +1.1 ps         +198.3 ps
-``grid_ready``      setup   -1.8 ps         +28.2 ps    +1.2 ps         +217.7 ps
-AXI4-Lite inputs    setup   +0.4 ps         +384.7 ps   0.0 ps          +546.2 ps
-``tone_ready``      setup   -41.4 ps        +83.0 ps    -22.9 ps        +239.7 ps
-Grid outputs        setup   -41.4 ps        +22.2 ps    -22.9 ps        +235.6 ps
-AXI4-Lite outputs   setup   -36.9 ps        +457.2 ps   -20.1 ps        +587.4 ps
-Tone inputs         hold    -1.8 ps         +72.2 ps    +1.1 ps         +25.6 ps
-``grid_ready``      hold    -1.8 ps         +64.9 ps    +1.1 ps         +20.7 ps
-AXI4-Lite inputs    hold    -0.3 ps         +38.3 ps    -0.1 ps         +11.3 ps
-``tone_ready``      hold    -41.5 ps        +169.2 ps   -22.8 ps        +77.4 ps
-Grid outputs        hold    -41.5 ps        +81.8 ps    -22.7 ps        +31.8 ps
-AXI4-Lite outputs   hold    -36.2 ps        +85.6 ps    -20.0 ps        +34.9 ps
-==================  ======  ==============  ==========  ==============  ==========
+==================  ======  =========  =========  =========  =========  =========  =========
+Ports               Check   SS, view   SS, view   SS, view   FF, view   FF, view   FF, view
+                            less       at 813.8   at 904     less       at 813.8   at 904
+                            sign-off   ps         ps         sign-off   ps         ps
+==================  ======  =========  =========  =========  =========  =========  =========
+Tone inputs         setup   +2.4 ps    +26.4 ps   +116.6 ps  -0.7 ps    +193.7 ps  +283.9 ps
+``grid_ready``      setup   +2.4 ps    +30.4 ps   +120.6 ps  -0.7 ps    +213.2 ps  +303.4 ps
+AXI4-Lite inputs    setup   -0.4 ps    +414.8 ps  +595.2 ps  0.0 ps     +561.0 ps  +741.4 ps
+``tone_ready``      setup   -44.5 ps   +72.4 ps   +162.6 ps  -24.6 ps   +228.7 ps  +318.9 ps
+Grid outputs        setup   -44.5 ps   +35.0 ps   +125.2 ps  -24.6 ps   +242.4 ps  +332.6 ps
+AXI4-Lite outputs   setup   -39.3 ps   +472.1 ps  +652.5 ps  -19.7 ps   +595.3 ps  +775.7 ps
+Tone inputs         hold    +2.4 ps    +68.3 ps   +68.3 ps   -0.6 ps    +23.9 ps   +23.9 ps
+``grid_ready``      hold    +2.4 ps    +80.6 ps   +80.6 ps   -0.6 ps    +29.7 ps   +29.7 ps
+AXI4-Lite inputs    hold    -0.9 ps    +46.5 ps   +46.5 ps   0.0 ps     +14.9 ps   +14.9 ps
+``tone_ready``      hold    -44.5 ps   +179.7 ps  +179.7 ps  -24.7 ps   +81.9 ps   +81.9 ps
+Grid outputs        hold    -44.5 ps   +82.8 ps   +82.8 ps   -24.7 ps   +28.4 ps   +28.4 ps
+AXI4-Lite outputs   hold    -38.7 ps   +77.8 ps   +77.8 ps   -19.7 ps   +30.5 ps   +30.5 ps
+==================  ======  =========  =========  =========  =========  =========  =========
 
-Inputs read within 2 ps of sign-off: an input delay is the budget plus the
-reference register's arrival in both, and the views take their reference
-register on their own SPEF, a few picoseconds from sign-off's.
-Outputs read 36 to 42 ps lower at SS and 20 to 23 ps lower at FF.
+Inputs read within 2.4 ps of sign-off: an input delay is the budget plus the
+reference register's arrival in both, and the views take a reference
+register of their own, whose arrival lies a few picoseconds from that of
+sign-off's.
+Outputs read 38.7 to 44.5 ps lower at SS and 19.7 to 24.7 ps lower at FF.
 Sign-off counts an output's budget from its reference register's clock
 arrival with a reference pin, and the timer then gives back the clock path
 that the register and the output's launching register share.
 The SDC view, as a number against the clock port, can give nothing back, so
 it takes the reference register's early arrival for setup and its late
-arrival for hold, and the difference is that arrival's spread under the 5%
-derates.
+arrival for hold, and the difference is about that arrival's spread under
+the 5% derates.
 The block's routed repair and leakage recovery time every output the
 view's way, so the outputs keep their margin in the views too (views_cause).
-Port group by port group, the cell reads within 1.1 ps of the flat block,
-and its clock tree paths within 0.2 ps of the flat block's insertion.
+Port group by port group, the cell reads within 2.5 ps of the flat block,
+and its clock tree paths within 0.1 ps of the flat block's insertion
+(release_4_1).
 
 Pins
 ----
 
 Every signal pin is a 24 x 84 nm shape at the die edge (release_4_1, from
 the LEF).
-Every signal port meets a buffer before any logic (release_3_1), and each
-clock port drives one cell, the root of its tree (release_3_1's clock report):
+Every signal port meets a buffer before any logic (release_4_1), and each
+clock port drives one cell, the root of its tree (release_4_1's clock report):
 
 =====  =====  ===================================  =====  ==================
 Edge   Layer  Interface                            Pins   Along the edge
@@ -177,7 +178,7 @@ The abstract keeps the block's shapes as drawn within 1 um of the edge and
 closes the rest of M1 to M7 over the block.
 M8 and M9 are open between the block's supply straps.
 A top with the block as a macro of the abstract routed to all 279 pins with
-no DRC marker (release_2_1).
+no DRC marker (release_4_1).
 
 Clocks
 ------
@@ -192,7 +193,7 @@ flag inside marks the ``clk`` cycle that ends on an ``aclk`` edge, so keep
 
 The paths between ``aclk`` and ``clk`` hold at both grades and both corners
 for any edge at the two clock pins from sharp (0 ps transition) to a
-``BUFx2_ASAP7_75t_L``'s, in all four combinations (release_3_1, ``make
+``BUFx2_ASAP7_75t_L``'s, in all four combinations (release_4_1, ``make
 clock-edge-check``).
 Keep the edges at your two pins within that range.
 The smallest margins:
@@ -200,16 +201,17 @@ The smallest margins:
 ===========  ======  ===========  ======  ==========  ====================
 Grade        Corner  Paths        Check   Worst       Edge at clk, aclk
 ===========  ======  ===========  ======  ==========  ====================
-focsani_10x  SS      aclk to clk  setup   +10.9 ps    sharp, BUFx2
-focsani_10x  SS      clk to aclk  hold    +38.0 ps    sharp, BUFx2
-focsani_10x  FF      aclk to clk  hold    +70.1 ps    BUFx2, sharp
-focsani_10x  FF      clk to aclk  hold    +11.2 ps    sharp, BUFx2
-focsani      SS      aclk to clk  setup   +101.1 ps   sharp, BUFx2
+focsani_10x  SS      aclk to clk  setup   +35.1 ps    sharp, BUFx2
+focsani_10x  SS      clk to aclk  hold    +48.0 ps    sharp, BUFx2
+focsani_10x  FF      aclk to clk  hold    +41.7 ps    BUFx2, sharp
+focsani_10x  FF      clk to aclk  hold    +21.0 ps    sharp, BUFx2
+focsani      SS      aclk to clk  setup   +125.3 ps   sharp, BUFx2
 ===========  ======  ===========  ======  ==========  ====================
 
 The worst setup path from ``aclk`` into ``clk`` runs from
-``u_axi.req_wdata[4]`` into ``u_csr.decode_read``, the register file's
-decode, which it registers in the free first ``clk`` cycle of each access.
+``u_reset.toggle``, the ``aclk`` register of the phase flag, into
+``u_csr.cfg_zc_phase[71]``, a configuration register that a write loads
+only in the ``clk`` cycle that the flag marks.
 Its margin falls as ``clk``'s edge gets sharper or ``aclk``'s slower.
 Both pins drive the same cell, a ``BUFx12f_ASAP7_75t_L`` (the root of the
 ``clk`` tree, and the first of the balance buffers at ``aclk``), so an edge
@@ -217,22 +219,22 @@ slower than sharp delays both trees alike.
 
 The insertion delay from each clock pin to its registers, nominal, with
 the constraints' ``BUFx2`` on each pin, from the project's clock report on
-the final layout's extracted wires (release_3_1):
+the final layout's extracted wires (release_4_1):
 
 =====  ======  ==========  ==========  ==========  ==========
 Clock  Corner  Min         Mean        Max         Registers
 =====  ======  ==========  ==========  ==========  ==========
-clk    SS      221.1 ps    238.1 ps    283.2 ps    10,236
-aclk   SS      228.2 ps    236.0 ps    239.1 ps    173
-clk    FF      125.3 ps    138.1 ps    171.2 ps    10,236
-aclk   FF      136.6 ps    141.1 ps    142.9 ps    173
+clk    SS      238.4 ps    251.9 ps    306.8 ps    10,236
+aclk   SS      229.4 ps    243.0 ps    245.4 ps    179
+clk    FF      135.9 ps    148.1 ps    185.6 ps    10,236
+aclk   FF      138.4 ps    145.2 ps    148.2 ps    179
 =====  ======  ==========  ==========  ==========  ==========
 
 The insertion delays do not depend on the grade.
-The two trees' means lie 2.1 ps apart at SS, within the specification's
+The two trees' means lie 9.0 ps apart at SS, within the specification's
 10 ps; sign-off's clock check reads their means at the port registers
-0.9 ps apart at SS.
-The SRAM clock pins of ``clk`` arrive at 211.3 to 231.2 ps at SS, ahead of
+6.4 ps apart at SS.
+The SRAM clock pins of ``clk`` arrive at 210.0 to 231.0 ps at SS, ahead of
 their input registers.
 With the block's 5% derates the early figure is 0.95 times the minimum and
 the late one 1.05 times the maximum.
@@ -246,19 +248,19 @@ The SDC views resolve it against the clock edge at the pin, taking that
 register's arrival early for the minimum input delays and the maximum
 output delays, and late otherwise.
 The tables come from the SDC views of this release's final layout
-(release_3_1), whose clock arrivals are extracted with the kit's via
+(release_4_1), whose clock arrivals are extracted with the kit's via
 resistances.
 Both grades' views take the same reference registers.
-Every reference register differs from release 2.1's, so take every number
+Every reference register differs from release 3.1's, so take every number
 from this release's views.
 
 ======  ====================================  ====================================
 Corner  ``clk`` reference, early and late     ``aclk`` reference, early and late
 ======  ====================================  ====================================
-SS      ``u_derotator.entry_sine[39]``,       ``u_axi.req_wstrb[2]``, 211.4 and
-        207.5 and 250.8 ps                    247.9 ps
-FF      ``u_interleaver.staging[1235]``,      ``u_axi.req_wdata[8]``, 128.1 and
-        122.9 and 144.5 ps                    148.1 ps
+SS      ``u_interleaver.staging[1708]``,      ``u_axi.w_data[19]``, 216.1 and
+        221.5 and 263.6 ps                    255.7 ps
+FF      ``u_correlator.pair_index[0]``,       ``u_reset.u_clear_sync.q``, 132.0
+        130.8 and 156.2 ps                    and 151.6 ps
 ======  ====================================  ====================================
 
 The ``func`` views of the two grades differ only in the clock periods and
@@ -268,12 +270,12 @@ carry the same port delays, and so do the two FF views:
 =========================  ========  ======  ==================  ==================
 Ports                      Budget    Clock   SS, max and min     FF, max and min
 =========================  ========  ======  ==================  ==================
-Tone inputs                400 ps    clk     650.8, 207.5 ps     544.5, 122.9 ps
-``grid_ready``             360 ps    clk     610.8, 207.5 ps     504.5, 122.9 ps
-AXI4-Lite inputs           900 ps    aclk    1,147.9, 211.4 ps   1,048.1, 128.1 ps
-``tone_ready`` (output)    400 ps    clk     192.5, -250.8 ps    277.1, -144.5 ps
-Grid outputs               360 ps    clk     152.5, -250.8 ps    237.1, -144.5 ps
-AXI4-Lite outputs          900 ps    aclk    688.6, -247.9 ps    771.9, -148.1 ps
+Tone inputs                400 ps    clk     663.6, 221.5 ps     556.2, 130.8 ps
+``grid_ready``             360 ps    clk     623.6, 221.5 ps     516.2, 130.8 ps
+AXI4-Lite inputs           900 ps    aclk    1,155.7, 216.1 ps   1,051.6, 132.0 ps
+``tone_ready`` (output)    400 ps    clk     178.5, -263.6 ps    269.2, -156.2 ps
+Grid outputs               360 ps    clk     138.5, -263.6 ps    229.2, -156.2 ps
+AXI4-Lite outputs          900 ps    aclk    683.9, -255.7 ps    768.0, -151.6 ps
 =========================  ========  ======  ==================  ==================
 
 In ``shift`` every port has 2,000 ps (40% of the 5,000 ps period), and the
@@ -282,10 +284,10 @@ scan ports join the ``clk`` groups:
 ======================================  ======  ==================  ==================
 Ports                                   Clock   SS, max and min     FF, max and min
 ======================================  ======  ==================  ==================
-Tone, ``grid_ready`` and scan inputs    clk     2,250.8, 207.5 ps   2,144.5, 122.9 ps
-AXI4-Lite inputs                        aclk    2,247.9, 211.4 ps   2,148.1, 128.1 ps
-Tone, grid and scan outputs             clk     1,792.5, -250.8 ps  1,877.1, -144.5 ps
-AXI4-Lite outputs                       aclk    1,788.6, -247.9 ps  1,871.9, -148.1 ps
+Tone, ``grid_ready`` and scan inputs    clk     2,263.6, 221.5 ps   2,156.2, 130.8 ps
+AXI4-Lite inputs                        aclk    2,255.7, 216.1 ps   2,151.6, 132.0 ps
+Tone, grid and scan outputs             clk     1,778.5, -263.6 ps  1,869.2, -156.2 ps
+AXI4-Lite outputs                       aclk    1,783.9, -255.7 ps  1,868.0, -151.6 ps
 ======================================  ======  ==================  ==================
 
 Inputs are given as input delays and outputs as output delays.
@@ -331,7 +333,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS, on M9 straps that run north to south
-over the whole core (release_3_1, from the LEF):
+over the whole core (release_4_1, from the LEF):
 
 ======  ==========================  =====================================================
 Rail    M9 straps, 1.6 um wide      Bumps (16 um pads, 50 um pitch a rail, staggered)
@@ -344,67 +346,74 @@ VSS     x = 37.5 to 237.5 um,       centred at x = 37.5 + 50i, y = 37.5 + 50j: 1
 
 Sign-off feeds each rail only at the points under its pads, up to five
 points 4 um apart along the strap under each pad, as the sign-off
-configuration sets them: 90 points on VDD and 60 on VSS (release_3_1).
+configuration sets them: 90 points on VDD and 60 on VSS (release_4_1).
 Put your bumps there, or expect a different drop.
 The static drop, with ideal supplies at those points, is within the 3% limit
 on both rails.
-The drop reads 1.55% at 813.8 ps, with 3.34 mW for each SRAM, and 1.40% at
-904 ps, with 3 mW, both within the 3% limit (release_3_1).
+The drop reads 1.54% at 813.8 ps, with 3.34 mW for each SRAM, and 1.39% at
+904 ps, with 3 mW, both on VSS, the worse rail (release_4_1).
+VDD reads 1.29% and 1.16%.
 
 The limit is shared between the levels, since the drops add, so your grid's
 drop to the bumps comes on top of the block's.
 
 Standard-cell power at SS (0.63 V, 100 C) for the bench's three workloads
-comes from release 3.1's layout at both periods (release_3_1): sign-off's
-power check of each workload's window and the project's check_power, which
-counts every net's toggles in the same windows.
+comes from the final layout at both periods (release_4_1): sign-off's
+power check of each workload's window (the whole block less the SRAMs'
+estimate) and the project's check_power, which counts every net's toggles
+in the same windows.
 The spare cells are in every figure.
+The targets are tighter than the specification's limits of 40% at quarter
+load and 15% at idle.
 
 ============  ============  ============  ============  ============  ==========
-Workload      Sign-off,     check_power,  Sign-off,     check_power,  Limit
+Workload      Sign-off,     check_power,  Sign-off,     check_power,  Target
               813.8 ps      813.8 ps      904 ps        904 ps
 ============  ============  ============  ============  ============  ==========
-Full load     10.34 mW      9.87 mW       9.34 mW       8.91 mW       11.12 mW;
+Full load     10.34 mW      9.86 mW       9.35 mW       8.91 mW       11.12 mW;
                                                                       10.01 mW
-Quarter load  36.4%         35.3%         36.7%         35.5%         37%
-Idle          7.4%          5.5%          7.9%          5.8%          11.9%
+Quarter load  36.7%         35.7%         37.0%         35.9%         37%
+Idle          7.9%          6.2%          8.4%          6.5%          11.9%
 ============  ============  ============  ============  ============  ==========
 
-The whole block, from sign-off's power check in the same windows on release
-3.1's layout at 904 ps (release_3_1):
+At 904 ps sign-off reads quarter load at 37.01% of full load, 0.01 points
+over the target and inside the specification's limit.
 
-==============================  ========  ========  ========
-Figure, mW                      Full      Quarter   Idle
-==============================  ========  ========  ========
-Whole block                     41.77     30.73     25.77
-SRAMs (estimate)                32.43     27.31     25.03
-Clock                           2.38      1.01      0.28
-Sequential                      2.70      0.94      0.11
-Combinational                   4.26      1.48      0.35
-Leakage, block, within these    1.38      1.41      1.51
-==============================  ========  ========  ========
+The whole block, from sign-off's power check in the same windows on the
+final layout at 904 ps (release_4_1):
+
+==============================  ============  ============  ============
+Figure, mW                      Full          Quarter       Idle
+==============================  ============  ============  ============
+Whole block                     41.78         30.77         25.82
+SRAMs (estimate)                32.43         27.31         25.03
+Clock                           2.33          1.02          0.33
+Sequential                      2.75          0.96          0.12
+Combinational                   4.26          1.48          0.34
+Leakage, block, within these    1.39          1.42          1.50
+==============================  ============  ============  ============
 
 The SRAM figures are estimates, because the SRAM's Liberty view is typical
 only and the power check adds the 3 mW for each SRAM that the specification
 gives.
 The IR analysis counts the same 3 mW.
-Standard-cell leakage is 0.27 mW in every workload on release 3.1's layout
-(release_3_1, check_power), since the routed cells with slack to spare take a less leaky
-threshold flavour (route_leakage).
+Standard-cell leakage is 0.27 mW in every workload on the final layout
+(release_4_1, check_power), since the routed cells with slack to spare take
+a less leaky threshold flavour (route_leakage).
 Glitch power is left out of both checks.
 
 The block holds 139 pF of decoupling in its rows, the amount that the
 specification's decoupling section derives from the full-load edge charge
-against a 44.1 mV droop budget at SS (release_2_1, the flow's decap total
-for the rebuilt base and the floorplan check on the ECO's layout):
+against a 44.1 mV droop budget at SS (release_4_1, the flow's decap total
+and the cells of the final layout):
 
 =========================  ================================================
 Figure                     Value
 =========================  ================================================
-Decaps                     34,333 cells: 23,644 ``DECAPx10``, 5,969
-                           ``DECAPx6``, 4,720 ``DECAPx4``
+Decaps                     34,340 cells: 23,625 ``DECAPx10``, 6,010
+                           ``DECAPx6``, 4,705 ``DECAPx4``
 Capacitance, area          139.0 pF, 9,491 um2 (25.8% of the core)
-Utilization                54.5% without, 80.4% with the decaps
+Utilization                55.0% without, 80.8% with the decaps
 Leakage at SS              under 2 uW by the specification's figure for each
                            cell, in no power figure above
 =========================  ================================================
@@ -435,8 +444,8 @@ shift    1, 1                    both 5,000 ps, one          2,000 ps (40% of th
                                  waveform                    period), every port
 =======  ======================  ==========================  ===========================
 
-Sign-off times ``shift`` with +1,697.0 ps of setup at SS and +9.1 ps of hold
-at FF, at both grades (release_3_1).
+Sign-off times ``shift`` with +1,678.8 ps of setup at SS and +8.8 ps of hold
+at FF, at both grades (release_4_1).
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 16 chains hold 10,405 flops, and a random pattern shifts through every
 chain with both resets inactive and with both asserted (release_4_1).
@@ -461,7 +470,7 @@ release_4_1's scan capture check).
 The reset synchronizers' flops are on no chain, and neither are the 147
 spare flops (98 scan flops and 49 with set and clear) (release_4_1's scan
 check).
-All 147 are free, so their clock pins are tied low (release_3_1's spare map
+All 147 are free, so their clock pins are tied low (release_4_1's spare map
 check).
 ``EVENTS.OVERRUN`` is an ordinary register of ``u_csr`` in this release, on
 chain 14.
@@ -503,7 +512,7 @@ other bank is free, or in its output pass with at most 1,800 beats still to
 send, as the specification's throughput and latency section gives.
 With equal full-band antennas this never stalls: the bench's workload took an
 antenna every 3,273 cycles, and its worst latency was 1,557 cycles
-(release_2_1).
+(release_4_1).
 Keep ``grid_ready`` high if you rely on the 1,950-cycle latency limit.
 
 Changes after layout
@@ -521,8 +530,8 @@ In the netlist they are the ``spare_*`` cells, and the free ones lie outside
 every logic cone.
 Keep them when you process the netlist, because a tool that removes cells
 without loads would remove them.
-They add 10.84 uW of leakage at SS, 3.3% of the standard cells' 324.8 uW,
-by the spare check on the final netlist (release_3_1), and every power
+They add 8.73 uW of leakage at SS, 2.6% of the standard cells' 335.3 uW,
+by the spare check on the final netlist (release_4_1), and every power
 figure above includes it.
 
 A fix found after the masks are made, if the spares can build it, then
@@ -552,13 +561,14 @@ logic in this release and uses no spare.
 
 ``make signoff`` now runs that procedure, with its held route, as a test on
 a copy of the routed database: a one-gate change in the phase fitter is
-wired into two spares of group 4_1, 7 nets are routed anew on M1 to M4, and
-sign-off's DRC, LVS and equivalence pass on the copy (eco_route_test).
+wired into two spares of group 4_1, 7 nets are routed anew on M1 to M6, and
+sign-off's DRC, LVS and equivalence pass on the copy (release_4_1,
+eco_route_test).
 The copy is a test input and is not handed off.
 
 On this release's final layout all 1,078 spares are free, and every logic
-cell lies within 17.4 um of a group with a free one of each function, inside
-the specification's reach of 20 um (release_3_1's spare map check).
+cell lies within 17.5 um of a group with a free one of each function, inside
+the specification's reach of 20 um (release_4_1's spare map check).
 The specification's section on spare cells and metal-only changes gives the
 class of change that the spares serve (about 30 gates and 4 flops inside one
 unit), the procedure, and what a metal-only change cannot do: add a port,
@@ -601,7 +611,7 @@ The pins keep release 2.0's shapes (24 x 84 nm), layers and order on each
 edge, at new places by the rule that the specification gives: the south
 pins keep their distance from the die's centre, and the west and east groups
 keep their pitch and sit centred on the logic band under the SRAM row
-(release_4_0, from the LEF):
+(release_4_1, from the LEF):
 
 =====  =====  ===================================  =====  ====================
 Edge   Layer  Interface                            Pins   Along the edge
@@ -614,58 +624,99 @@ South  M5     Scan (``scan_*``)                    34     x = 126.8 to 189.6 um
 =====  =====  ===================================  =====  ====================
 
 Every view of the derivative reads at or above zero and within 10 ps of its
-sign-off, or above it (release_4_0):
+sign-off, or above it (release_4_1):
 
 ======  ======  =====  ===============  ============  ==========
 Mode    Corner  Check  Netlist and      Liberty as a  Sign-off
                        SPEF             cell
 ======  ======  =====  ===============  ============  ==========
-func    SS      setup  +24.5 ps         +27.2 ps      +24.5 ps
-func    SS      hold   +29.7 ps         +39.1 ps      +29.7 ps
-func    FF      setup  +264.1 ps        +262.4 ps     +264.4 ps
-func    FF      hold   +7.5 ps          +12.4 ps      +7.5 ps
-shift   SS      setup  +1,702.4 ps      +1,913.9 ps   +1,702.4 ps
-shift   SS      hold   +29.7 ps         +39.1 ps      +29.7 ps
-shift   FF      setup  +1,826.9 ps      +1,955.8 ps   +1,826.9 ps
-shift   FF      hold   +7.5 ps          +8.8 ps       +7.5 ps
+func    SS      setup  +24.9 ps         +27.2 ps      +24.9 ps
+func    SS      hold   +28.5 ps         +41.4 ps      +28.5 ps
+func    FF      setup  +269.4 ps        +269.3 ps     +269.1 ps
+func    FF      hold   +8.8 ps          +11.5 ps      +8.8 ps
+shift   SS      setup  +1,697.7 ps      +1,914.2 ps   +1,698.2 ps
+shift   SS      hold   +28.4 ps         +48.0 ps      +28.5 ps
+shift   FF      setup  +1,823.1 ps      +1,954.3 ps   +1,823.2 ps
+shift   FF      hold   +8.8 ps          +15.4 ps      +8.8 ps
 ======  ======  =====  ===============  ============  ==========
 
 Port group by port group, the ``func`` views read as follows against the
 derivative's sign-off (flat netlist and SPEF with the SDC view, worst path
-of each group):
+of each group, release_4_1):
 
 ==================  ======  ==============  ==========  ==============  ==========
 Ports               Check   SS, view less   SS, view    FF, view less   FF, view
                             sign-off                    sign-off
 ==================  ======  ==============  ==========  ==============  ==========
-Tone inputs         setup   +1.3 ps         +31.3 ps    -0.3 ps         +264.1 ps
-``grid_ready``      setup   +1.3 ps         +31.5 ps    -0.3 ps         +267.1 ps
-AXI4-Lite inputs    setup   -0.1 ps         +568.0 ps   0.0 ps          +726.8 ps
-``tone_ready``      setup   -42.6 ps        +235.2 ps   -22.2 ps        +357.9 ps
-Grid outputs        setup   -42.7 ps        +114.2 ps   -22.3 ps        +329.0 ps
-AXI4-Lite outputs   setup   -37.2 ps        +623.4 ps   -20.6 ps        +761.0 ps
-Tone inputs         hold    +1.1 ps         +77.6 ps    -0.2 ps         +28.4 ps
-``grid_ready``      hold    +1.1 ps         +76.6 ps    -0.3 ps         +25.7 ps
-AXI4-Lite inputs    hold    +0.1 ps         +39.2 ps    0.0 ps          +12.4 ps
-``tone_ready``      hold    -42.4 ps        +104.6 ps   -22.3 ps        +49.5 ps
-Grid outputs        hold    -42.4 ps        +83.2 ps    -22.2 ps        +30.7 ps
-AXI4-Lite outputs   hold    -37.2 ps        +77.4 ps    -20.6 ps        +30.8 ps
+Tone inputs         setup   0.0 ps          +69.2 ps    +0.3 ps         +273.4 ps
+``grid_ready``      setup   0.0 ps          +27.0 ps    +0.3 ps         +269.4 ps
+AXI4-Lite inputs    setup   -0.5 ps         +579.8 ps   -0.1 ps         +734.1 ps
+``tone_ready``      setup   -45.5 ps        +187.6 ps   -24.3 ps        +343.2 ps
+Grid outputs        setup   -45.5 ps        +141.5 ps   -24.3 ps        +341.4 ps
+AXI4-Lite outputs   setup   -39.1 ps        +631.9 ps   -21.5 ps        +763.1 ps
+Tone inputs         hold    0.0 ps          +54.5 ps    +0.3 ps         +17.6 ps
+``grid_ready``      hold    0.0 ps          +82.9 ps    +0.3 ps         +31.5 ps
+AXI4-Lite inputs    hold    -1.0 ps         +42.0 ps    +0.1 ps         +11.8 ps
+``tone_ready``      hold    -45.5 ps        +142.3 ps   -24.3 ps        +61.6 ps
+Grid outputs        hold    -45.5 ps        +80.9 ps    -24.3 ps        +30.0 ps
+AXI4-Lite outputs   hold    -38.6 ps        +69.7 ps    -21.7 ps        +25.6 ps
 ==================  ======  ==============  ==========  ==============  ==========
 
-The causes are the base's: inputs read within 1.3 ps, since an input delay
+The causes are the base's: inputs read within 1.0 ps, since an input delay
 is the budget plus the reference register's arrival in both, and outputs
-read 37 to 43 ps lower at SS and 21 to 22 ps lower at FF, since the view
-gives each output's budget as a number against the clock port and cannot
-give back the clock path that the reference register and the launching
-register share (Hand-off views).
+read 38.6 to 45.5 ps lower at SS and 21.5 to 24.3 ps lower at FF, since the
+view gives each output's budget as a number against the clock port and
+cannot give back the clock path that the reference register and the
+launching register share (Hand-off views).
+The paths between ``aclk`` and ``clk`` hold at both corners for every edge
+at the clock pins in the base's range, with at least +81.7 ps of setup at
+SS and +13.0 ps of hold at FF (release_4_1, the views read-back).
 
 ``make OUTLINE=compact lef-compare`` holds the abstract to its own reference
 (scripts/lef_compact.txt) and to release 2.0's ports, directions, layers and
-order.
+order (release_4_1).
 The M9 straps follow the base's rule on the new die: VDD at x = 12.5 to
 212.5 um and VSS at x = 37.5 to 237.5 um, every 50 um, with sign-off
 feeding 70 points on VDD and 50 on VSS under the bump pads that fall inside
-the core.
+the core (release_4_1).
+The static drop reads 1.59% on VSS and 1.24% on VDD at 904 ps, with 3 mW for
+each SRAM, within the 3% limit (release_4_1).
+
+Standard-cell power at SS on the derivative's final layout, by the same two
+checks as the base's (release_4_1):
+
+============  ============  ============  ==========
+Workload      Sign-off      check_power   Target
+============  ============  ============  ==========
+Full load     9.13 mW       8.73 mW       10.01 mW
+Quarter load  37.4%         36.6%         37%
+Idle          8.5%          7.4%          11.9%
+============  ============  ============  ==========
+
+By sign-off the derivative's quarter load is 0.4 points over the 37% target
+and inside the specification's limit of 40%.
+
+Standard-cell leakage is 0.21 mW in every workload (check_power), and the
+902 spare cells in 41 groups add 8.13 uW of it, 3.2% of the standard cells'
+251.2 uW (release_4_1).
+
+Of the 139 pF that the specification's decoupling section derives, the nets
+that stay still in the full-load window hold 42.99 pF on the derivative's
+final layout, so 96.01 pF must be explicit.
+The flow asks 96.1 pF, and the decap stage placed 95.97 pF with 831 um2 of
+free sites left, so 0.04 pF of the derived amount is not placed
+(release_4_1, the flow's decap total, the cells of the final layout and the
+still-net count):
+
+=========================  ================================================
+Figure                     Value
+=========================  ================================================
+Decaps                     22,066 cells: 18,070 ``DECAPx10``, 2,305
+                           ``DECAPx6``, 1,691 ``DECAPx4``
+Capacitance, area          95.97 pF, 6,513 um2 (23.2% of the core)
+Utilization                71.3% without, 94.5% with the decaps
+Free sites left            831 um2, 5.2% of the rows
+=========================  ================================================
 
 Known limits
 ------------
@@ -673,16 +724,18 @@ Known limits
 +------------------------------------------+----------------------------------------------+--------------------+
 | Limit                                    | Figure                                       | Run                |
 +==========================================+==============================================+====================+
-| The smallest hold margin is at FF, on    | +9.1 ps in ``func`` and ``shift`` at both    | release_3_1        |
-| the scan path into the next flop of a    | grades, from                                 |                    |
-| chain                                    | ``u_correlator.imag_high[0][0]`` into the    |                    |
-|                                          | scan input of                                |                    |
-|                                          | ``u_correlator.product_im[0][0]``            |                    |
+| The smallest hold margin is at FF, on    | +8.8 ps in ``func`` and ``shift`` at both    | release_4_1        |
+| the scan path into the next flop of a    | grades, from ``u_derotator.sine_operand[0]`` |                    |
+| chain                                    | into the scan input of                       |                    |
+|                                          | ``u_derotator.entry_sine[85]``; +8.8 ps in   |                    |
+|                                          | the derivative too                           |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Setup at SS is the smallest margin, on   | +15.8 ps at 813.8 ps and +106.0 ps at 904    | release_3_1        |
-| ``u_buffer``'s root clock-gate enable    | ps, from ``u_buffer.sram_ce[3]`` into the    |                    |
-|                                          | enable of ``u_buffer.u_clock_gate``; the     |                    |
-|                                          | grid outputs follow at +63.6 ps at 813.8 ps  |                    |
+| Setup at SS is the smallest margin, on a | +21.8 ps at 813.8 ps and +112.0 ps at 904    | release_4_1        |
+| path inside ``u_interleaver``            | ps, from ``u_interleaver.send_pair[1]`` into |                    |
+|                                          | ``u_interleaver.derotator_in_tones[37]``;    |                    |
+|                                          | the worst output, ``grid_error``, follows at |                    |
+|                                          | +79.5 ps at 813.8 ps; the derivative reads   |                    |
+|                                          | +24.9 ps, inside ``u_correlator``            |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | The outputs' margin in the views rests   | the router read ``grid_cfo[11]``'s wires     | views_cause,       |
 | on a 10 ps allowance, because repair and | 15.2 ps faster than sign-off's SPEF, other   | views_fix          |
@@ -690,28 +743,29 @@ Known limits
 | router's extraction                      | ``scan_out`` ports are not timed as the      |                    |
 |                                          | views time them (design review, row J4)      |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The SDC views read the outputs lower     | 36 to 42 ps lower at SS, 20 to 23 ps at FF;  | release_3_1        |
-| than sign-off's constraints, since they  | the inputs within 2 ps                       |                    |
-| give budgets as numbers against the      |                                              |                    |
-| clock port                               |                                              |                    |
+| The SDC views read the outputs lower     | 38.7 to 44.5 ps lower at SS, 19.7 to 24.7 ps | release_4_1        |
+| than sign-off's constraints, since they  | at FF, the inputs within 2.4 ps; in the      |                    |
+| give budgets as numbers against the      | derivative 38.6 to 45.5 ps and 21.5 to 24.3  |                    |
+| clock port                               | ps, the inputs within 1.0 ps                 |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Quarter-load power is 0.3 points inside  | 36.7% of full at 904 ps and 36.4% at 813.8   | release_3_1        |
-| the 37% target at 904 ps                 | ps in sign-off's power check, 35.5% and      |                    |
-|                                          | 35.3% in check_power (limit 40%); idle 7.9%  |                    |
-|                                          | and 7.4% (limit 11.9%)                       |                    |
+| Quarter-load power meets the 37% target  | sign-off's power check reads 36.7% of full   | release_4_1        |
+| at 813.8 ps only                         | at 813.8 ps, 37.01% at 904 ps and 37.4% in   |                    |
+|                                          | the derivative (limit 40%), check_power      |                    |
+|                                          | 35.7%, 35.9% and 36.6%; idle 7.9%, 8.4% and  |                    |
+|                                          | 8.5% by sign-off (target 11.9%, limit 15%)   |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Workload power in check_power comes from | 9.87, 3.49, 0.54 mW at 813.8 ps; 8.91, 3.17, | release_3_1        |
-| toggle counts, each signal taken high    | 0.52 mW at 904 ps                            |                    |
-| half the time                            |                                              |                    |
+| Workload power in check_power comes from | 9.86, 3.52, 0.61 mW at 813.8 ps; 8.91, 3.20, | release_4_1        |
+| toggle counts, each signal taken high    | 0.58 mW at 904 ps; 8.73, 3.19, 0.64 mW in    |                    |
+| half the time                            | the derivative                               |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Glitch power is left out                 | in both power checks                         | release_3_1,       |
+| Glitch power is left out                 | in both power checks                         | release_4_1,       |
 |                                          |                                              | power_windows      |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The SRAM view is typical only            | its delays derated 10%, and its 35.97 mW     | release_3_1        |
+| The SRAM view is typical only            | its delays derated 10%, and its 35.97 mW     | release_4_1        |
 |                                          | (813.8 ps) and 32.43 mW (904 ps) at full     |                    |
 |                                          | load and the IR drop are estimates           |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_3_1        |
+| The SRAM has no layout in DRC and LVS    | taken as its LEF pins                        | release_4_1        |
 +------------------------------------------+----------------------------------------------+--------------------+
 | The decaps' benefit is not measured      | no dynamic analysis has been run, and the    | decap_first        |
 | dynamically                              | droop is the specification's estimate; the   |                    |
@@ -723,44 +777,50 @@ Known limits
 | figure                                   | each cell, and the kit's libraries hold no   | decap_first        |
 |                                          | decap                                        |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The spare cells add leakage              | 10.84 uW at SS, in every power figure        | release_3_1        |
+| The spare cells add leakage              | 8.73 uW at SS in the base and 8.13 uW in the | release_4_1        |
+|                                          | derivative, in every power figure            |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The spares serve a small change in one   | about 30 gates and 4 flops; all 1,078 free,  | release_3_1        |
-| unit, and a used spare flop stays off    | and every logic cell within 17.4 um of a     |                    |
+| The spares serve a small change in one   | about 30 gates and 4 flops; all 1,078 free,  | release_4_1        |
+| unit, and a used spare flop stays off    | and every logic cell within 17.5 um of a     |                    |
 | the chains                               | group with a free one of each function       |                    |
-|                                          | (reach 20 um)                                |                    |
+|                                          | (reach 20 um); in the derivative all 902     |                    |
+|                                          | free, within 18.4 um                         |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The SRAM clocks lead their input         | 10.5 to 38.4 ps at SS, 1.2 to 25.3 ps at FF  | release_3_1        |
-| registers by less than the planned 50 ps | (the project's clock report); sign-off's     |                    |
-|                                          | hold passes everywhere at FF by at least 9.1 |                    |
-|                                          | ps                                           |                    |
+| The SRAM clocks lead their input         | 19.6 to 43.1 ps at SS, 1.4 to 26.0 ps at FF  | release_4_1        |
+| registers by less than the planned 50 ps | (the project's clock report), 19.4 to 37.0   |                    |
+|                                          | ps and 4.9 to 21.5 ps in the derivative;     |                    |
+|                                          | sign-off's hold passes everywhere at FF by   |                    |
+|                                          | at least 8.8 ps                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The Liberty views read the reset bound   | 206.2 ps (SS) and 124.8 ps (FF) looser than  | release_3_1        |
-| loosely                                  | the flat block                               |                    |
+| The Liberty views read the reset bound   | 212.2 ps (SS) and 128.5 ps (FF) looser than  | release_4_1        |
+| loosely                                  | the flat block, 216.4 ps and 131.2 ps in the |                    |
+|                                          | derivative                                   |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The Liberty views hold no power          | n/a                                          | release_3_1        |
+| The Liberty views hold no power          | n/a                                          | release_4_1        |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Equivalence is proved with ``scan_en``   | 526 of 32,457 compare points against the RTL | release_3_1        |
-| at 0 only, and not in full against the   | rest on 20,000 random cycles (0 differences  |                    |
-| RTL                                      | in 64 runs), and ``scan_out`` is not         |                    |
-|                                          | compared                                     |                    |
+| Equivalence is proved with ``scan_en``   | 526 of 32,477 compare points against the RTL | release_4_1        |
+| at 0 only, and not in full against the   | (528 of 32,479 in the derivative) rest on    |                    |
+| RTL                                      | 20,000 random cycles (0 differences in 64    |                    |
+|                                          | runs), and ``scan_out`` is not compared      |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Scan capture is checked with both clocks | 32 patterns, 0 wrong; fault coverage is not  | release_3_1,       |
+| Scan capture is checked with both clocks | 32 patterns, 0 wrong; fault coverage is not  | release_4_1,       |
 | pulsed together, without delays and      | measured                                     | check_scan_capture |
 | without a reset                          |                                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Mutants 34, 103 and 15 survive           | each proved unable to change what the block  | release_3_1,       |
-| sign-off's draws: 34 the default draw at | shows at its ports (tests/proofs); the       | bench_checks_31    |
-| both grades, 103 the draw with seed 2,   | default draw catches 29 of 30 and 20 of 20   |                    |
-| 15 the draw with seed 3                  |                                              |                    |
+| Mutants 34, 103 and 15 survived release  | each proved unable to change what the block  | release_3_1,       |
+| 3.1's draws: 34 the default draw at both | shows at its ports (tests/proofs); release   | release_4_1,       |
+| grades, 103 the draw with seed 2, 15 the | 4.1's default draw on the mended RTL catches | bench_checks_31    |
+| draw with seed 3                         | 30 of 30 and 20 of 20 at both grades and in  |                    |
+|                                          | the derivative, and the draws with seeds 2   |                    |
+|                                          | and 3 were not run again                     |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | Mutant 4 (``gate_open`` stuck at 0)      | only a zero start state fails it, in run     | release_3_1,       |
-| survives the draw with seed 3            | ``axi``; every run passes from sign-off's    | bench_checks_31    |
+| survived release 3.1's draw with seed 3  | ``axi``; every run passes from sign-off's    | bench_checks_31    |
 |                                          | all-ones start, and no proof was run         |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | Mutant 104 (``|sram_ce`` stuck at 1 in   | 19 of 20 control mutants caught by that      | release_3_1        |
-| ``u_buffer.busy``) survives the control  | draw; not studied                            |                    |
-| draw with seed 3                         |                                              |                    |
+| ``u_buffer.busy``) survived release      | draw; not studied                            |                    |
+| 3.1's control draw with seed 3           |                                              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
 | The bench's sweep of accesses against a  | a fault that delays all three alike by one   | bench_checks_31    |
 | last beat requires the clear, the read   | ``clk`` cycle passes; each of the register   |                    |
@@ -772,15 +832,17 @@ Known limits
 | never been seen failing                  | reset guards on ``tone_ready``,              |                    |
 |                                          | ``grid_valid`` and ``scan_out``              |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The DRC deck runs on part of the die     | 79 of 392 windows, on the route test's copy  | release_3_1,       |
-|                                          | too, and 49,742 markers in 15 rules that     | eco_route_test     |
-|                                          | stock blocks break too are not judged        |                    |
+| The DRC deck runs on part of the die     | 79 of 392 windows, on the route test's copy  | release_4_1,       |
+|                                          | too, and 49,390 markers in 16 rules that     | eco_route_test     |
+|                                          | stock blocks break too are not judged; 65 of |                    |
+|                                          | 325 windows and 48,123 markers in 15 rules   |                    |
+|                                          | in the derivative                            |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_3_1        |
+| The kit has no LVS deck                  | metal and vias traced to the cells' pins, no | release_4_1        |
 |                                          | device extracted                             |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
-| The kit has no antenna rules             | antenna check not applicable                 | release_3_1        |
+| The kit has no antenna rules             | antenna check not applicable                 | release_4_1        |
 +------------------------------------------+----------------------------------------------+--------------------+
-| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_3_1        |
+| Crossings are checked by structure only  | the resets' two synchronizers, with ``aclk`` | release_4_1        |
 |                                          | and ``clk`` left to timing                   |                    |
 +------------------------------------------+----------------------------------------------+--------------------+
