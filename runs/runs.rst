@@ -21,7 +21,7 @@ stopped at the decaps, except compact_pairs' and the 0.5 um trial of
 compact_refit, which are sign-off's.
 The 1 um trials of compact_refit have no timing figure recorded.
 held_set_clear's timing is the routed repair's own extraction; release_4_1's
-is a slack run of sign-off on the base's final layout at 813.8 ps.
+first row is the base's sign-off at 813.8 ps.
 
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
 Run                   Stage        LANES  WNS func     TNS func    WNS shift  Hold  Overflow  Area um2  DRC    Cells   Decided
@@ -102,5 +102,7 @@ compact_refit_layout  routing      2      +19.2        0           n/a        +7
 release_4_0           sign-off     2      +24.5        0           +1,702.4   +7.5  0         n/a       0      53,551  Derivative and base pass; 95.8 pF
 held_set_clear        routing      2      +19.0        0           n/a        +9.1  0         n/a       0      54,535  Mended RTL, base; SRAM gates ICGx4
                       routing      2      +19.1        0           n/a        +10   0         n/a       0      53,700  Mended RTL, derivative (hold +10.0)
-release_4_1           checks       2      +21.8        0           n/a        +8.8  n/a       n/a       n/a    54,535  Own checks pass; sign-off not finished
+bench_build           bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     Tests in processes apart: build 2.6 min
+release_4_1           sign-off     2      +21.8        0           +1,678.8   +8.8  0         n/a       0      54,535  Base passes at both grades
+                      sign-off     2      +24.9        0           +1,698.2   +8.8  0         n/a       0      53,700  Derivative passes; 95.97 pF
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
