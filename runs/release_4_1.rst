@@ -168,11 +168,29 @@ minutes; its sign-off of the bench, coverage and mutants at 904 ps ended
 From a clean clone of 1305a83, with the same settings, beside the sign-off
 runs above, it passed in 47 minutes.
 
+Other draws, on the same layouts:
+
+=========================================  ==========================================
+Run                                        Result
+=========================================  ==========================================
+``focsani_compact --seed 2``               SIGNOFF PASS, 30 passed; DRC 0; mutants 30
+                                           of 30, control 19 of 20 (106 survives)
+``focsani_10x --seed 3``                   SIGNOFF PASS, 30 passed; DRC 0; mutants 28
+                                           of 30 (4, 15 survive), control 19 of 20
+                                           (104 survives)
+=========================================  ==========================================
+
+Mutant 106 (``rtl/phase_fitter.sv``: the select of bit 16 of
+``u_fitter.cfo``'s update stuck at 1, so that bit always takes the saturated
+value) is new and was not studied; mutants 4,
+15 and 104 survived release 3.1's seed-3 draw too, and tests/proofs proves
+that 15 reaches no port.
+
 Not run
 -------
 
-- The other draws of DRC and mutants (``--seed 2``, ``--seed 3``) of any
-  level.
+- ``--seed 3`` of ``focsani_compact`` and ``focsani``, ``--seed 2`` of the
+  base's levels, and a test or proof for mutant 106.
 - A fix of the quarter-load ratio, and a study of why the decap stage
   stopped 0.13 pF short of the amount asked.
 - A dynamic droop analysis of either layout.
