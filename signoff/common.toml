@@ -42,10 +42,17 @@ modes = ["func"]
 reason = "asynchronous core reset, taken into aclk before it resets the core"
 
 # Faults of this project, each planted in a copy: an SRAM enabled off its
-# accesses changes no port, and only the assertions beside the enables see it
+# accesses changes no port, and only the assertions beside the enables see it;
+# a correlator stage valid kept through rst_n shows only when rst_n falls in
+# the cycle that holds a pair's last group, which run resets' sweep reaches
 [[fault]]
 name = "sram_enable_stuck"
 patch = "tests/faults/sram_enable_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name = "form_valid_reset_lost"
+patch = "tests/faults/form_valid_reset_lost.patch"
 fails = "bench"
 
 # Scan is stitched in layout: the chains' ports are rewired, and every scan

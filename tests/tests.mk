@@ -112,10 +112,10 @@ enable-check: $(ENABLE_BUILD)/verilator/$(BENCH_TOP)
 bench-clean:
 	rm -rf $(BENCH_BUILD)
 
-# Bench, coverage and mutants in sign-off
+# Bench, coverage, mutants and the planted faults in sign-off
 # With --only the verdict line is always PARTIAL, so each check's status in the report
 # decides: pass, or open where all that failed is on the pending list.
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants,faults
 FUNCTION_OUT := build/signoff_function
 FUNCTION_THREADS ?= 4
 FUNCTION_CONFIG ?= signoff/focsani.toml
