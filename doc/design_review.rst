@@ -135,7 +135,9 @@ release 2.0 on.
      - An antenna starts only on symbol 0, index 0, and ends on
        ``tone_last`` or the configured count, whichever comes first. A
        broken antenna is sent as a full grid with ``grid_error``.
-     - Runs ``malformed`` and ``resets`` against the model
+     - Runs ``malformed`` and ``resets`` against the model; ``resets``
+       also lowers ``rst_n`` at each cycle from an antenna's last tone to
+       its last beat and checks the next antenna (reset_sweep)
    * - R14
      - A tone of -32768 held as a 15-bit magnitude wraps to 0, so the
        conjugate product of -32768 and 2047 gives 0 where the model gives

@@ -1,0 +1,105 @@
+reset_sweep
+===========
+
+The bench's sweep of ``rst_n`` over an antenna's way through the block,
+added because one planted fault passed every test of ``make ci`` (commits
+b8c0e06 and 126c33f).
+
+The fault
+---------
+
+``tests/faults/form_valid_reset_lost.patch`` takes the asynchronous clear
+off ``form_valid``, the valid of the correlator's operand stage.
+The register then keeps its value through ``rst_n``.
+Its clock is gated while the correlator is idle, so the kept value moves
+on only at the next antenna's correlation start, and its stale tag goes
+down the pipeline ahead of the new antenna's groups.
+When the kept tag marks a pair's last group, the correlator hands a stale
+pair to the phase fitter: with the last pair's index it also ends the
+correlation before the real pairs are done.
+
+Every run of the bench lowers ``rst_n`` at moments that it picks by the
+ports, and in none did it fall where the kept value reaches a port: the
+operand stage holds a pair's last group for one ``clk`` cycle per pair.
+The bench's simulator starts every register at 0, and the reset X check
+runs no traffic after its reset, so the lost clear showed nowhere.
+
+The sweep
+---------
+
+Run ``resets`` now reads case ``narrow`` after its own and, after its
+traffic, sweeps ``rst_n`` over two pairs of ``narrow``'s 4 RB antennas
+(tests/cases/README.rst gives the procedure).
+For each pair it measures the span from the victim antenna's last tone to
+its last beat on a clean pass, then for each offset from 0 to that span
+resets the block that many cycles (plus half a cycle) after the victim's
+last tone, configures it again, and sends the pair's other antenna, whose
+grid the monitor compares with the model.
+The checked antenna differs from the victim, since a kept pair of a
+repeated antenna carries the same sums as the real one.
+
+Results
+-------
+
+Bench built by ``make bench-build`` at commit b8c0e06, runs at 904 ps
+unless noted:
+
+===================================  =====================  =====================
+Figure                               Before (f37812b)       After (b8c0e06)
+===================================  =====================  =====================
+Run ``resets``: cycles               21,038                 542,072
+Run ``resets``: antennas started     30                     794
+Run ``resets``: time                 0.26 s                 4.8 s
+Resets in the sweep                  none                   104 (comb 2), 277
+                                                            (comb 8)
+All 12 runs with the fault           pass                   ``resets`` fails
+All 12 runs, clean RTL               pass                   pass (also ``resets``
+                                                            at 813.8 ps)
+===================================  =====================  =====================
+
+With the fault, the first failure is at offset 19 of the comb 2 sweep: the
+checked antenna's grid carries CFO ``0x044a`` for the model's ``0x005f``,
+and its first beat comes 63 cycles after its last tone for 80.
+An instrumented copy of the faulty correlator (not committed) printed the
+kept tag at each reset: ``rst_n`` caught ``form_valid`` high with a
+pair's last group six times, at pair 1 of comb 2 and at pairs 3 to 7 of
+comb 8.
+The bench fails at four of them: pair 1 and pairs 5 and 6 give grids that
+differ from the model, and pair 7 ends the correlation early, so the block
+hangs and the watchdog stops the run.
+At pairs 3 and 4 the grid equals the model's, so the fitter's result does
+not show those stale pairs; that was not studied further.
+
+The twelve runs of the bench before the change (f37812b) pass with the
+fault, built the same way.
+
+Sign-off's faults check
+-----------------------
+
+``signoff run signoff/focsani.toml --only faults -j 4`` on the sources of
+126c33f, whose bench then still had the sweep's guard at five antennas of
+``narrow`` instead of six (a bound only; the runs are the same): PASS, 2 of
+2 items, 284 s.
+``form_valid_reset_lost`` was caught by run ``resets`` (watchdog after the
+comb 8 sweep's last pair end, with the earlier grid mismatches in the same
+log), and ``sram_enable_stuck`` by run ``workload``'s SRAM enable
+assertion, as before.
+``make ci``'s function-check now runs the faults check too.
+
+Gate-level runs
+---------------
+
+``signoff run signoff/focsani.toml --only gatesim -j 8`` on a fresh
+synthesized netlist of the same sources, with the same bench: all 12 runs pass on it from
+seeds 1 to 3 and from all ones; run ``resets`` takes 20 to 23 s on gates
+each (246 s for the check).
+The final netlist's half was not run, since no layout was built here: the
+check reports that item as an error for the missing DEF.
+
+Not run
+-------
+
+No whole sign-off and no layout were run with this bench; release 4.1's
+sign-off ran the bench of 9d76ebd, which is also that of beee2bc and
+f37812b.
+The four-state simulator's bench (``make bench-sim``) was not run.
