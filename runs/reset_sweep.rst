@@ -2,8 +2,7 @@ reset_sweep
 ===========
 
 The bench's sweep of ``rst_n`` over an antenna's way through the block,
-added because one planted fault passed every test of ``make ci`` (commits
-b8c0e06 and 126c33f).
+and the planted fault that it fails (commits b8c0e06 and 126c33f).
 
 The fault
 ---------
