@@ -870,8 +870,10 @@ spare flop within 8 um of a grid point, and the spare stage stopped
 The grid gives 41 groups, 20 in the band and 21 beside the SRAMs, with
 902 cells.
 
-The decaps are the 95.8 pF that Decoupling derives for the derivative on its
-own layout, by the base's placement rule.
+The decaps are what Decoupling derives for the derivative on its own layout
+(96.01 pF on release 4.1's), by the base's placement rule: the flow asks
+96.1 pF, and the decap stage places 95.97 pF with 831 um2 of free sites
+left (release_4_1).
 The decap stage prints the amount asked for, the amount placed and the free
 sites left after the decaps, and the routed repair prints the decaps and the
 free sites again after its rounds.
