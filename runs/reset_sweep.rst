@@ -75,21 +75,26 @@ fault, built the same way.
 Sign-off's faults check
 -----------------------
 
-``signoff run signoff/focsani.toml --only faults -j 4`` on the sources of
-126c33f, whose bench then still had the sweep's guard at five antennas of
-``narrow`` instead of six (a bound only; the runs are the same): PASS, 2 of
-2 items, 284 s.
-``form_valid_reset_lost`` was caught by run ``resets`` (watchdog after the
-comb 8 sweep's last pair end, with the earlier grid mismatches in the same
-log), and ``sram_enable_stuck`` by run ``workload``'s SRAM enable
-assertion, as before.
 ``make ci``'s function-check now runs the faults check too.
+In ``.ci/run`` from a clean clone of 126c33f (empty HOME, cores 0-6, 21
+minutes in all) it passed with 2 of 2 items in 168 s:
+``form_valid_reset_lost`` was caught by run ``resets`` (grid mismatches in
+the comb 2 and comb 8 sweeps, then the watchdog after the comb 8 sweep's
+last pair end), and ``sram_enable_stuck`` by run ``workload``'s SRAM
+enable assertion, as before.
+The same run's function-check gave bench 16 of 16, coverage 99.5% of
+lines and 98.3% of branches (as before), and mutants 30 of 30 and 20 of
+20; the bench at 813.8 ps and the enable checks passed too.
+An earlier ``signoff run --only faults`` on the working tree before
+b8c0e06, whose sweep guard still asked for five of ``narrow``'s antennas
+instead of six (a bound only; the runs are the same), also passed 2 of 2,
+in 284 s.
 
 Gate-level runs
 ---------------
 
 ``signoff run signoff/focsani.toml --only gatesim -j 8`` on a fresh
-synthesized netlist of the same sources, with the same bench: all 12 runs pass on it from
+synthesized netlist of the same sources, with that working tree's bench: all 12 runs pass on it from
 seeds 1 to 3 and from all ones; run ``resets`` takes 20 to 23 s on gates
 each (246 s for the check).
 The final netlist's half was not run, since no layout was built here: the
