@@ -100,10 +100,36 @@ each (246 s for the check).
 The final netlist's half was not run, since no layout was built here: the
 check reports that item as an error for the missing DEF.
 
+Whole sign-off
+--------------
+
+``make signoff`` from a clean clone of 45cbd3e with an empty HOME: exit 0
+in 99 minutes.
+Both outlines' final DEFs equal release 4.1's (digests c8fd98a3... and
+8f9f7d11...), so the layouts and the figures are release 4.1's.
+
+===================  ============  ============  =================
+Check                focsani_10x   focsani       focsani_compact
+===================  ============  ============  =================
+Verdict              SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+Checks passed        30            30            30
+bench                503 s         483 s         692 s
+gatesim              941 s         973 s         847 s
+coverage             99.5%, 98.3%  99.5%, 98.3%  99.5%, 98.3%
+mutants              30/30, 20/20  30/30, 20/20  30/30, 20/20
+faults               2 of 2        2 of 2        2 of 2
+record               pass          pass          pass
+Setup at SS          +21.8 ps      +112.0 ps     +24.9 ps
+Hold at FF           +8.8 ps       +8.8 ps       +8.8 ps
+===================  ============  ============  =================
+
+N/A at each level: frozen, antenna, rebuilt, levels.
+The project's checks at both layouts and both grades, the floorplan checks,
+the views read-back, the LEF comparisons and the metal-only route test
+passed in the same run.
+
 Not run
 -------
 
-No whole sign-off and no layout were run with this bench; release 4.1's
-sign-off ran the bench of 9d76ebd, which is also that of beee2bc and
-f37812b.
-The four-state simulator's bench (``make bench-sim``) was not run.
+The four-state simulator's bench (``make bench-sim``) and the other mutant
+draws (``--seed``) were not run with this bench.

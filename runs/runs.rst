@@ -106,4 +106,5 @@ bench_build           bench        2      n/a          n/a         n/a        n/
 release_4_1           sign-off     2      +21.8        0           +1,678.8   +8.8  0         n/a       0      54,535  Base passes at both grades
                       sign-off     2      +24.9        0           +1,698.2   +8.8  0         n/a       0      53,700  Derivative passes; 95.97 pF
 reset_sweep           bench        2      n/a          n/a         n/a        n/a   n/a       n/a       n/a    n/a     rst_n swept; lost form_valid clear fails
+                      sign-off     2      +21.8        0           +1,678.8   +8.8  0         n/a       0      54,535  All three levels pass with the sweep
 ====================  ===========  =====  ===========  ==========  =========  ====  ========  ========  =====  ======  ============================================
